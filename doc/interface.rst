@@ -270,9 +270,44 @@ makes every fill in flight stale.
 ----------------------------------
 
 The live registers of a wave are read in ascending index order, half 0 then
-half 1 of each. The slot image that the reads build, and its address, are
-given in the specification (Save format). A wave with no live register writes
-its descriptor, its scalar registers and an end record with count 0.
+half 1 of each. The slot of (simd, wave) starts at byte address
+SAVE_BASE x 65,536 + (simd x 16 + wave) x 65,536, modulo 2^40, and holds the
+words below, all little-endian.
+
+================ ==============================================================
+words            content
+================ ==============================================================
+0                format version, 1
+1                SIMD
+2                wave
+3                mask index
+4                scalar register count S
+5                PC bits 31:0
+6                PC bits 47:32
+7                EXEC
+8 to 15          zero
+16 to 15+S       scalar registers 0 to S-1
+then             one record for each live register, in ascending index order
+last             end record
+================ ==============================================================
+
+Each record starts with a header word: register index in bits 7:0, kind in
+bits 9:8, payload length in words in bits 15:10 and zero in bits 31:16. The
+kind is decided from the 32 lane values alone.
+
+======== ==== ================================================================
+kind     code payload
+======== ==== ================================================================
+zero     0    none: every lane is 0
+uniform  1    one word: the value of all 32 lanes, which are equal and nonzero
+sparse   2    the lane mask (lane l in bit l), then the n nonzero lanes in
+              lane order, 1 <= n <= 32, so the length is 1 + n
+end      3    none: bits 31:16 hold the number of records, bits 15:0 are zero
+======== ==== ================================================================
+
+A wave with no live register writes its descriptor, its scalar registers and
+an end record with count 0. The slot is written in 64-byte lines in address
+order within each burst; only the last line of a wave is partial.
 
 4.4  Requests that meet
 -----------------------
