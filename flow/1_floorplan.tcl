@@ -1,0 +1,201 @@
+# ============================================================================
+# 1_floorplan.tcl: die, rows, macros, pins and taps
+# ============================================================================
+
+source $env(FLOW_DIR)/common.tcl
+
+read_verilog $env(NETLIST)
+link_design $level
+read_constraints $env(SDC)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------------
+# Die and rows
+# ----------------------------------------------------------------------------
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_slots {master slots} {
+    set names [instances_of $master]
+    if {[llength $names] != [llength $slots]} {
+        flow_fail "$master: [llength $names] instances for [llength $slots] slots"
+    }
+    foreach name $names slot $slots {
+        lassign $slot x y orient
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+        puts [format "macro %-24s %-16s %9.3f %9.3f %s" $name $master $x $y $orient]
+    }
+}
+
+if {[info exists partition_slots]} {
+    foreach {master slots} $partition_slots {
+        place_slots $master $slots
+    }
+}
+place_slots $macro_master $macro_slots
+set macro_count [check_macros]
+
+# ----------------------------------------------------------------------------
+# M7 reservation
+# ----------------------------------------------------------------------------
+# Obstructions keep the block's own wires out of every reserved stripe; the
+# power grid keeps its straps between them.
+if {[info exists reserve_layer]} {
+    set layer [$tech findLayer $reserve_layer]
+    set dbu   [$block getDbUnitsPerMicron]
+    set stripes 0
+    for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserve_period}]} {
+        set right [expr {min($x + $reserve_width, $die_width)}]
+        odb::dbObstruction_create $block $layer \
+            [expr {round($x * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($die_height * $dbu)}]
+        incr stripes
+    }
+    puts "reserved $stripes stripes of $reserve_width um on $reserve_layer every $reserve_period um"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc bus_bits {base} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $base} {
+            lappend bits [list -1 $name]
+        } elseif {[regexp {^(.*)\[(\d+)\]$} $name -> stem index] && $stem eq $base} {
+            lappend bits [list $index $name]
+        }
+    }
+    set names {}
+    foreach bit [lsort -integer -index 0 $bits] {
+        lappend names [lindex $bit 1]
+    }
+    return $names
+}
+
+proc first_track {layer_name} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
+}
+
+set pin_source ""
+if {$level eq "csu_top" && $rev ne "A"} {
+    set pin_source $env(BUILD)/csu_top/pins.tsv
+}
+
+if {$pin_source eq ""} {
+    # Buses at exact positions
+    set track0 [first_track $bus_layer]
+    foreach bus $bus_pins {
+        lassign $bus edge offset bases
+        set y [expr {$edge eq "north" ? $die_height : 0.0}]
+        set x [expr {$offset + $track0}]
+        foreach base $bases {
+            set names [bus_bits $base]
+            if {![llength $names]} {
+                flow_fail "bus port $base not found"
+            }
+            foreach name $names {
+                place_pin -pin_name $name -layer $bus_layer -location [list $x $y] -force_to_die_boundary
+                set x [expr {$x + $bus_pitch}]
+            }
+        }
+        puts [format "bus %-20s %-5s %8.3f to %8.3f um" [lindex $bases 0] $edge [expr {$offset + $track0}] $x]
+    }
+
+    # The rest by edge range
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    foreach region $pin_regions {
+        lassign $region patterns edge begin end
+        set names {}
+        foreach name $unplaced {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend names $name
+                    break
+                }
+            }
+        }
+        if {![llength $names]} {
+            flow_fail "no port matches the pin region $patterns"
+        }
+        set rest {}
+        foreach name $unplaced {
+            if {$name ni $names} {
+                lappend rest $name
+            }
+        }
+        set unplaced $rest
+        set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
+    }
+    if {[llength $unplaced]} {
+        flow_fail "ports with no edge: [lrange $unplaced 0 20]"
+    }
+    place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -min_distance 2 -min_distance_in_tracks
+} else {
+    # Revision B: north, south and west pins at revision A's coordinates,
+    # east pins moved with the edge
+    set shift [expr {$die_width_A - $die_width}]
+    set stream [open $pin_source]
+    while {[gets $stream line] >= 0} {
+        lassign $line name layer x y
+        if {$x >= $die_width_A - 0.5} {
+            set x [expr {$x - $shift}]
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    close $stream
+}
+
+# Pin list for the later revision and for the floorplan check
+set dbu [$block getDbUnitsPerMicron]
+set stream [open $out_dir/pins.tsv w]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $stream [format "%s %s %.3f %.3f" [$bterm getName] [[$box getTechLayer] getName] \
+                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
+}
+close $stream
+
+# ----------------------------------------------------------------------------
+# Taps and keep-outs
+# ----------------------------------------------------------------------------
+lassign $macro_halo halo_x halo_y
+tapcell \
+    -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo_x \
+    -halo_width_y $halo_y
+
+save_step 1_floorplan
+puts "floorplan $level rev $rev: die $die_width x $die_height um, $macro_count macros"

@@ -1,0 +1,86 @@
+# ============================================================================
+# csu_top.tcl: top level layout settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set die_width         [set die_width_$rev]
+set core_margin       0.540
+
+# Partitions by master, copies in instance-name order
+set partition_slots [list \
+    csu_slice  [list [list [lindex $slice_x 0] $slice_y R0] \
+                     [list [lindex $slice_x 1] $slice_y R0] \
+                     [list [lindex $slice_x 2] $slice_y R0] \
+                     [list [lindex $slice_x 3] $slice_y R0]] \
+    csu_packer [list [list $packer_x $packer_y R0]]]
+
+# Mask cache SRAMs in the hub, pins facing east towards the schedulers,
+# below the AXI write nets that cross the hub at the packer's height
+set macro_master      fakeram_256x128
+set macro_slots {
+    {6.336   20.016  MY}
+    {43.056  20.016  MY}
+}
+set macro_halo        {1.08 1.08}
+set macro_pin_channel 20.0
+
+# M7 tracks kept free for the shader core: one third, in vertical stripes
+set reserve_layer     M7
+set reserve_period    12.288
+set reserve_width     4.096
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Read data straight below each slice's read pins, scalar data straight
+# above the packer's scalar pins
+set bus_pins {}
+foreach simd {0 1 2 3} {
+    lappend bus_pins [list south [expr {[lindex $slice_x $simd] + $read_bus_offset}] \
+        [list rf${simd}_rd_data rf${simd}_rd_valid]]
+}
+lappend bus_pins [list north [expr {$packer_x + $scalar_bus_offset}] \
+    {seq_sgpr_data seq_sgpr_valid seq_sgpr_last seq_sgpr_ready}]
+
+set middle [expr {$die_width_A / 2}]
+set pin_regions {}
+foreach simd {0 1 2 3} {
+    set west [lindex $slice_x $simd]
+    lappend pin_regions [list rf${simd}_req_* bottom [expr {$west + 78.0}] [expr {$west + 98.0}]]
+}
+lappend pin_regions \
+    [list {clk rst_n}                                      top    [expr {$middle - 2.0}] [expr {$middle + 2.0}]] \
+    [list {seq_*}                                          top    8.0    100.0] \
+    [list {axw_*}                                          left   [expr {$packer_y + 0.5}] [expr {$packer_y + $packer_height - 0.5}]] \
+    [list {axr_*}                                          left   8.0    130.0] \
+    [list {ring_* scan_* test_mode}                        right  8.0    187.0]
+set pin_layers_hor    {M4 M6}
+set pin_layers_ver    {M3 M5}
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+set min_layer         M1
+set max_layer         M7
+set signal_min_layer  M2
+set grid_layers       {M1 M2 M5 M6 M7 M8 M9}
+set grid_pin_layer    M9
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+set place_density     0.55
+
+# AXI fields that the interface fixes, and the upper bits of awlen, since a
+# burst has at most 16 beats. They come from tie cells inside the packer,
+# whose timing view carries no arc for them, so the top sees them as
+# untimed ends.
+set constant_ports    {axw_awid* axw_awsize* axw_awburst* axw_awcache* axw_awprot*
+                       {axw_awlen\[[4-7]\]}
+                       axr_arid* axr_arlen* axr_arsize* axr_arburst* axr_arcache* axr_arprot*}
+set scan_chains       {{clk 20 21} {ring_clk 22}}
+
+# First stages of synchronizers never end a chain
+set sync_first_stage  {*stage1*}

@@ -1,0 +1,40 @@
+# ============================================================================
+# floorplan.tcl: block outline and partition positions
+# ============================================================================
+# Every position is on a 0.576 um grid, the common pitch of M3 to M7, so a
+# partition's pins land on the top's tracks wherever it is placed.
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set grid_pitch        0.576
+set die_height        195.264
+set die_width_A       580.032
+set die_width_B       533.376
+set port_strip        4.032
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set slice_width       100.224
+set slice_height      125.280
+set packer_width      384.768
+set packer_height     51.840
+
+# Lower-left corners at the top, in SIMD order from the west
+set slice_x           {104.256 212.544 320.832 429.120}
+set slice_y           4.032
+set packer_x          104.256
+set packer_y          139.392
+
+# ----------------------------------------------------------------------------
+# Buses between levels
+# ----------------------------------------------------------------------------
+# Bit-ordered pins at a fixed pitch, at the same x in every level, so each
+# wire of a bus runs straight north. Offsets are from the slice's west edge
+# and, for the scalar bus, from the packer's west edge.
+set bus_layer         M5
+set bus_pitch         0.096
+set line_bus_offset   2.304
+set read_bus_offset   25.536
+set scalar_bus_offset 178.560
