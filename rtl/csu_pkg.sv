@@ -4,7 +4,7 @@
 package csu_pkg;
 
   // Slice sizing
-  localparam int SLICE_LANES   = 16;
+  localparam int SLICE_LANES   = 8;
   localparam int SLICE_CREDITS = 12;
 
   // Address widths
