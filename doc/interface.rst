@@ -230,7 +230,10 @@ A write to SAVE_BASE, MASK_BASE, ENABLE or CONTROL sets ``cfg_pending``.
 made before it; software waits for it to read 0 before it requests a
 preemption that must see the new values. ``busy``, the error bits and
 ``saved`` follow the ``clk`` side after a crossing delay of a few ``ring_clk``
-cycles.
+cycles. ``busy[s]`` stays set while any wave of SIMD s is between its stop and
+its done report. Waves reported done in the last few ``ring_clk`` cycles
+before ``rst_n`` falls, or while the ring side is in reset, are not counted
+in ``saved``.
 
 4  Wave processing
 ==================
@@ -260,8 +263,9 @@ makes every fill in flight stale.
 - Two SIMDs that miss on the same index each get their own fill, unless the
   first fill has set the valid bit before the second lookup, which is then a
   hit. Either order is correct.
-- An invalidate and a fill of one entry: a fill that was issued before the
-  invalidate is applied on the ``clk`` side never sets the valid bit.
+- An invalidate and a fill of one entry: a fill whose wave was acknowledged
+  before the invalidate is applied on the ``clk`` side, whether issued or
+  still queued, never sets the valid bit.
 - A fill whose R beats carry an error response saves its wave as if all 256
   registers were live, sets STATUS ``mask_error`` and reports the wave done
   with ``seq_done_error`` high.
@@ -364,7 +368,10 @@ the ``clk`` side, and ``seq_stop_ready`` stays low until it has arrived.
 =======================
 
 Every partition port is registered at the partition boundary, inputs and
-outputs alike. Each partition has ``clk``, ``rst_n`` (a synchronous reset
+outputs alike, with one exception: the slice's ``ln_ready`` input, which
+comes from a register in the packer, steers the slice's output and staging
+in the cycle in which it arrives, because the slice's line outputs are
+themselves registers. Each partition has ``clk``, ``rst_n`` (a synchronous reset
 from the top's synchronizer, already retimed), ``test_mode``, ``scan_en``,
 ``scan_in[3:0]`` and ``scan_out[3:0]``. The shared constants are in
 ``csu_pkg``: ``SLICE_CREDITS`` (input slots of a slice, 12) and
@@ -399,7 +406,8 @@ beat to the *n*-th read tag. Each read uses one credit; the hub starts with
 ``SLICE_CREDITS`` after reset and never has more reads outstanding than
 credits. A credit returns when the slice has taken the half register out of
 its input slot. End tags use no credit. ``ln_words`` is 16 on every line but
-the last of a wave.
+the last of a wave, whose words from ``ln_words`` upward are undefined and
+must be ignored. ``ln_error`` is 0 on every line but the last.
 
 6.2  Packer
 -----------
