@@ -1,0 +1,75 @@
+# ============================================================================
+# csu_slice.toml: sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/csu_slice.limits.toml"
+design  = "designs/csu_slice.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The placed database is build/csu_slice/6_place.def, as flow/flow.mk writes
+# it. The flow stops at placement so far, and the final GDS path is a
+# placeholder until the routing and merge stages name theirs.
+[files]
+synth = "build/csu_slice/synth/csu_slice.v"
+def   = "build/csu_slice/6_place.def"
+gds   = "build/csu_slice/csu_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester's clock in shift keeps the functional uncertainty
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The outside takes 60% of the period at every slice port (Emblica-CSU block
+# specification, section 11.2).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched after placement, and the RTL drives scan_out low"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model of this macro is an empty stub
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]

@@ -1,0 +1,163 @@
+# ============================================================================
+# csu_top.toml: sign-off configuration of the CSU top level
+# ============================================================================
+
+include = "signoff/csu_top.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The placed database is build/csu_top/6_place.def, as flow/flow.mk writes
+# it. The flow stops at placement so far, and the final GDS path is a
+# placeholder until the routing and merge stages name theirs.
+[files]
+synth = "build/csu_top/synth/csu_top.v"
+def   = "build/csu_top/6_place.def"
+gds   = "build/csu_top/csu_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Crossings and the raw resets are bounded to 2 ns
+[timing]
+max_delay_ns = 2.0
+
+# The ring clock and the tester's clocks keep the core clock's uncertainty
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The register file, sequencer and AXI budgets are locked. The ring and the
+# scan chains get half the period of their clock, and every port in shift
+# half the shift period.
+[[timing.port]]
+name      = ["scan_in[22]", "scan_out[22]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched after placement, and the RTL drives scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Configuration handshake, request and ring state from ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.request", "u_cfg.ring_alive"]
+reason = "handshake levels, each held until the other side answers"
+
+# Configuration handshake, acknowledge and copy request from clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.acknowledge", "u_cfg.copy_wanted"]
+reason = "handshake levels, each held until the other side answers"
+
+# Configuration copy, held from the request until the acknowledge falls
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.transfer_save_base", "u_cfg.transfer_mask_base", "u_cfg.transfer_enable", "u_cfg.transfer_invalidate"]
+reason = "held data, whose copy clock gate and invalidate follow the synchronized request"
+
+# Status handshake, request from clk to ring_clk and acknowledge back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status.request", "u_status.acknowledge"]
+reason = "handshake levels, each held until the other side answers"
+
+# Busy bits, one level per SIMD
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hub.u_stop.busy"]
+reason = "each bit is a level that stays for the whole save of a wave"
+
+# Status update, held from the request until the acknowledge falls
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status.update_count", "u_status.update_wave_error", "u_status.update_mask_error"]
+reason = "held data, read on the ring side only in the cycle after the synchronized request"
+
+# Reset synchronizers, functional mode
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset enters its own two-flop synchronizer"
+
+# Reset synchronizers bypassed in test
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both synchronizers, and the tester holds the resets steady while it shifts"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model of this macro is an empty stub
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# The partitions' SRAMs, as they appear inside the hardened blocks
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Hardened partitions, from the views that flow/flow.mk writes
+[[macro]]
+name = "csu_slice"
+lef  = "build/csu_slice/view/csu_slice.lef"
+gds  = "build/csu_slice/csu_slice.gds"
+lib  = { slow = "build/csu_slice/view/csu_slice.SS.lib", typical = "build/csu_slice/view/csu_slice.TT.lib", fast = "build/csu_slice/view/csu_slice.FF.lib" }
+
+[[macro]]
+name = "csu_packer"
+lef  = "build/csu_packer/view/csu_packer.lef"
+gds  = "build/csu_packer/csu_packer.gds"
+lib  = { slow = "build/csu_packer/view/csu_packer.SS.lib", typical = "build/csu_packer/view/csu_packer.TT.lib", fast = "build/csu_packer/view/csu_packer.FF.lib" }
