@@ -10,6 +10,7 @@ module csu_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional_mode;
 
   // Plain flip-flops: both edges of the reset are taken on a clock edge, so
   // every synchronous reset behind this sees one clean transition.
@@ -18,6 +19,19 @@ module csu_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test bypass as fixed cells, so that synthesis cannot fold the raw reset
+  // into a term that stays live in functional mode.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
