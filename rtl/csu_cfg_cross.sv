@@ -32,6 +32,7 @@ module csu_cfg_cross (
   logic        request;
   logic        ack_seen;
   logic        copy_wanted_seen;
+  logic        core_alive_seen;
   logic        start;
   logic        transfer_clk;
   logic [23:0] transfer_save_base;
@@ -44,6 +45,7 @@ module csu_cfg_cross (
   logic        arrive;
   logic        copy_valid_next;
   logic        copy_wanted;
+  logic        core_alive;
   logic        copy_clk;
 
   // ==========================================================================
@@ -64,9 +66,19 @@ module csu_cfg_cross (
     .q     (copy_wanted_seen)
   );
 
+  csu_sync u_core_alive_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (core_alive),
+    .q     (core_alive_seen)
+  );
+
   // A transfer starts one cycle after reset at the earliest, so the core side
   // sees ring_alive before the request of the transfer that follows a reset.
-  assign start = ring_alive & ~request & ~ack_seen & (dirty | resync | copy_wanted_seen);
+  // A transfer still open when the core side enters reset is abandoned and
+  // started again once it has left reset, so every copy taken after a reset
+  // comes from a transfer started after it.
+  assign start = ring_alive & core_alive_seen & ~request & ~ack_seen & (dirty | resync | copy_wanted_seen);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -78,12 +90,12 @@ module csu_cfg_cross (
       cfg_pending        <= 1'b0;
     end else begin
       ring_alive         <= 1'b1;
-      resync             <= resync & ~start;
+      resync             <= (resync & ~start) | (request & ~core_alive_seen);
       dirty              <= config_write | (dirty & ~start);
       invalidate_pending <= invalidate_write | (invalidate_pending & ~start);
       if (start) begin
         request <= 1'b1;
-      end else if (ack_seen) begin
+      end else if (ack_seen || !core_alive_seen) begin
         request <= 1'b0;
       end
       if (config_write) begin
@@ -133,11 +145,13 @@ module csu_cfg_cross (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      core_alive  <= 1'b0;
       copy_valid  <= 1'b0;
       copy_wanted <= 1'b0;
       invalidate  <= 1'b0;
     end else begin
       acknowledge <= request_seen;
+      core_alive  <= 1'b1;
       copy_valid  <= copy_valid_next;
       copy_wanted <= ~copy_valid_next;
       invalidate  <= arrive & transfer_invalidate;
