@@ -13,6 +13,15 @@
     "rtl/csu_slice_builder.sv",
     "rtl/csu_slice_staging.sv",
     "rtl/csu_slice.sv",
+    "rtl/csu_packer_aligner.sv",
+    "rtl/csu_packer_burst.sv",
+    "rtl/csu_packer_entry.sv",
+    "rtl/csu_packer_fifo.sv",
+    "rtl/csu_packer_grant.sv",
+    "rtl/csu_packer_header.sv",
+    "rtl/csu_packer_response.sv",
+    "rtl/csu_packer_staging.sv",
+    "rtl/csu_packer.sv",
     "rtl/csu_sched_pick.sv",
     "rtl/csu_sched.sv",
     "rtl/csu_stop_ctrl.sv",
@@ -27,18 +36,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "csu_tb",
-    "files": ["tb/csu_tb_pkg.sv", "tb/csu_tb.sv"],
+    "files": [
+      "tb/csu_tb_pkg.sv",
+      "tb/csu_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=formats",
@@ -58,13 +88,39 @@
   "spec": "doc/specification.rst",
   "model": "model/csu_model.py",
   "macros": [
-    {"name": "fakeram7_64x256", "model": ["rtl/models/fakeram7_64x256.sv"]},
-    {"name": "fakeram_256x128", "model": ["rtl/models/fakeram_256x128.sv"]},
-    {"name": "csu_slice"},
-    {"name": "csu_packer"}
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/models/fakeram7_64x256.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "rtl/models/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "csu_slice"
+    },
+    {
+      "name": "csu_packer"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/csu_top.func.sdc", "constraints/csu_top.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/csu_top.func.sdc",
+      "constraints/csu_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

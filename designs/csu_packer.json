@@ -4,13 +4,29 @@
     "rtl/csu_pkg.sv",
     "rtl/csu_clock_gate.sv",
     "rtl/csu_sram_64x256.sv",
+    "rtl/csu_packer_aligner.sv",
+    "rtl/csu_packer_burst.sv",
+    "rtl/csu_packer_entry.sv",
+    "rtl/csu_packer_fifo.sv",
+    "rtl/csu_packer_grant.sv",
+    "rtl/csu_packer_header.sv",
+    "rtl/csu_packer_response.sv",
+    "rtl/csu_packer_staging.sv",
     "rtl/csu_packer.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "csu_tb",
     "instance": "dut.u_packer",
@@ -40,7 +56,9 @@
       "tb/csu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=formats",
@@ -60,10 +78,27 @@
   "spec": "doc/specification.rst",
   "model": "model/csu_model.py",
   "macros": [
-    {"name": "fakeram7_64x256", "model": ["rtl/models/fakeram7_64x256.sv"]}
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/models/fakeram7_64x256.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/csu_packer.func.sdc", "constraints/csu_packer.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/csu_packer.func.sdc",
+      "constraints/csu_packer.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

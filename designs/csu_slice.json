@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "csu_tb",
     "instance": "dut.u_slice0",
@@ -23,6 +31,15 @@
       "rtl/csu_sync.sv",
       "rtl/csu_reset_sync.sv",
       "rtl/csu_sram_256x128.sv",
+      "rtl/csu_packer_aligner.sv",
+      "rtl/csu_packer_burst.sv",
+      "rtl/csu_packer_entry.sv",
+      "rtl/csu_packer_fifo.sv",
+      "rtl/csu_packer_grant.sv",
+      "rtl/csu_packer_header.sv",
+      "rtl/csu_packer_response.sv",
+      "rtl/csu_packer_staging.sv",
+      "rtl/csu_packer.sv",
       "rtl/csu_sched_pick.sv",
       "rtl/csu_sched.sv",
       "rtl/csu_stop_ctrl.sv",
@@ -33,14 +50,15 @@
       "rtl/csu_ring_node.sv",
       "rtl/csu_cfg_cross.sv",
       "rtl/csu_status_cross.sv",
-      "rtl/csu_packer.sv",
       "rtl/csu_top.sv",
       "rtl/models/fakeram_256x128.sv",
       "tb/csu_tb_pkg.sv",
       "tb/csu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=formats",
@@ -60,10 +78,27 @@
   "spec": "doc/specification.rst",
   "model": "model/csu_model.py",
   "macros": [
-    {"name": "fakeram7_64x256", "model": ["rtl/models/fakeram7_64x256.sv"]}
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/models/fakeram7_64x256.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/csu_slice.func.sdc", "constraints/csu_slice.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/csu_slice.func.sdc",
+      "constraints/csu_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
