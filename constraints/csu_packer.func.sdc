@@ -67,9 +67,9 @@ set_output_delay {*}$outside -max $budget $done_outputs
 set_output_delay {*}$outside -min 0       $done_outputs
 
 # AXI4 write port
-set axi_inputs  [get_ports {axw_awready axw_wready axw_bvalid axw_bid axw_bresp}]
-set axi_outputs [get_ports {axw_awvalid axw_awid axw_awaddr axw_awlen axw_awsize axw_awburst
-                            axw_awcache axw_awprot axw_wvalid axw_wdata axw_wstrb axw_wlast
+set axi_inputs  [get_ports {axw_awready axw_wready axw_bvalid axw_bresp}]
+set axi_outputs [get_ports {axw_awvalid axw_awaddr axw_awlen
+                            axw_wvalid axw_wdata axw_wstrb axw_wlast
                             axw_bready}]
 set_input_delay  {*}$outside -max $axi_budget $axi_inputs
 set_input_delay  {*}$outside -min 0           $axi_inputs

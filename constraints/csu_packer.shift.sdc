@@ -46,11 +46,11 @@ set data_inputs [get_ports {rst_n scan_in
                             sl3_valid sl3_data sl3_words sl3_last sl3_error
                             hd_valid hd_simd hd_wave hd_mask_index hd_sgpr_count hd_pc hd_exec
                             hd_save_base hd_disabled sg_valid sg_data sg_last
-                            axw_awready axw_wready axw_bvalid axw_bid axw_bresp}]
+                            axw_awready axw_wready axw_bvalid axw_bresp}]
 set data_outputs [get_ports {scan_out sl0_ready sl1_ready sl2_ready sl3_ready sg_ready
                              ctx_release dn_valid dn_simd dn_wave dn_error
-                             axw_awvalid axw_awid axw_awaddr axw_awlen axw_awsize axw_awburst
-                             axw_awcache axw_awprot axw_wvalid axw_wdata axw_wstrb axw_wlast
+                             axw_awvalid axw_awaddr axw_awlen
+                             axw_wvalid axw_wdata axw_wstrb axw_wlast
                              axw_bready}]
 set_input_delay  {*}$outside -max $budget $data_inputs
 set_input_delay  {*}$outside -min 0       $data_inputs

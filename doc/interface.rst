@@ -368,8 +368,8 @@ the ``clk`` side, and ``seq_stop_ready`` stays low until it has arrived.
 =======================
 
 Every partition port is registered at the partition boundary, inputs and
-outputs alike, with one exception: the slice's ``ln_ready`` input, which
-comes from a register in the packer, steers the slice's output and staging
+outputs alike, with the exceptions named below: the slice's ``ln_ready``
+input, which comes from a register in the packer, steers the slice's output and staging
 in the cycle in which it arrives, because the slice's line outputs are
 themselves registers. Each partition has ``clk``, ``rst_n`` (a synchronous reset
 from the top's synchronizer, already retimed), ``test_mode``, ``scan_en``,
@@ -440,8 +440,25 @@ dn_valid       out   1      done report (one-cycle pulse)
 dn_simd        out   2
 dn_wave        out   4
 dn_error       out   1
-axw_*          ..    ..     the AXI4 write port of 2.4
+axw_awvalid    out   1      AXI4 write address, as in 2.4
+axw_awready    in    1
+axw_awaddr     out   40
+axw_awlen      out   4      beats minus one; the top drives bits 7:4 at 0
+axw_wvalid     out   1      AXI4 write data, as in 2.4
+axw_wready     in    1
+axw_wdata      out   512
+axw_wstrb      out   64
+axw_wlast      out   1
+axw_bvalid     in    1      AXI4 write response, as in 2.4
+axw_bready     out   1
+axw_bresp      in    2
 ============== ===== ====== ===================================================
+
+The constant write attributes (``AWID``, ``AWSIZE``, ``AWBURST``,
+``AWCACHE``, ``AWPROT``) are driven by the top, which also ignores ``BID``.
+Like ``ln_ready`` at the slice, ``axw_awready`` and ``axw_wready`` steer the
+packer's AXI registers in the cycle in which they arrive, because a
+registered ready cannot sustain one beat per cycle.
 
 The hub sends at most one descriptor every two cycles and never more than one
 for a SIMD whose context has not yet pulsed ``ctx_release``, so the packer

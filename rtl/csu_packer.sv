@@ -63,13 +63,8 @@ module csu_packer (
 
   output logic         axw_awvalid,
   input  logic         axw_awready,
-  output logic [3:0]   axw_awid,
   output logic [csu_pkg::ADDR_BITS-1:0] axw_awaddr,
-  output logic [7:0]   axw_awlen,
-  output logic [2:0]   axw_awsize,
-  output logic [1:0]   axw_awburst,
-  output logic [3:0]   axw_awcache,
-  output logic [2:0]   axw_awprot,
+  output logic [3:0]   axw_awlen,
   output logic         axw_wvalid,
   input  logic         axw_wready,
   output logic [511:0] axw_wdata,
@@ -77,19 +72,11 @@ module csu_packer (
   output logic         axw_wlast,
   input  logic         axw_bvalid,
   output logic         axw_bready,
-  input  logic [3:0]   axw_bid,
   input  logic [1:0]   axw_bresp
 );
 
   // Chains are stitched after placement
   assign scan_out = 4'b0000;
-
-  // Fixed AXI attributes: ID 0, 64-byte INCR beats, normal non-cacheable
-  assign axw_awid    = 4'd0;
-  assign axw_awsize  = 3'd6;
-  assign axw_awburst = 2'b01;
-  assign axw_awcache = 4'b0011;
-  assign axw_awprot  = 3'b000;
 
   // ==========================================================================
   // Slice entries and the two collection chains
@@ -386,7 +373,6 @@ module csu_packer (
     .discard_release (discard_release),
     .axw_bvalid      (axw_bvalid),
     .axw_bready      (axw_bready),
-    .axw_bid         (axw_bid),
     .axw_bresp       (axw_bresp),
     .dn_valid        (dn_valid),
     .dn_simd         (dn_simd),

@@ -27,7 +27,7 @@ module csu_packer_burst (
   output logic        axw_awvalid,
   input  logic        axw_awready,
   output logic [csu_pkg::ADDR_BITS-1:0] axw_awaddr,
-  output logic [7:0]  axw_awlen
+  output logic [3:0]  axw_awlen
 );
 
   // The grant stops while more than three bursts wait for their AW, since
@@ -192,6 +192,6 @@ module csu_packer_burst (
   end
 
   assign axw_awaddr = {aw_line, 6'd0};
-  assign axw_awlen  = {4'd0, aw_length};
+  assign axw_awlen  = aw_length;
 
 endmodule

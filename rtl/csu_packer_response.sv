@@ -23,7 +23,6 @@ module csu_packer_response (
   input  logic       axw_bvalid,
   output logic       axw_bready,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0] axw_bid,
   input  logic [1:0] axw_bresp,
   // verilator lint_on UNUSEDSIGNAL
 

@@ -82,7 +82,9 @@ module csu_top (
   output logic         axw_wlast,
   input  logic         axw_bvalid,
   output logic         axw_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   axw_bid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   axw_bresp,
 
   // AXI4 read
@@ -253,6 +255,14 @@ module csu_top (
   assign axr_arburst = 2'b01;
   assign axr_arcache = 4'b0011;
   assign axr_arprot  = 3'b000;
+
+  // Saves: INCR bursts of 64-byte beats, up to 16 long
+  assign axw_awid          = 4'd0;
+  assign axw_awlen[7:4]    = 4'd0;
+  assign axw_awsize        = 3'd6;
+  assign axw_awburst       = 2'b01;
+  assign axw_awcache       = 4'b0011;
+  assign axw_awprot        = 3'b000;
 
   // ==========================================================================
   // Slices, with their request stages above them
@@ -524,13 +534,8 @@ module csu_top (
     .dn_error      (dn_error),
     .axw_awvalid   (axw_awvalid),
     .axw_awready   (axw_awready),
-    .axw_awid      (axw_awid),
     .axw_awaddr    (axw_awaddr),
-    .axw_awlen     (axw_awlen),
-    .axw_awsize    (axw_awsize),
-    .axw_awburst   (axw_awburst),
-    .axw_awcache   (axw_awcache),
-    .axw_awprot    (axw_awprot),
+    .axw_awlen     (axw_awlen[3:0]),
     .axw_wvalid    (axw_wvalid),
     .axw_wready    (axw_wready),
     .axw_wdata     (axw_wdata),
@@ -538,7 +543,6 @@ module csu_top (
     .axw_wlast     (axw_wlast),
     .axw_bvalid    (axw_bvalid),
     .axw_bready    (axw_bready),
-    .axw_bid       (axw_bid),
     .axw_bresp     (axw_bresp)
   );
 
