@@ -34,6 +34,7 @@ module csu_fill_engine (
 
   // Completed fill
   output logic [3:0]   fill_load,
+  output logic [3:0][15:0] fill_load_group,
   output logic         commit_error,
   output logic [255:0] commit_mask,
   output logic         fill_write,
@@ -165,6 +166,7 @@ module csu_fill_engine (
   logic         commit;
   logic [1:0]   fill_simd;
   logic         fill_error;
+  logic [15:0]  fill_error_group;
   logic [34:0]  fill_address;
   logic         beat;
   logic         low_clk;
@@ -235,6 +237,16 @@ module csu_fill_engine (
     end
   end
 
+  // One copy of the error for every 16 mask bits, because it forces the
+  // whole 256-bit mask that four schedulers load.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      fill_error_group <= '0;
+    end else if (beat && axr_rresp[1]) begin
+      fill_error_group <= '1;
+    end
+  end
+
   csu_clock_gate u_low_gate (
     .clk         (clk),
     .enable      (beat & ~axr_rlast),
@@ -273,8 +285,27 @@ module csu_fill_engine (
     end
   end
 
+  // One copy of each load for every 16 mask bits of the scheduler
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_load_group <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < 16; g++) begin
+          fill_load_group[s][g] <= state == F_DATA && beat && axr_rlast && fill_simd == 2'(s);
+        end
+      end
+    end
+  end
+
   assign commit_error = fill_error;
-  assign commit_mask  = {beat_high, beat_low} | {256{fill_error}};
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      commit_mask[16*g +: 16] = fill_data[16*g +: 16] | {16{fill_error_group[g]}};
+    end
+  end
+
   assign fill_data    = {beat_high, beat_low};
   assign fill_index   = entry_index[fill_simd];
   assign fill_write   = commit & ~fill_error & ~entry_stale[fill_simd] & ~invalidate;

@@ -74,10 +74,12 @@ module csu_hub (
   logic [3:0]   credit_ok;
   logic         lookup;
   logic [3:0]   hit;
+  logic [3:0][15:0] hit_group;
   logic         miss;
   logic [1:0]   result_simd;
   logic [255:0] cache_mask;
   logic [3:0]   fill_load;
+  logic [3:0][15:0] fill_load_group;
   logic         commit_error;
   logic [255:0] commit_mask;
   logic         fill_write;
@@ -144,6 +146,7 @@ module csu_hub (
     .lookup_simd  (hd_simd),
     .lookup_index (hd_mask_index),
     .hit          (hit),
+    .hit_group    (hit_group),
     .miss         (miss),
     .result_simd  (result_simd),
     .cache_mask   (cache_mask),
@@ -178,6 +181,7 @@ module csu_hub (
     .axr_rresp    (axr_rresp),
     .axr_rlast    (axr_rlast),
     .fill_load    (fill_load),
+    .fill_load_group (fill_load_group),
     .commit_error (commit_error),
     .commit_mask  (commit_mask),
     .fill_write   (fill_write),
@@ -199,8 +203,10 @@ module csu_hub (
       .start         (lookup && hd_simd == 2'(s)),
       .start_wave    (hd_wave),
       .load_cache    (hit[s]),
+      .load_group    (hit_group[s]),
       .cache_mask    (cache_mask),
       .load_fill     (fill_load[s]),
+      .fill_group    (fill_load_group[s]),
       .fill_mask     (commit_mask),
       .fill_error    (commit_error),
       .credit_return (credit_return[s]),

@@ -12,6 +12,7 @@ module csu_mask_cache (
 
   // Result, cycle 2
   output logic [3:0]   hit,
+  output logic [3:0][15:0] hit_group,
   output logic         miss,
   output logic [1:0]   result_simd,
   output logic [255:0] cache_mask,
@@ -81,6 +82,20 @@ module csu_mask_cache (
         hit[s] <= lookup && valid[lookup_index] && lookup_simd == 2'(s);
       end
       miss <= lookup & ~valid[lookup_index];
+    end
+  end
+
+  // One copy of each hit for every 16 mask bits, so that the load select
+  // of the scheduler's 256-bit mask has no high-fanout net after the SRAM.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_group <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < 16; g++) begin
+          hit_group[s][g] <= lookup && valid[lookup_index] && lookup_simd == 2'(s);
+        end
+      end
     end
   end
 

@@ -21,12 +21,12 @@ module csu_reset_sync (
 
   // Test bypass as fixed cells, so that synthesis cannot fold the raw reset
   // into a term that stays live in functional mode.
-  INVx1_ASAP7_75t_R u_mode_inv (
+  INVx1_ASAP7_75t_L u_mode_inv (
     .A (test_mode),
     .Y (functional_mode)
   );
 
-  AO22x1_ASAP7_75t_R u_bypass (
+  AO22x1_ASAP7_75t_L u_bypass (
     .A1 (test_mode),
     .A2 (rst_in_n),
     .B1 (functional_mode),

@@ -11,8 +11,10 @@ module csu_sched
   input  logic         start,
   input  logic [3:0]   start_wave,
   input  logic         load_cache,
+  input  logic [15:0]  load_group,
   input  logic [255:0] cache_mask,
   input  logic         load_fill,
+  input  logic [15:0]  fill_group,
   input  logic [255:0] fill_mask,
   input  logic         fill_error,
   input  logic         credit_return,
@@ -137,13 +139,17 @@ module csu_sched
   // group is found from the next mask whenever the mask is written, and the
   // first bit of that group is found in the half 0 cycle. The pick is cleared
   // in the half 1 cycle from registered one-hot vectors.
+  // load_group and fill_group hold sixteen copies of load_cache and
+  // load_fill, one per group of 16 bits
   always_comb begin
-    if (load_cache) begin
-      live_next = cache_mask;
-    end else if (load_fill) begin
-      live_next = fill_mask;
-    end else begin
-      live_next = live & ~clear;
+    for (int g = 0; g < 16; g++) begin
+      if (load_group[g]) begin
+        live_next[16*g +: 16] = cache_mask[16*g +: 16];
+      end else if (fill_group[g]) begin
+        live_next[16*g +: 16] = fill_mask[16*g +: 16];
+      end else begin
+        live_next[16*g +: 16] = live[16*g +: 16] & ~clear[16*g +: 16];
+      end
     end
   end
 
