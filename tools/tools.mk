@@ -78,3 +78,13 @@ equiv: $(EQUIV_NETLIST)
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck exit $$status on $(EQUIV_NETLIST)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# sim_rtl and sim_gate take the top module and a file list. Netlists run from
+# X with the cells' timing blocks off.
+SIM           ?= poppy
+SIM_THREADS   ?= 2
+sim_rtl        = $(SIM) sim --threads $(SIM_THREADS) --seed 1 --top $(1) -f $(2)
+sim_gate       = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify --top $(1) -f $(2)
