@@ -1,0 +1,223 @@
+# ============================================================================
+# checks.mk: project checks beyond the sign-off command
+# ============================================================================
+# Included after tools/tools.mk and flow/flow.mk, whose simulator, layout
+# tool, BUILD and rtl_files it uses.
+
+CHECK_DIR      ?= $(BUILD)/checks
+CHECK_LEVELS   := csu_slice csu_packer csu_top
+CHECK_THREADS  ?= 2
+CHECK_PYTHON   ?= python3
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
+                    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SRAM_MODELS    := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv
+
+# Netlist and placed DEF of each level, the placed ones until routing names
+# its own
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/6_place.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/6_place.def)
+
+# Layout files are never prerequisites, so that a check does not start the
+# flow. A check whose file is missing fails here.
+require = @for file in $(1); do test -f $$file || { echo "check: no $$file"; exit 1; }; done
+
+.PHONY: checks check-xprop check-scan check-slvt check-channels flat-timing check-bad \
+        $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
+        check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS)) \
+        check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad
+
+checks: check-scan check-xprop check-slvt check-channels flat-timing
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
+check-xprop: check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS))
+check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit ships RVT models only. Each is copied for LVT and SLVT, the shared
+# primitives are kept once, and flops get a 10 ps clock-to-output, because
+# with zero-delay clock buffers a flop would otherwise take its neighbour's
+# new value.
+$(CHECK_DIR)/cells/asap7_cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/10ps'; \
+	  perl -0ne 'while (/^(primitive\s+(\w+).*?^endprimitive\n)/gms) { print $$1 unless $$seen{$$2}++ }' $^; \
+	  for flavour in R L SL; do \
+	    perl -0pe 's/^primitive.*?^endprimitive\n//gms; s/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g; \
+	               s/^\s*buf \((QN?), (int_fwire_IQN?)\);/\tbuf #(0.01) ($$1, $$2);/gm' $^; \
+	  done; } > $@.new
+	@test $$(grep -c '^module' $@.new) -gt 600 || { echo "cell models: too few modules in $@.new"; exit 1; }
+	mv -f $@.new $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The top's partitions are empty boxes here. Their chains are shifted
+# through their own netlists.
+scan_files_csu_top = $(call check_netlist,csu_slice) $(call check_netlist,csu_packer)
+scan_stubs_csu_top = --stub $(scan_files_csu_top)
+
+# Scan run: name, level, netlist, and a leading - where a failure is expected
+define scan_run
+	rm -rf $(CHECK_DIR)/scan_$(1) && mkdir -p $(CHECK_DIR)/scan_$(1)
+	$(CHECK_PYTHON) scripts/scan_shift.py prepare --level $(2) --netlist $(3) \
+	    --chains $(BUILD)/$(2)/scan_chains.tsv --cells $(CHECK_DIR)/cells/asap7_cells.v \
+	    --models $(SRAM_MODELS) $(scan_stubs_$(2)) --work $(CHECK_DIR)/scan_$(1)
+	$(4)$(call sim_gate,scan_tb,$(CHECK_DIR)/scan_$(1)/sources.f) $$(cat $(CHECK_DIR)/scan_$(1)/plusargs) \
+	    > $(CHECK_DIR)/scan_$(1)/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_$(1)/sim.log; exit 1; }
+	$(4)$(CHECK_PYTHON) scripts/scan_shift.py check --work $(CHECK_DIR)/scan_$(1) > $(CHECK_DIR)/scan_$(1)/result.txt; \
+	    status=$$?; cat $(CHECK_DIR)/scan_$(1)/result.txt; exit $$status
+endef
+
+define scan_rules
+check-scan-$(1): $(CHECK_DIR)/cells/asap7_cells.v
+	$$(call require,$(call check_netlist,$(1)) $(BUILD)/$(1)/scan_chains.tsv $(scan_files_$(1)))
+	$$(call scan_run,$(1),$(1),$(call check_netlist,$(1)))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# A slice netlist with chain 1 opened and chain 2 shortened must fail on
+# those two chains alone
+check-scan-bad: $(CHECK_DIR)/cells/asap7_cells.v
+	$(call require,$(call check_netlist,csu_slice) $(BUILD)/csu_slice/scan_chains.tsv)
+	$(CHECK_PYTHON) tests/checks/damage_scan.py --level csu_slice --netlist $(call check_netlist,csu_slice) \
+	    --output $(CHECK_DIR)/bad/csu_slice_damaged.v
+	$(call scan_run,bad,csu_slice,$(CHECK_DIR)/bad/csu_slice_damaged.v,-)
+	@grep -q '^FAIL  chain  1 ' $(CHECK_DIR)/scan_bad/result.txt && \
+	 grep -q '^FAIL  chain  2 ' $(CHECK_DIR)/scan_bad/result.txt && \
+	 grep -q '^2 passed, 2 failed' $(CHECK_DIR)/scan_bad/result.txt || \
+	 { echo "scan check: the damaged chains were not caught"; exit 1; }
+	@echo "scan check: damaged chains 1 and 2 caught"
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# The top's netlist links the partitions' own netlists. RTL runs with the
+# cell models too, for the cells that the RTL instantiates.
+xprop_links_csu_top = $(call check_netlist,csu_slice) $(call check_netlist,csu_packer)
+
+# Reset run: name, level, port file, sources, simulation macro, and a
+# leading - where a failure is expected. The simulator's exit status is left
+# to the log check, which also fails a run that did not finish.
+define xprop_run
+	rm -rf $(CHECK_DIR)/xprop_$(1) && mkdir -p $(CHECK_DIR)/xprop_$(1)
+	$(CHECK_PYTHON) scripts/xprop.py prepare --level $(2) --ports $(3) \
+	    --files $(CHECK_DIR)/cells/asap7_cells.v $(SRAM_MODELS) $(4) --work $(CHECK_DIR)/xprop_$(1)
+	-$(call $(5),xprop_tb,$(CHECK_DIR)/xprop_$(1)/sources.f) > $(CHECK_DIR)/xprop_$(1)/sim.log 2>&1
+	$(6)$(CHECK_PYTHON) scripts/xprop.py check --work $(CHECK_DIR)/xprop_$(1) --log $(CHECK_DIR)/xprop_$(1)/sim.log \
+	    > $(CHECK_DIR)/xprop_$(1)/result.txt; status=$$?; cat $(CHECK_DIR)/xprop_$(1)/result.txt; exit $$status
+endef
+
+check-xprop-rtl: $(CHECK_DIR)/cells/asap7_cells.v
+	$(call xprop_run,rtl,csu_top,rtl/csu_top.sv,$(call rtl_files,csu_top),sim_rtl)
+
+define xprop_rules
+check-xprop-$(1): $(CHECK_DIR)/cells/asap7_cells.v
+	$$(call require,$(call check_netlist,$(1)) $(xprop_links_$(1)))
+	$$(call xprop_run,$(1),$(1),$(call check_netlist,$(1)),$(call check_netlist,$(1)) $(xprop_links_$(1)),sim_gate)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call xprop_rules,$(level))))
+
+# The stop control without the reset of its busy flags must fail
+check-xprop-bad: $(CHECK_DIR)/cells/asap7_cells.v
+	tests/checks/drop_reset.sh $(CHECK_DIR)/bad/drop_reset
+	$(call xprop_run,bad,csu_top,$(CHECK_DIR)/bad/drop_reset/rtl/csu_top.sv,$(addprefix $(CHECK_DIR)/bad/drop_reset/,$(call rtl_files,csu_top)),sim_rtl,-)
+	@grep -q '^FAIL  seq_stop_ready' $(CHECK_DIR)/xprop_bad/result.txt || \
+	 { echo "reset check: the missing reset was not caught"; exit 1; }
+	@echo "reset check: missing reset caught"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+slvt_parts_csu_top = --part csu_slice=$(call check_def,csu_slice) --part csu_packer=$(call check_def,csu_packer)
+
+define slvt_rules
+check-slvt-$(1):
+	$$(call require,$(call check_def,$(1)))
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/slvt_share.py --level $(1) --input $(call check_def,$(1)) $(slvt_parts_$(1)) \
+	    > $(CHECK_DIR)/slvt_$(1).txt; status=$$$$?; cat $(CHECK_DIR)/slvt_$(1).txt; exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_rules,$(level))))
+
+check-slvt-bad:
+	! $(CHECK_PYTHON) scripts/slvt_share.py --level slvt_heavy --input tests/checks/slvt_heavy.v
+
+# ----------------------------------------------------------------------------
+# Channels and the M7 reservation
+# ----------------------------------------------------------------------------
+# Read from the top's placed DEF of the revision, or from its floorplan
+# before placement
+CHANNEL_DEF ?= $(firstword $(wildcard $(call layout_dir,csu_top)/6_place.def) $(call layout_dir,csu_top)/1_floorplan.def)
+
+check-channels:
+	$(call require,$(CHANNEL_DEF))
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/check_channels.py --def $(CHANNEL_DEF) --rev $(REV) --build $(BUILD) \
+	    > $(CHECK_DIR)/channels_$(REV).txt; status=$$?; cat $(CHECK_DIR)/channels_$(REV).txt; exit $$status
+
+check-channels-bad:
+	! $(CHECK_PYTHON) scripts/check_channels.py --def tests/checks/channels_bad.def --rev A \
+	    --lef tests/checks/channels_bad.lef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Each level's SPEF is estimated from its placed database until routing
+# writes extracted ones: then set FLAT_SPEF_<level> and FLAT_PARASITICS.
+FLAT_DIR        := $(CHECK_DIR)/flat
+FLAT_CORNERS    := SS FF
+FLAT_MODES      := func shift
+FLAT_PARASITICS ?= estimated from placement
+flat_spef        = $(or $(FLAT_SPEF_$(1)),$(FLAT_DIR)/$(1).estimated.spef)
+flat_runs        = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(corner)-$(mode)))
+
+.PHONY: $(addprefix flat-parasitics-,$(CHECK_LEVELS)) $(flat_runs)
+
+define flat_spef_rule
+flat-parasitics-$(1):
+	$$(call require,$(BUILD)/$(1)/6_place.odb)
+	@mkdir -p $(FLAT_DIR)/logs
+	$$(if $(FLAT_SPEF_$(1)),@echo "flat timing: $(1) takes $(FLAT_SPEF_$(1))",\
+	STEP=parasitics FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=A \
+	THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) DATABASE=$(abspath $(BUILD)/$(1)/6_place.odb) \
+	SPEF=$(abspath $(FLAT_DIR)/$(1).estimated.spef) $(PNR) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/logs/$(1).parasitics.log 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(1).parasitics.log; exit 1; })
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call flat_spef_rule,$(level))))
+
+define flat_run_rule
+flat-run-$(1)-$(2): $(addprefix flat-parasitics-,$(CHECK_LEVELS))
+	$$(call require,$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) $(call flat_spef,$(level))))
+	@rm -f $(FLAT_DIR)/$(1).$(2).summary
+	STEP=timing CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) \
+	NETLISTS="$(foreach level,$(CHECK_LEVELS),$(abspath $(call check_netlist,$(level))))" \
+	SDC=$(abspath constraints/csu_top.$(2).sdc) PARASITICS="$(FLAT_PARASITICS)" \
+	$(foreach level,$(CHECK_LEVELS),SPEF_$(level)=$(abspath $(call flat_spef,$(level)))) \
+	$(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$(1).$(2).log 2>&1 || \
+	{ tail -20 $(FLAT_DIR)/logs/$(1).$(2).log; exit 1; }
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_run_rule,$(corner),$(mode)))))
+
+FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner).$(mode).summary))
+
+# Fails on negative setup or hold slack anywhere, and on a missing figure
+flat-timing: $(flat_runs)
+	@awk 'FNR == 1 { file++ } \
+	      /^(corner|mode|wns_ps|tns_ps|whs_ps|ths_ps)/ { value[file, $$1] = $$2; seen[file] += 1 } \
+	      /^parasitics/ { sub(/^parasitics +/, ""); source = $$0 } \
+	      END { printf "%-7s %-6s %10s %12s %10s %12s\n", "corner", "mode", "wns_ps", "tns_ps", "whs_ps", "ths_ps"; \
+	            bad = 0; \
+	            for (run = 1; run <= file; run++) { \
+	              if (seen[run] != 6) { print "FAIL  incomplete summary"; bad = 1; continue } \
+	              printf "%-7s %-6s %10s %12s %10s %12s\n", value[run, "corner"], value[run, "mode"], \
+	                     value[run, "wns_ps"], value[run, "tns_ps"], value[run, "whs_ps"], value[run, "ths_ps"]; \
+	              if (value[run, "wns_ps"] < 0 || value[run, "whs_ps"] < 0) bad = 1 } \
+	            print "parasitics: " source; \
+	            if (bad) { print "FAIL  flat timing has negative slack"; exit 1 } \
+	            print "pass  flat timing met" }' $(FLAT_SUMMARIES) > $(FLAT_DIR)/flat_timing.txt; \
+	status=$$?; cat $(FLAT_DIR)/flat_timing.txt; exit $$status
