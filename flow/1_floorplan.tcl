@@ -34,10 +34,35 @@ proc instances_of {master} {
     return [lsort -dictionary $found]
 }
 
+# A slot may name its instance by pattern; the others take the remaining
+# instances in name order
 proc place_slots {master slots} {
     set names [instances_of $master]
     if {[llength $names] != [llength $slots]} {
         flow_fail "$master: [llength $names] instances for [llength $slots] slots"
+    }
+    set free $names
+    set chosen {}
+    foreach slot $slots {
+        set pattern [lindex $slot 3]
+        if {$pattern eq ""} {
+            lappend chosen ""
+            continue
+        }
+        set index [lsearch -glob [string map {\\ ""} $free] $pattern]
+        if {$index < 0} {
+            flow_fail "$master: no free instance matches $pattern"
+        }
+        lappend chosen [lindex $free $index]
+        set free [lreplace $free $index $index]
+    }
+    set names {}
+    foreach name $chosen {
+        if {$name eq ""} {
+            set name [lindex $free 0]
+            set free [lrange $free 1 end]
+        }
+        lappend names $name
     }
     foreach name $names slot $slots {
         lassign $slot x y orient

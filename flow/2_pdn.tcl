@@ -54,7 +54,28 @@ if {$level eq "csu_top"} {
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 }
 
+# The line buses cross the spine on M5, their pin layer. Temporary
+# obstructions over their ranges keep the spine's M5 straps out of the way,
+# and are removed once the grid is built so that the router can use them.
+set bus_keepouts {}
+if {$level eq "csu_top"} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set m5    [[ord::get_db_tech] findLayer $bus_layer]
+    set spine_bottom [expr {$slice_y + $slice_height}]
+    foreach west $slice_x {
+        set first [expr {$west + $line_bus_offset - 0.5}]
+        set last  [expr {$west + $line_bus_offset + 521 * $bus_pitch + 0.5}]
+        lappend bus_keepouts [odb::dbObstruction_create $block $m5 \
+            [expr {round($first * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+            [expr {round($last * $dbu)}] [expr {round($packer_y * $dbu)}]]
+    }
+}
+
 pdngen
+foreach keepout $bus_keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,66 @@ if {$level eq "csu_top"} {
     buffer_ports -inputs -outputs
 }
 
+# ----------------------------------------------------------------------------
+# Placement regions and pin-edge blockages
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Members are named without escapes, by a glob or, from a leading ^, by a
+# regular expression. Scan flops were rebuilt after the floorplan, so the
+# groups are made here.
+if {[info exists place_regions]} {
+    foreach entry $place_regions {
+        lassign $entry name pattern boxes
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        }
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            set plain [string map {\\ ""} [$inst getName]]
+            if {[string index $pattern 0] eq "^"} {
+                set hit [regexp $pattern $plain]
+            } else {
+                set hit [string match $pattern $plain]
+            }
+            if {$hit} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        if {$members == 0} {
+            flow_fail "placement region $name: no instance matches $pattern"
+        }
+        puts [format "region %-10s %6d instances in %d boxes" $name $members [llength $boxes]]
+    }
+}
+
+if {[info exists pin_edge_depth]} {
+    lassign $macro_halo halo_x halo_y
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y0  [expr {[$box yMin] / double($dbu)}]
+        set y1  [expr {[$box yMax] / double($dbu)}]
+        if {[$inst getOrient] eq "MY"} {
+            set x0 [expr {[$box xMax] / double($dbu) + $halo_x}]
+            set x1 [expr {$x0 + $pin_edge_depth}]
+        } else {
+            set x1 [expr {[$box xMin] / double($dbu) - $halo_x}]
+            set x0 [expr {$x1 - $pin_edge_depth}]
+        }
+        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------

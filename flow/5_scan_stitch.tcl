@@ -190,6 +190,17 @@ foreach spec $scan_chains {
             set eastward [expr {!$eastward}]
         }
 
+        # The chain starts at the end nearer its scan input pin
+        set index [lindex $indices $chain]
+        set pin_box [[lindex [[$block findBTerm scan_in\[$index\]] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        lassign [[lindex $order 0] getLocation] head_x head_y
+        lassign [[lindex $order end] getLocation] tail_x tail_y
+        if {abs($tail_x - $pin_x) + abs($tail_y - $pin_y) < abs($head_x - $pin_x) + abs($head_y - $pin_y)} {
+            set order [lreverse $order]
+        }
+
         # A synchronizer's first stage moves away from the chain's end
         set tail [expr {[llength $order] - 1}]
         while {$tail >= 0 && [string match $sync_first_stage [[lindex $order $tail] getName]]} {
@@ -202,7 +213,6 @@ foreach spec $scan_chains {
         set order [lreplace $order $tail $tail]
         lappend order $moved
 
-        set index [lindex $indices $chain]
         set previous [port_net scan_in\[$index\]]
         foreach inst $order {
             set scan_input [$inst findITerm SI]

@@ -12,8 +12,10 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
+# Long nets are cut into 60 um pieces, so that a partition's output pin
+# drives the first piece only and its timing view stays valid
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 60
 detailed_placement
 improve_placement
 

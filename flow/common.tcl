@@ -26,7 +26,8 @@ proc flow_fail {message} {
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# LVT logic, with the RVT sequential library for the instantiated ICG
+# LVT logic, with the RVT cells that the RTL instantiates: the clock gate
+# and the test bypass of the reset synchronizers
 proc cell_libraries {corner} {
     set dates [dict create AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120]
     set files {}
@@ -34,6 +35,9 @@ proc cell_libraries {corner} {
         lappend files $::lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_[dict get $dates $group].lib.gz
     }
     lappend files $::lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach group {AO INVBUF} {
+        lappend files $::lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_[dict get $dates $group].lib.gz
+    }
     lappend files $::lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     return $files
 }
@@ -175,6 +179,25 @@ proc check_macros {} {
     return [llength $boxes]
 }
 
+# The unconstrained list also holds ends that only a set_max_delay from an
+# unclocked port reaches, such as the first stage of a reset synchronizer
+proc timed_by_exception {pin} {
+    if {[string first / $pin] < 0} {
+        set object [get_ports -quiet $pin]
+    } else {
+        set object [get_pins -quiet $pin]
+    }
+    if {[llength $object] == 0} {
+        return 0
+    }
+    foreach path [find_timing_paths -to $object -path_delay max] {
+        if {[get_property $path slack] < 1e30} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Scan inputs count only once the chains are stitched
 proc check_endpoints {report {ignore {}}} {
     check_setup -verbose -unconstrained_endpoints > $report
@@ -183,6 +206,7 @@ proc check_endpoints {report {ignore {}}} {
     close $stream
     set open_ends {}
     set ignored 0
+    set excepted 0
     foreach line $lines {
         if {![regexp {^\s+(\S+)$} $line -> pin]} {
             continue
@@ -195,6 +219,8 @@ proc check_endpoints {report {ignore {}}} {
         }
         if {$skip} {
             incr ignored
+        } elseif {[timed_by_exception $pin]} {
+            incr excepted
         } else {
             lappend open_ends $pin
         }
@@ -203,8 +229,9 @@ proc check_endpoints {report {ignore {}}} {
         puts "FLOW FAIL: unconstrained endpoints: [lrange $open_ends 0 20]"
         flow_fail "[llength $open_ends] unconstrained endpoints, see $report"
     }
-    if {![llength $open_ends] && [regexp {There are (\d+) unconstrained} [join $lines] -> count] && $count > $ignored} {
+    if {![llength $open_ends] && [regexp {There are (\d+) unconstrained} [join $lines] -> count] && $count > $ignored + $excepted} {
         flow_fail "unconstrained endpoint report not understood, see $report"
     }
-    puts "unconstrained endpoints: none ($ignored left out as unstitched scan inputs or fixed ports)"
+    puts "unconstrained endpoints: none ($ignored left out as unstitched scan inputs or fixed ports,\
+        $excepted timed by a path exception alone)"
 }

@@ -8,90 +8,135 @@ BUILD          ?= build
 REV            ?= A
 LAYOUT_THREADS ?= 8
 
-LAYOUT_LEVELS := csu_slice csu_packer csu_top
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
+LAYOUT_LEVELS  := csu_slice csu_packer csu_top
+PARTITIONS     := csu_slice csu_packer
 CHECK_FLOORPLAN ?= python3 scripts/check_floorplan.py
+IMAGE_TOOL     ?= openroad -no_init -exit
 
 layout_dir    = $(BUILD)/$(1)$(if $(filter csu_top,$(1)),$(if $(filter-out A,$(REV)),/rev$(REV)))
 netlist_of    = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 sdc_of        = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 
-# Stage runner: level, stage
+# The top reads the partitions' abstracts and timing views at every stage
+PARTITION_VIEWS := $(foreach part,$(PARTITIONS),\
+    $(BUILD)/$(part)/view/$(part).lef $(BUILD)/$(part)/view/$(part).SS.lib $(BUILD)/$(part)/view/$(part).FF.lib)
+
+# Files that every stage of a level reads
+level_inputs  = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/settings/$(1).tcl \
+                $(call sdc_of,$(1)) $(if $(filter csu_top,$(1)),$(PARTITION_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A result depends only on its stamp, which holds the hashes of its inputs,
+# the tool version, the thread count and, at the top, the revision. The stamp is
+# rewritten only when that text changes, so a touched but unchanged input
+# redoes nothing, and a changed one redoes every stage behind it.
+.PHONY: FORCE
+FORCE:
+
+# Stamp rule: stamp file, input files
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -f $$$$file || { echo "layout: missing input $$$$file"; exit 1; }; done
+	@{ $(PNR) -version; echo "threads $(LAYOUT_THREADS)$(if $(findstring csu_top,$(1)), rev $(REV))"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# Stage runner: level, stage script, corner of a timing view
 define run_stage
 	@mkdir -p $(call layout_dir,$(1))/logs
 	cd $(call layout_dir,$(1)) && \
 	FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=$(REV) THREADS=$(LAYOUT_THREADS) \
 	OUT=$(abspath $(call layout_dir,$(1))) NETLIST=$(abspath $(call netlist_of,$(1))) \
-	SDC=$(abspath $(call sdc_of,$(1))) \
+	SDC=$(abspath $(call sdc_of,$(1))) $(if $(3),CORNER=$(3)) \
 	/usr/bin/time -f "elapsed %e s, peak %M kB" \
-	$(PNR) $(abspath $(FLOW_DIR))/$(2).tcl > logs/$(2).log 2>&1 || \
-	{ tail -20 logs/$(2).log; exit 1; }
-	@tail -1 $(call layout_dir,$(1))/logs/$(2).log
+	$(PNR) $(abspath $(FLOW_DIR))/$(2).tcl > logs/$(2)$(if $(3),_$(3)).log 2>&1 || \
+	{ tail -20 logs/$(2)$(if $(3),_$(3)).log; exit 1; }
+	@grep -h "^FLOW\|^floorplan \|^power grid \|^scan \|^worst slack\|^wns_ps\|^abstract \|^timing view " \
+	    $(call layout_dir,$(1))/logs/$(2)$(if $(3),_$(3)).log || true
+	@tail -1 $(call layout_dir,$(1))/logs/$(2)$(if $(3),_$(3)).log
 endef
 
 # ----------------------------------------------------------------------------
 # Stages of each level
 # ----------------------------------------------------------------------------
+# Level, inputs of the floorplan beyond the netlist
 define level_rules
-$(call layout_dir,$(1))/1_floorplan.odb: $(call netlist_of,$(1)) $(call sdc_of,$(1)) \
-        $(FLOW_DIR)/1_floorplan.tcl $(FLOW_DIR)/common.tcl \
-        $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/settings/$(1).tcl $(2)
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/1_floorplan.sha256,\
+    $(call netlist_of,$(1)) $(FLOW_DIR)/1_floorplan.tcl $(call level_inputs,$(1)) $(2)))
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/2_pdn.sha256,\
+    $(call layout_dir,$(1))/1_floorplan.odb $(FLOW_DIR)/2_pdn.tcl $(call level_inputs,$(1))))
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/3_scan_swap.sha256,\
+    $(call layout_dir,$(1))/2_pdn.odb $(FLOW_DIR)/3_scan_swap.tcl $(call level_inputs,$(1))))
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/4_global_place.sha256,\
+    $(call layout_dir,$(1))/3_scan_swap.odb $(FLOW_DIR)/4_global_place.tcl $(call level_inputs,$(1))))
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/5_scan_stitch.sha256,\
+    $(call layout_dir,$(1))/4_global_place.odb $(FLOW_DIR)/5_scan_stitch.tcl $(call level_inputs,$(1))))
+$$(eval $$(call content_stamp,$(call layout_dir,$(1))/stamps/6_place.sha256,\
+    $(call layout_dir,$(1))/5_scan_stitch.odb $(FLOW_DIR)/6_place.tcl $(call level_inputs,$(1))))
+
+$(call layout_dir,$(1))/1_floorplan.odb: $(call layout_dir,$(1))/stamps/1_floorplan.sha256
 	$$(call run_stage,$(1),1_floorplan)
-$(call layout_dir,$(1))/2_pdn.odb: $(call layout_dir,$(1))/1_floorplan.odb $(FLOW_DIR)/2_pdn.tcl
+$(call layout_dir,$(1))/2_pdn.odb: $(call layout_dir,$(1))/stamps/2_pdn.sha256
 	$$(call run_stage,$(1),2_pdn)
-$(call layout_dir,$(1))/3_scan_swap.odb: $(call layout_dir,$(1))/2_pdn.odb $(FLOW_DIR)/3_scan_swap.tcl
+$(call layout_dir,$(1))/3_scan_swap.odb: $(call layout_dir,$(1))/stamps/3_scan_swap.sha256
 	$$(call run_stage,$(1),3_scan_swap)
-$(call layout_dir,$(1))/4_global_place.odb: $(call layout_dir,$(1))/3_scan_swap.odb $(FLOW_DIR)/4_global_place.tcl
+$(call layout_dir,$(1))/4_global_place.odb: $(call layout_dir,$(1))/stamps/4_global_place.sha256
 	$$(call run_stage,$(1),4_global_place)
-$(call layout_dir,$(1))/5_scan_stitch.odb: $(call layout_dir,$(1))/4_global_place.odb $(FLOW_DIR)/5_scan_stitch.tcl
+$(call layout_dir,$(1))/5_scan_stitch.odb: $(call layout_dir,$(1))/stamps/5_scan_stitch.sha256
 	$$(call run_stage,$(1),5_scan_stitch)
-$(call layout_dir,$(1))/6_place.odb: $(call layout_dir,$(1))/5_scan_stitch.odb $(FLOW_DIR)/6_place.tcl
+$(call layout_dir,$(1))/6_place.odb: $(call layout_dir,$(1))/stamps/6_place.sha256
 	$$(call run_stage,$(1),6_place)
+$(call layout_dir,$(1))/6_place.def: $(call layout_dir,$(1))/6_place.odb
 
 .PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1)
 floorplan-$(1): $(call layout_dir,$(1))/1_floorplan.odb
 place-$(1): $(call layout_dir,$(1))/6_place.odb
 check-floorplan-$(1): $(call layout_dir,$(1))/6_place.odb
 	$(CHECK_FLOORPLAN) --level $(1) --rev $(REV) --def $(call layout_dir,$(1))/6_place.def \
-	    --settings $(FLOW_DIR)/settings --build $(BUILD)
+	    --floorplan-def $(call layout_dir,$(1))/1_floorplan.def --settings $(FLOW_DIR)/settings --build $(BUILD)
 endef
-
-# The top places the partitions from abstracts of their placed databases
-PARTITION_VIEWS := $(foreach part,csu_slice csu_packer,\
-    $(BUILD)/$(part)/view/$(part).lef $(BUILD)/$(part)/view/$(part).SS.lib $(BUILD)/$(part)/view/$(part).FF.lib)
 
 $(eval $(call level_rules,csu_slice,))
 $(eval $(call level_rules,csu_packer,))
-$(eval $(call level_rules,csu_top,$(PARTITION_VIEWS) $(if $(filter-out A,$(REV)),$(BUILD)/csu_top/1_floorplan.odb)))
+$(eval $(call level_rules,csu_top,$(if $(filter-out A,$(REV)),$(BUILD)/csu_top/pins.tsv)))
+
+$(BUILD)/csu_top/pins.tsv: $(BUILD)/csu_top/1_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Partition views: abstract LEF, then one timing view per corner and session
 # ----------------------------------------------------------------------------
 define view_rules
-$(BUILD)/$(1)/view/$(1).lef: $(BUILD)/$(1)/6_place.odb $(FLOW_DIR)/abstract.tcl
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/view.sha256,\
+    $(BUILD)/$(1)/6_place.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_view.tcl $(call level_inputs,$(1))))
+
+$(BUILD)/$(1)/view/$(1).lef: $(BUILD)/$(1)/stamps/view.sha256
 	$$(call run_stage,$(1),abstract)
 $(BUILD)/$(1)/view/$(1).SS.lib: $(BUILD)/$(1)/view/$(1).lef
-	@mkdir -p $(BUILD)/$(1)/logs
-	cd $(BUILD)/$(1) && FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) \
-	THREADS=$(LAYOUT_THREADS) OUT=$(abspath $(BUILD)/$(1)) SDC=$(abspath $(call sdc_of,$(1))) CORNER=SS \
-	$(PNR) $(abspath $(FLOW_DIR))/timing_view.tcl > logs/view_SS.log 2>&1 || { tail -20 logs/view_SS.log; exit 1; }
+	$$(call run_stage,$(1),timing_view,SS)
 $(BUILD)/$(1)/view/$(1).FF.lib: $(BUILD)/$(1)/view/$(1).lef
-	@mkdir -p $(BUILD)/$(1)/logs
-	cd $(BUILD)/$(1) && FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) \
-	THREADS=$(LAYOUT_THREADS) OUT=$(abspath $(BUILD)/$(1)) SDC=$(abspath $(call sdc_of,$(1))) CORNER=FF \
-	$(PNR) $(abspath $(FLOW_DIR))/timing_view.tcl > logs/view_FF.log 2>&1 || { tail -20 logs/view_FF.log; exit 1; }
+	$$(call run_stage,$(1),timing_view,FF)
 endef
-$(eval $(call view_rules,csu_slice))
-$(eval $(call view_rules,csu_packer))
+$(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part))))
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 LAYOUT_IMAGES := $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level)_placed.png)
 
-doc/images/%_placed.png: $(BUILD)/%/6_place.odb $(FLOW_DIR)/image.tcl
-	cd $(BUILD)/$* && LEVEL=$* BUILD=$(abspath $(BUILD)) OUT=$(abspath $(BUILD)/$*) IMAGE=$(abspath $@) \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(abspath $(FLOW_DIR))/image.tcl > logs/image.log 2>&1
+define image_rule
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/image.sha256,\
+    $(BUILD)/$(1)/6_place.def $(FLOW_DIR)/image.tcl $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/view/csu_slice.lef $(BUILD)/csu_packer/view/csu_packer.lef)))
+
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/stamps/image.sha256
+	cd $(BUILD)/$(1) && LEVEL=$(1) BUILD=$(abspath $(BUILD)) OUT=$(abspath $(BUILD)/$(1)) IMAGE=$(abspath $$@) \
+	QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(abspath $(FLOW_DIR))/image.tcl > logs/image.log 2>&1 || \
+	{ tail -20 logs/image.log; exit 1; }
+	@test -s $$@ || { echo "layout: no picture written to $$@"; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call image_rule,$(level))))
 
 # ----------------------------------------------------------------------------
 # Entry points

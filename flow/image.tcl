@@ -16,13 +16,22 @@ if {$level eq "csu_top"} {
 }
 read_def $env(OUT)/6_place.def
 
-# Cells and macros; supply nets would cover the cells at this scale
+# Cell density, macros and partitions. Single cells, wires and supply
+# straps would cover one another at this scale.
 proc draw_image {} {
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Blockages/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Heat Maps/Placement Density" visible true
-    set width [expr {$::level eq "csu_top" ? 1600 : 640}]
+    set grid [expr {$::level eq "csu_top" ? 6 : 2}]
+    gui::set_heatmap Placement GridX $grid
+    gui::set_heatmap Placement GridY $grid
+    gui::set_heatmap Placement rebuild
+    set width [dict get {csu_slice 560 csu_packer 1000 csu_top 900} $::level]
     save_image -width $width $::env(IMAGE)
 }
 gui::show draw_image false

@@ -20,7 +20,10 @@ TOP_LAYER = {"csu_slice": "M6", "csu_packer": "M6", "csu_top": "M7"}
 CHANNEL_LIMIT = {"A": 15.0, "B": 10.0}
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MXR90", "FW": "MYR90"}
 TAP_MASTERS = ("TAPCELL",)
-BUFFERS = ("BUF", "HB")
+SRAMS = ("fakeram7_64x256", "fakeram_256x128")
+START_TOLERANCE = 5.0
+PLACED_CEILING = 70.0
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 
 
 # ----------------------------------------------------------------------------
@@ -102,6 +105,16 @@ def read_def(path):
         name = item.split()[1]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
 
+    design["straps"] = []
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    if special:
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)",
+                special.group(1)):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            design["straps"].append((layer, int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu))
+
     design["blockages"] = []
     blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
     if blockages:
@@ -143,29 +156,42 @@ def check_outline(result, tcl, design, level):
                  f"{x1 - x0:.3f} x {y1 - y0:.3f} um against {width:.3f} x {height:.3f}")
 
 
-def check_utilization(result, tcl, design, sizes, boxes, level):
-    x0, y0, x1, y1 = design["die"]
-    margin = float(tcl.eval("set core_margin"))
-    core = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
-    macro_area = sum((box[3] - box[1]) * (box[4] - box[2]) for box in boxes.values())
-    cell_area = 0.0
-    missing = set()
+def cell_area(design, sizes, boxes, missing):
+    area = 0.0
     for name, (master, *_rest) in design["components"].items():
-        if name in boxes:
+        if name in boxes or master.startswith(TAP_MASTERS):
             continue
         if master not in sizes:
             missing.add(master)
             continue
-        cell_area += sizes[master][0] * sizes[master][1]
+        area += sizes[master][0] * sizes[master][1]
+    return area
+
+
+# Utilization is the standard-cell area over the die less its SRAMs and
+# their halos. The start, on the synthesized netlist, is held to the target;
+# the placed design, with scan flops and repairs, to a ceiling for routing.
+def check_utilization(result, tcl, design, start, sizes, boxes, level):
+    x0, y0, x1, y1 = design["die"]
+    halo_x, halo_y = (float(value) for value in tcl_list(tcl, tcl.eval("set macro_halo")))
+    free = (x1 - x0) * (y1 - y0)
+    for box in boxes.values():
+        if box[0] in SRAMS:
+            free -= (box[3] - box[1] + 2 * halo_x) * (box[4] - box[2] + 2 * halo_y)
+        else:
+            free -= (box[3] - box[1]) * (box[4] - box[2])
+    missing = set()
+    placed = 100.0 * cell_area(design, sizes, boxes, missing) / free
+    starting = 100.0 * cell_area(start, sizes, macro_boxes(start, sizes), missing) / free
     result.check("lef", not missing, f"masters without a LEF size: {sorted(missing)[:5]}" if missing else "every master sized")
-    utilization = 100.0 * cell_area / (core - macro_area)
     if int(tcl.eval("info exists target_util")):
         target = float(tcl.eval("set target_util"))
-        low, high = target - 8.0, target + 15.0
+        result.check("starting utilization", abs(starting - target) <= START_TOLERANCE,
+                     f"{starting:.1f}% at the floorplan, target {target:.0f} +/- {START_TOLERANCE:.0f}%")
     else:
-        low, high = 0.0, 70.0
-    result.check("utilization", low <= utilization <= high,
-                 f"{utilization:.1f}% of the free core, allowed {low:.0f} to {high:.0f}%")
+        result.passes.append(f"starting utilization: {starting:.1f}% at the floorplan, no target for {level}")
+    result.check("placed utilization", placed <= PLACED_CEILING,
+                 f"{placed:.1f}% after placement, ceiling {PLACED_CEILING:.0f}%")
 
 
 def check_macros(result, tcl, design, boxes, level):
@@ -175,8 +201,20 @@ def check_macros(result, tcl, design, boxes, level):
         names = sorted((name for name, box in boxes.items() if box[0] == master), key=natural)
         entries = [tcl_list(tcl, slot) for slot in tcl_list(tcl, listed)]
         result.check("macro count", len(names) == len(entries), f"{len(names)} {master} for {len(entries)} slots")
-        for name, entry in zip(names, entries):
-            slots.append((name, float(entry[0]), float(entry[1]), entry[2]))
+        free = list(names)
+        chosen = {}
+        for index, entry in enumerate(entries):
+            if len(entry) > 3:
+                match = [name for name in free if fnmatch.fnmatchcase(name.replace("\\", ""), entry[3])]
+                if not match:
+                    result.failures.append(f"macro slot {index}: no {master} matches {entry[3]}")
+                    continue
+                chosen[index] = match[0]
+                free.remove(match[0])
+        for index, entry in enumerate(entries):
+            name = chosen.get(index) or (free.pop(0) if len(entry) <= 3 and free else None)
+            if name:
+                slots.append((name, float(entry[0]), float(entry[1]), entry[2]))
     if level == "csu_top":
         pairs = tcl_list(tcl, tcl.eval("set partition_slots"))
         for master, listed in zip(pairs[0::2], pairs[1::2]):
@@ -207,6 +245,28 @@ def check_keepouts(result, tcl, design, sizes, boxes):
                 break
     result.check("keep-outs", not intruders,
                  f"{len(intruders)} cells within {halo_x} x {halo_y} um of a macro {intruders[:5]}")
+
+
+def check_regions(result, tcl, design, sizes):
+    if not int(tcl.eval("info exists place_regions")):
+        return
+    for region in tcl_list(tcl, tcl.eval("set place_regions")):
+        name, pattern, boxes = tcl_list(tcl, region)
+        boxes = [[float(value) for value in tcl_list(tcl, box)] for box in tcl_list(tcl, boxes)]
+        members = 0
+        outside = []
+        for inst, (master, x, y, orient, status) in design["components"].items():
+            plain = inst.replace("\\", "")
+            hit = re.search(pattern, plain) if pattern.startswith("^") else fnmatch.fnmatchcase(plain, pattern)
+            if not hit:
+                continue
+            members += 1
+            width, height, _ = sizes.get(master, (0.0, 0.0, ""))
+            if x is None or not any(box[0] - 0.001 <= x and x + width <= box[2] + 0.001 and
+                                    box[1] - 0.001 <= y and y + height <= box[3] + 0.001 for box in boxes):
+                outside.append(inst)
+        result.check(f"region {name}", members and not outside,
+                     f"{members} cells, {len(outside)} outside the region {outside[:3]}")
 
 
 def natural(name):
@@ -298,8 +358,8 @@ def check_scan(result, tcl, design, sizes):
             elif pin in ("QN", "Y"):
                 output_net[inst] = net
 
-    # Repair may put buffers on any link of a chain, so links are followed
-    # through buffers
+    # Repair may put buffers or inverter pairs on any link of a chain, so
+    # links are followed through both
     def scan_loads(net, depth=0):
         found = []
         for inst, pin in nets.get(net, []):
@@ -307,7 +367,7 @@ def check_scan(result, tcl, design, sizes):
                 continue
             if pin == "SI":
                 found.append(inst)
-            elif pin == "A" and components[inst][0].startswith(BUFFERS) and depth < 64:
+            elif pin == "A" and components[inst][0].startswith(REPEATERS) and depth < 64:
                 found += scan_loads(output_net.get(inst), depth + 1)
         return found
 
@@ -315,7 +375,7 @@ def check_scan(result, tcl, design, sizes):
         for inst, pin in nets.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if inst != "PIN" and pin == "A" and components.get(inst, ("",))[0].startswith(BUFFERS) and depth < 64:
+            if inst != "PIN" and pin == "A" and components.get(inst, ("",))[0].startswith(REPEATERS) and depth < 64:
                 if reaches_port(output_net.get(inst), port, depth + 1):
                     return True
         return False
@@ -384,6 +444,17 @@ def check_partitions(result, tcl, design, boxes, rev):
         result.check("east channel", east <= limit, f"{east:.3f} um east of the last partition, limit {limit}")
     offset = float(tcl.eval("set line_bus_offset"))
     span = float(tcl.eval("set bus_pitch")) * 521
+
+    # Line buses cross the spine on their pin layer, so no strap of that
+    # layer may stand in their ranges there
+    layer = tcl.eval("set bus_layer")
+    spine = (max(box[4] for box in slices), packer[0][2])
+    ranges = [(box[1] + offset, box[1] + offset + span) for box in slices]
+    blocking = [strap for strap in design["straps"] if strap[0] == layer
+                and max(strap[2], strap[4]) > spine[0] and min(strap[2], strap[4]) < spine[1]
+                and any(low <= strap[1] <= high for low, high in ranges)]
+    result.check("spine straps", design["straps"] and not blocking,
+                 f"{len(blocking)} {layer} straps inside the line bus ranges in the spine")
     cover = [min(packer[0][3], box[1] + offset + span) - max(packer[0][1], box[1] + offset) for box in slices]
     result.check("bus cover", all(abs(c - span) < 0.01 for c in cover),
                  f"packer covers {', '.join(f'{c:.1f}' for c in cover)} um of each {span:.1f} um line bus")
@@ -397,6 +468,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
     parser.add_argument("--rev", default="A")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", dest="floorplan_def", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--build", default="build")
     args = parser.parse_args()
@@ -410,11 +482,13 @@ def main():
             lefs += [os.path.join(args.build, part, "view", part + ".lef") for part in ("csu_slice", "csu_packer")]
         sizes = read_lef_sizes(lefs)
         design = read_def(args.def_file)
+        start = read_def(args.floorplan_def)
         boxes = macro_boxes(design, sizes)
         check_outline(result, tcl, design, args.level)
-        check_utilization(result, tcl, design, sizes, boxes, args.level)
+        check_utilization(result, tcl, design, start, sizes, boxes, args.level)
         check_macros(result, tcl, design, boxes, args.level)
         check_keepouts(result, tcl, design, sizes, boxes)
+        check_regions(result, tcl, design, sizes)
         check_pins(result, tcl, design, args.level, args.rev)
         check_scan(result, tcl, design, sizes)
         check_layers(result, tcl, design, args.level, args.rev)

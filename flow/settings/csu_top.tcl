@@ -55,7 +55,8 @@ lappend pin_regions \
     [list {seq_*}                                          top    8.0    100.0] \
     [list {axw_*}                                          left   [expr {$packer_y + 0.5}] [expr {$packer_y + $packer_height - 0.5}]] \
     [list {axr_*}                                          left   8.0    130.0] \
-    [list {ring_* scan_* test_mode}                        right  8.0    187.0]
+    [list {ring_*}                                         right  104.0  196.0] \
+    [list {scan_* test_mode}                               right  8.0    96.0]
 set pin_layers_hor    {M4 M6}
 set pin_layers_ver    {M3 M5}
 
@@ -73,12 +74,13 @@ set grid_pin_layer    M9
 # ----------------------------------------------------------------------------
 set place_density     0.55
 
-# AXI fields that the interface fixes, and the upper bits of awlen, since a
-# burst has at most 16 beats. They come from tie cells inside the packer,
-# whose timing view carries no arc for them, so the top sees them as
+# AXI fields that the interface fixes, the upper bits of awlen, since a
+# burst has at most 16 beats, and the low six bits of awaddr, since bursts
+# start on a line. Those that the packer drives come from its tie cells,
+# and its timing view carries no arc for them, so the top sees them as
 # untimed ends.
 set constant_ports    {axw_awid* axw_awsize* axw_awburst* axw_awcache* axw_awprot*
-                       {axw_awlen\[[4-7]\]}
+                       {axw_awlen\[[4-7]\]} {axw_awaddr\[[0-5]\]}
                        axr_arid* axr_arlen* axr_arsize* axr_arburst* axr_arcache* axr_arprot*}
 set scan_chains       {{clk 20 21} {ring_clk 22}}
 

@@ -8,7 +8,10 @@
 # Outline
 # ----------------------------------------------------------------------------
 set grid_pitch        0.576
-set die_height        195.264
+
+# South strip, slices, spine, packer and a north strip of 4.896 um, which
+# brings the height onto the grid
+set die_height        234.432
 set die_width_A       580.032
 set die_width_B       533.376
 set port_strip        4.032
@@ -19,13 +22,15 @@ set port_strip        4.032
 set slice_width       100.224
 set slice_height      125.280
 set packer_width      384.768
-set packer_height     51.840
+# The packer is taller than the specification's 57.24 um: at that height
+# its buses cannot cross the SRAM block, and placement does not route
+set packer_height     90.720
 
 # Lower-left corners at the top, in SIMD order from the west
 set slice_x           {104.256 212.544 320.832 429.120}
 set slice_y           4.032
 set packer_x          104.256
-set packer_y          139.392
+set packer_y          138.816
 
 # ----------------------------------------------------------------------------
 # Buses between levels

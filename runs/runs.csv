@@ -1,0 +1,18 @@
+run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+place_csu_slice_1,csu_slice,6_place,scratch synthesis of RTL ebc2bda,55.2,0.0,-8.1,119% peak; 4% of die over,not routed,5629.1,spec outline; met
+place_csu_slice_2,csu_slice,6_place,make synth-csu_slice (ebc2bda),68.5,0.0,-8.2,118% peak; 4% of die over,not routed,5633.3,RVT libraries read; 60 um wire cut; starting utilization 51.2% against 46%
+place_csu_packer_1,csu_packer,6_place,scratch synthesis of uncommitted RTL,-77.3,-9946.8,-7.3,911% peak; 71% of die over,not routed,7195.3,spec outline 57.24 um; SRAM pairs by bank; entry regions
+place_csu_packer_2,csu_packer,6_place,scratch synthesis of uncommitted RTL,-69.2,-15792.1,-7.3,933% peak; 72% of die over,not routed,7161.6,SRAM pairs by half; kept
+place_csu_packer_3,csu_packer,6_place,scratch synthesis of uncommitted RTL,-125.5,-58179.6,-7.3,1855% peak; 79% of die over,not routed,7365.7,bank registers held in the pin channels; dropped
+place_csu_packer_4,csu_packer,6_place,scratch synthesis of uncommitted RTL,-218.8,-118734.9,-7.3,1300% peak; 88% of die over,not routed,7570.2,west logic column for the AXI engine; dropped
+place_csu_packer_5,csu_packer,6_place,make synth-csu_packer (dd3c125),-65.4,-3528.0,-7.3,999% peak; 83% of die over,not routed,7014.7,spec height 57.24 um; port paths miss on distance
+place_csu_packer_6,csu_packer,6_place,make synth-csu_packer (dd3c125),-15.1,-549.0,-7.2,306% peak; 47% of die over,not routed,6918.9,height 74.52 um
+place_csu_packer_7,csu_packer,6_place,make synth-csu_packer (dd3c125),21.6,0.0,-7.4,120% peak; 22% of die over,not routed,7132.4,height 90.72 um; kept; die 234.432 um tall
+place_csu_top_1,csu_top,6_place,scratch synthesis of RTL dd3c125 with RVT libraries,-228.3,-3658.1,12.1,124% peak; 0% of die over,not routed,2446.2,scan ports in func mode; AXI -68.2 from unbuffered packer pins
+place_csu_top_2,csu_top,6_place,scratch synthesis of RTL dd3c125 with RVT libraries,-225.6,-3806.2,12.3,116% peak; 0% of die over,not routed,2462.3,60 um wire cut; AXI -65.4 inherited from the packer
+place_csu_top_3,csu_top,6_place,scratch synthesis of RTL dd3c125 with RVT libraries,-196.1,-1852.8,12.9,118% peak; 0% of die over,not routed,2499.8,packer 90.72 um; AXI met; -20.6 outside the scan ports
+place_csu_top_4,csu_top,6_place,scratch synthesis of RTL dd3c125 with RVT libraries,-189.7,-1904.3,12.9,121% peak; 0% of die over,not routed,2492.7,spine M5 straps clear of the line buses; only scan ports fail
+synth-s8,csu_slice,synthesis,RTL ebc2bda,14,0.0,-,-,-,7684.4,"25,205 cells (14,204 logic, 4 buffers, 10,957 flops, 37 clock gates, 2 SRAMs); LANES 8; slack is the synthesis estimate"
+synth-s16,csu_slice,synthesis,RTL ebc2bda LANES 16,3,0.0,-,-,-,7964.2,"27,062 cells (15,760 logic, 4 buffers, 11,257 flops, 38 clock gates, 2 SRAMs); slack is the synthesis estimate"
+synth-p1,csu_packer,synthesis,RTL uncommitted,2,0.0,-,-,-,11437.3,"27,953 cells (14,916 logic, 30 buffers, 12,967 flops, 34 clock gates, 4 SRAMs); equivalent to RTL; slack is the synthesis estimate"
+synth-t1,csu_top,synthesis,RTL 5d2fde4,2,0.0,-,-,-,4245.0,"10,199 cells (7,450 logic, 32 buffers, 2,693 flops, 15 clock gates, 2 SRAMs, 5 partitions); slack is the synthesis estimate"
