@@ -107,6 +107,13 @@ set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[22]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[22]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[22]}]
 
+# Scan ports carry chain data only in shift mode, whose own constraints time
+# them at 200 MHz. In this mode scan_in reaches no flop through a live arc
+# and scan_out only mirrors the last flop of a chain, which nothing outside
+# reads, so setup is not checked here. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
