@@ -16,3 +16,5 @@ synth-s8,csu_slice,synthesis,RTL ebc2bda,14,0.0,-,-,-,7684.4,"25,205 cells (14,2
 synth-s16,csu_slice,synthesis,RTL ebc2bda LANES 16,3,0.0,-,-,-,7964.2,"27,062 cells (15,760 logic, 4 buffers, 11,257 flops, 38 clock gates, 2 SRAMs); slack is the synthesis estimate"
 synth-p1,csu_packer,synthesis,RTL uncommitted,2,0.0,-,-,-,11437.3,"27,953 cells (14,916 logic, 30 buffers, 12,967 flops, 34 clock gates, 4 SRAMs); equivalent to RTL; slack is the synthesis estimate"
 synth-t1,csu_top,synthesis,RTL 5d2fde4,2,0.0,-,-,-,4245.0,"10,199 cells (7,450 logic, 32 buffers, 2,693 flops, 15 clock gates, 2 SRAMs, 5 partitions); slack is the synthesis estimate"
+route_csu_slice_1,csu_slice,10_finish,synthesis LANES 8,32.5,0.0,4.6,75 tracks over adjusted capacity; none over tracks,0,6045.8,"signoff timing,layout: port_buffers fails (ln_ready, rf_rd_valid); slack +34.5/+7.1 ps"
+route_csu_slice_2,csu_slice,10_finish,synthesis LANES 8,20.7,0.0,9.9,78 tracks over adjusted capacity; none over tracks,0,-,"inputs buffered, ICGx4, tree aim 40 ps; 20 scan enable pins still over 320 ps at SS; not signed off"

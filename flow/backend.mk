@@ -1,0 +1,122 @@
+# ============================================================================
+# backend.mk: clock tree, routing and hand-off views
+# ============================================================================
+# Included after flow.mk and tools.mk. A stage runs again only when the
+# content of its inputs changes: each has a stamp of their hashes, which is
+# rewritten only when these differ.
+
+BACKEND_THREADS ?= 6
+PDK_DIR         := $(FLOW_HOME)/platforms/asap7
+PDK_LIB_DIR     := $(PDK_DIR)/lib/NLDM
+CLOCK_SLEW_PS   ?= 60
+HANDOFF_CORNERS := SS TT FF
+
+BACKEND_SOURCES := $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/common.tcl \
+                   $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl
+
+# Stamp: target, files whose content counts
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ $(PNR) -version; echo "threads $(BACKEND_THREADS) rev $(REV)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# Stage runner: level, script, extra environment, log suffix
+define backend_stage
+	@mkdir -p $(call layout_dir,$(1))/logs
+	cd $(call layout_dir,$(1)) && \
+	FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=$(REV) \
+	THREADS=$(BACKEND_THREADS) OUT=$(abspath $(call layout_dir,$(1))) \
+	SDC=$(abspath $(call sdc_of,$(1))) $(3) \
+	/usr/bin/time -f "elapsed %e s, peak %M kB" \
+	$(PNR) $(abspath $(FLOW_DIR))/$(2).tcl > logs/$(2)$(4).log 2>&1 || \
+	{ tail -20 logs/$(2)$(4).log; exit 1; }
+	@tail -1 $(call layout_dir,$(1))/logs/$(2)$(4).log
+endef
+
+# The top reads the routed views of the partitions
+backend_views = $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,\
+    $(BUILD)/$(part)/10_finish.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(part)/10_finish.$(corner).lib)))
+
+backend_lefs = $(PDK_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PDK_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PDK_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PDK_DIR)/lef/fakeram7_64x256.lef $(PDK_DIR)/lef/fakeram_256x128.lef \
+               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.lef $(BUILD)/csu_packer/10_finish.lef)
+
+backend_gds  = $(PDK_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PDK_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.gds $(BUILD)/csu_packer/10_finish.gds)
+
+backend_libs = $(foreach group,AO_LVT_{corner}_nldm_211120.lib.gz INVBUF_LVT_{corner}_nldm_220122.lib.gz \
+                   OA_LVT_{corner}_nldm_211120.lib.gz SIMPLE_LVT_{corner}_nldm_211120.lib.gz \
+                   SEQ_LVT_{corner}_nldm_220123.lib SEQ_RVT_{corner}_nldm_220123.lib,\
+                   $(PDK_LIB_DIR)/asap7sc7p5t_$(group)) \
+               $(PDK_LIB_DIR)/fakeram7_64x256.lib $(PDK_LIB_DIR)/fakeram_256x128.lib \
+               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.{corner}.lib $(BUILD)/csu_packer/10_finish.{corner}.lib)
+
+# ----------------------------------------------------------------------------
+# Stages of each level
+# ----------------------------------------------------------------------------
+define backend_rules
+$(call layout_dir,$(1))/stamps/7_cts.sha256: FORCE $(call layout_dir,$(1))/6_place.odb $(call backend_views,$(1))
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/6_place.odb $(FLOW_DIR)/7_cts.tcl \
+	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)) $(call backend_views,$(1)))
+$(call layout_dir,$(1))/7_cts.odb: $(call layout_dir,$(1))/stamps/7_cts.sha256
+	$$(call backend_stage,$(1),7_cts)
+
+$(call layout_dir,$(1))/stamps/8_global_route.sha256: FORCE $(call layout_dir,$(1))/7_cts.odb
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/7_cts.odb $(FLOW_DIR)/8_global_route.tcl \
+	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
+$(call layout_dir,$(1))/8_global_route.odb: $(call layout_dir,$(1))/stamps/8_global_route.sha256
+	$$(call backend_stage,$(1),8_global_route)
+
+$(call layout_dir,$(1))/stamps/9_route.sha256: FORCE $(call layout_dir,$(1))/8_global_route.odb
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/8_global_route.odb $(FLOW_DIR)/9_route.tcl \
+	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
+$(call layout_dir,$(1))/9_route.odb: $(call layout_dir,$(1))/stamps/9_route.sha256
+	$$(call backend_stage,$(1),9_route)
+
+$(call layout_dir,$(1))/stamps/10_finish.sha256: FORCE $(call layout_dir,$(1))/9_route.odb
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/9_route.odb $(FLOW_DIR)/10_finish.tcl \
+	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
+$(call layout_dir,$(1))/10_finish.odb: $(call layout_dir,$(1))/stamps/10_finish.sha256
+	$$(call backend_stage,$(1),10_finish)
+
+$(call layout_dir,$(1))/10_finish.gds: $(call layout_dir,$(1))/10_finish.odb $(FLOW_DIR)/10_gds.py $(call backend_gds,$(1))
+	$(PYTHON) $(FLOW_DIR)/10_gds.py --def $(call layout_dir,$(1))/10_finish.def --top $(1) \
+	    --tech $(PDK_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(call backend_lefs,$(1))) \
+	    $(addprefix --gds ,$(call backend_gds,$(1))) --allow-empty 'fakeram.*' --out $$@
+
+$(call layout_dir,$(1))/clock_slew/summary.tsv: $(call layout_dir,$(1))/10_finish.odb scripts/check_clock_slew.py scripts/check_clock_slew.tcl
+	$(PYTHON) scripts/check_clock_slew.py --def $(call layout_dir,$(1))/10_finish.def \
+	    --spef $(call layout_dir,$(1))/10_finish.spef $(addprefix --lef ,$(call backend_lefs,$(1))) \
+	    $(addprefix --lib ,$(call backend_libs,$(1))) \
+	    $(foreach mode,func shift,--mode $(mode)=constraints/$(1).$(mode).sdc) \
+	    $(addprefix --corner ,$(HANDOFF_CORNERS)) --limit $(CLOCK_SLEW_PS) \
+	    --out $(call layout_dir,$(1))/clock_slew
+
+.PHONY: cts-$(1) global-route-$(1) route-$(1) finish-$(1) handoff-$(1) check-clock-slew-$(1)
+cts-$(1): $(call layout_dir,$(1))/7_cts.odb
+global-route-$(1): $(call layout_dir,$(1))/8_global_route.odb
+route-$(1): $(call layout_dir,$(1))/9_route.odb
+finish-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds
+handoff-$(1): finish-$(1) $(if $(filter csu_top,$(1)),,$(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/10_finish.$(corner).lib))
+check-clock-slew-$(1): $(call layout_dir,$(1))/clock_slew/summary.tsv
+endef
+
+# Timing views: level, corner
+define view_rules
+$(call layout_dir,$(1))/10_finish.$(2).lib: $(call layout_dir,$(1))/10_finish.odb $(FLOW_DIR)/10_view.tcl
+	$$(call backend_stage,$(1),10_view,CORNERS=$(2),_$(2))
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call backend_rules,$(level))))
+$(foreach level,csu_slice csu_packer,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+.PHONY: route handoff check-clock-slew
+route: $(addprefix route-,$(LAYOUT_LEVELS))
+handoff: $(addprefix handoff-,$(LAYOUT_LEVELS))
+check-clock-slew: $(addprefix check-clock-slew-,$(LAYOUT_LEVELS))

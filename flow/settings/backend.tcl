@@ -1,0 +1,86 @@
+# ============================================================================
+# backend.tcl: clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Repair sees setup and hold at both sign-off corners in one session; the
+# hand-off views are written one corner a session.
+set repair_corners    {SS FF}
+set view_corners      {SS TT FF}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A BUFx24 root loads the port past the clock slew limit at SS, and a
+# BUFx12f behind an ICGx2 does the same, so the tree may use the BUFx6f too
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_buffers       {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew      20
+set cts_max_slew      40
+set clock_gate_weak   {ICGx2_ASAP7_75t_R}
+set scan_enable_fanout  16
+set scan_enable_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
+set clock_gate_master ICGx4_ASAP7_75t_R
+set cts_apply_ndr     none
+
+# SRAM clock pins are taken off the register tree and fed, each through its
+# own buffer, from the tree net that reaches them this much before the
+# registers' mean arrival at SS. The inputs have setup slack to spare, and
+# this covers most of the SRAMs' 50 ps hold.
+set sram_clock_lead   25
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_reach  45.0
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
+# block alone, so hold is repaired to a margin.
+set setup_margin      10
+set hold_margin       6
+
+# Every partition input needs about 55 ps at SS against the mean arrival,
+# and each scan hop between leaf clusters about 10, so hold buffers reach
+# a fifth of the cells
+set hold_buffer_percent 30
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# M2 carries the rails and most pin access, so it gives up the most
+set layer_adjustments {
+    M2 0.40
+    M3 0.25
+    M4 0.20
+    M5 0.20
+    M6 0.20
+    M7 0.20
+}
+set route_setup_margin 5
+set max_route_wns      -20
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+set droute_end_iter   64
+# The RVT clock gates sit on rows of their own implant, which take the RVT
+# fill cells
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R  DECAPx1_ASAP7_75t_R
+    FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Layer map of the platform, and the cell layouts merged into the GDS. The
+# SRAMs have no layout in the PDK and stay empty cells.
+set layer_map         $platform/KLayout/asap7.lyt
+set cell_gds          [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+                            $platform/gds/asap7sc7p5t_28_R_220121a.gds]
