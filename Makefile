@@ -4,16 +4,18 @@
 
 LEVELS        := csu_slice csu_packer csu_top
 SIGNOFF       ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 PYTHON        ?= python3
 
-.PHONY: all ci test design early $(addprefix design-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: all test
 
 all: synth
 
 # Synthesis and equivalence (tools/), then floorplan, power grid and placement
 include tools/tools.mk
 include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -24,24 +26,43 @@ test:
 # ----------------------------------------------------------------------------
 # Sign-off checks before layout
 # ----------------------------------------------------------------------------
-# design: the lock, the design files and the testbench of each level.
-# early: each level's constraints on its synthesized netlist.
-design: $(addprefix design-,$(LEVELS))
+# function: the lock, the design files, the testbench, coverage and mutants.
+# early: each level's constraints, on the packer's placed layout and on the
+# other levels' synthesized netlists, the top with its partitions as boxes.
+function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-define signoff_level
-design-$(1):
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).design
-
-early-$(1): build/$(1)/synth/$(1).v
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml --early build/$(1)/synth/$(1).v
+define signoff_function
+function-$(1):
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(1).function
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call signoff_function,$(level))))
+
+early-csu_slice: build/csu_slice/synth/csu_slice.v
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice.toml --early $< --out build/signoff/csu_slice.early
+
+early-csu_packer: build/csu_packer/6_place.odb
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer.toml --early build/csu_packer/6_place.def --out build/signoff/csu_packer.early
+
+early-csu_top: build/csu_top/synth/csu_top.v
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml -D views=boxes --early $< --out build/signoff/csu_top.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The packer's flow stops after global placement, and its netlist there is
-# proved against the RTL.
-ci: test design early ci-place
-	$(MAKE) equiv EQUIV_NETLIST=build/csu_packer/4_global_place.v
+# scripts/ci.sh runs each step below and prints one line per step. The
+# packer is laid out through placement, its scan-stitched netlist is proved
+# against the RTL, and its layout is held to the floorplan and scan targets.
+.PHONY: ci cases function ci-layout equiv-ci check-floorplan-ci
+ci:
+	bash scripts/ci.sh
+
+cases:
+	$(PYTHON) model/gen_cases.py --check
+
+ci-layout: ci-place build/csu_packer/6_place.odb
+
+equiv-ci: build/csu_packer/6_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=build/csu_packer/6_place.v
+
+check-floorplan-ci: check-floorplan-csu_packer

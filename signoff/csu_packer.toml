@@ -8,13 +8,10 @@ design  = "designs/csu_packer.json"
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The placed database is build/csu_packer/6_place.def, as flow/flow.mk writes
-# it. The flow stops at placement so far, and the final GDS path is a
-# placeholder until the routing and merge stages name theirs.
 [files]
 synth = "build/csu_packer/synth/csu_packer.v"
-def   = "build/csu_packer/6_place.def"
-gds   = "build/csu_packer/csu_packer.gds"
+def   = "build/csu_packer/10_finish.def"
+gds   = "build/csu_packer/10_finish.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

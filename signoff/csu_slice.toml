@@ -8,13 +8,10 @@ design  = "designs/csu_slice.json"
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The placed database is build/csu_slice/6_place.def, as flow/flow.mk writes
-# it. The flow stops at placement so far, and the final GDS path is a
-# placeholder until the routing and merge stages name theirs.
 [files]
 synth = "build/csu_slice/synth/csu_slice.v"
-def   = "build/csu_slice/6_place.def"
-gds   = "build/csu_slice/csu_slice.gds"
+def   = "build/csu_slice/10_finish.def"
+gds   = "build/csu_slice/10_finish.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -2,19 +2,21 @@
 # csu_top.toml: sign-off configuration of the CSU top level
 # ============================================================================
 
-include = "signoff/csu_top.limits.toml"
+include = ["signoff/csu_top.limits.toml", "signoff/csu_top.$views.toml"]
 design  = "design.json"
+
+# The partitions as routed blocks, or as boxes with their RTL's ports for an
+# early run before they are laid out (-D views=boxes)
+[vars]
+views = "partitions"
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The placed database is build/csu_top/6_place.def, as flow/flow.mk writes
-# it. The flow stops at placement so far, and the final GDS path is a
-# placeholder until the routing and merge stages name theirs.
 [files]
 synth = "build/csu_top/synth/csu_top.v"
-def   = "build/csu_top/6_place.def"
-gds   = "build/csu_top/csu_top.gds"
+def   = "build/csu_top/10_finish.def"
+gds   = "build/csu_top/10_finish.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -148,16 +150,3 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
-
-# Hardened partitions, from the views that flow/flow.mk writes
-[[macro]]
-name = "csu_slice"
-lef  = "build/csu_slice/view/csu_slice.lef"
-gds  = "build/csu_slice/csu_slice.gds"
-lib  = { slow = "build/csu_slice/view/csu_slice.SS.lib", typical = "build/csu_slice/view/csu_slice.TT.lib", fast = "build/csu_slice/view/csu_slice.FF.lib" }
-
-[[macro]]
-name = "csu_packer"
-lef  = "build/csu_packer/view/csu_packer.lef"
-gds  = "build/csu_packer/csu_packer.gds"
-lib  = { slow = "build/csu_packer/view/csu_packer.SS.lib", typical = "build/csu_packer/view/csu_packer.TT.lib", fast = "build/csu_packer/view/csu_packer.FF.lib" }
