@@ -29,6 +29,7 @@ module csu_cfg_cross (
   logic        resync;
   logic        dirty;
   logic        invalidate_pending;
+  logic        loaded;
   logic        request;
   logic        ack_seen;
   logic        copy_wanted_seen;
@@ -77,8 +78,10 @@ module csu_cfg_cross (
   // sees ring_alive before the request of the transfer that follows a reset.
   // A transfer still open when the core side enters reset is abandoned and
   // started again once it has left reset, so every copy taken after a reset
-  // comes from a transfer started after it.
-  assign start = ring_alive & core_alive_seen & ~request & ~ack_seen & (dirty | resync | copy_wanted_seen);
+  // comes from a transfer started after it. The request rises a ring cycle
+  // after the transfer register loads, so the data have settled long before
+  // the core side, two clk edges after the request, copies them.
+  assign start = ring_alive & core_alive_seen & ~loaded & ~request & ~ack_seen & (dirty | resync | copy_wanted_seen);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -86,14 +89,16 @@ module csu_cfg_cross (
       resync             <= 1'b1;
       dirty              <= 1'b0;
       invalidate_pending <= 1'b0;
+      loaded             <= 1'b0;
       request            <= 1'b0;
       cfg_pending        <= 1'b0;
     end else begin
       ring_alive         <= 1'b1;
-      resync             <= (resync & ~start) | (request & ~core_alive_seen);
+      resync             <= (resync & ~start) | ((loaded | request) & ~core_alive_seen);
       dirty              <= config_write | (dirty & ~start);
       invalidate_pending <= invalidate_write | (invalidate_pending & ~start);
-      if (start) begin
+      loaded             <= start;
+      if (loaded && core_alive_seen) begin
         request <= 1'b1;
       end else if (ack_seen || !core_alive_seen) begin
         request <= 1'b0;
