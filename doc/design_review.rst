@@ -15,13 +15,15 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, resets and crossings, and the design's own
 hazards. Every finding below has a failing case. R1 to R14 are the findings of
 the Emblica-CSU Design Review, P1 to P4 come from a second reading of the
-plan, and D1 to D7 from the derivations of the Emblica-CSU block
-specification.
+plan, and D1 to D8 from the derivations of the Emblica-CSU block
+specification. B1 to B10 were found by the builds (synthesis, placement, the
+slice's routing, the bench runs and the crossing check), and their fixes are in the RTL, the
+constraints or the flow.
 
 Severity is high where data are lost or corrupted, the design hangs, or a level
 cannot be built, and medium where a target is missed or a margin is gone. The
-covering runs are testbench runs (``+test=NAME``) and layout runs. The findings
-are listed below.
+covering runs are testbench runs (``+test=NAME``), synthesis runs and layout
+runs, all named as in runs/. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,9 @@ are listed below.
      - A wave whose mask is empty issues no read and therefore no tag, so the
        slice never writes the end record and packer context *s* waits for
        ever. Every later wave of that SIMD hangs.
-     - The scheduler sends an end tag without a read after its last pick, or
-       at once for an empty mask. The slice writes the end record (count 0)
-       on it.
+     - The scheduler sends an end tag without a read in the cycle after its
+       last half 1, or in cycle 3 for an empty mask. The slice writes the end
+       record (count 0) on it.
      - ``+test=formats`` (empty masks with S = 0, 5 and 128, each followed by
        a normal wave on the same SIMD)
    * - R2
@@ -47,9 +49,9 @@ are listed below.
      - A stop acknowledged with a free scheduler but no slice credit waited up
        to 200 cycles for its first read under W back-pressure, against the
        6-cycle bound, and the bound was measured on an idle SIMD only.
-     - ``seq_stop_ready[s]`` needs the scheduler free, two slice credits
-       reserved and packer context *s* released. The latency figure is taken
-       over every hit of every run.
+     - ``seq_stop_ready[s]`` needs the scheduler idle, at least two slice
+       credits free and packer context *s* released. The latency figure is
+       taken over every hit of every run.
      - ``+test=backpressure``, and ``stop_to_read_cycles`` in every run
    * - R3
      - high
@@ -64,9 +66,11 @@ are listed below.
      - medium
      - Staging every line costs a write and a read on the single SRAM port,
        so a one-SIMD dense save ran at half a line per cycle (about 34 GB/s).
-     - Lines go straight to the packer while the staging is empty. The SRAMs
-       absorb back-pressure only.
-     - ``+test=dense_one`` (line rate of one SIMD)
+     - Lines go straight to the packer while the staging is empty, and the
+       SRAMs absorb back-pressure only. At ``LANES`` = 8 the two compaction
+       passes per half register still bound one SIMD near 53% of a line per
+       cycle, which stands as a miss (block specification, section 8.7).
+     - ``+test=dense_one``, ``one_simd_line_rate_pct`` at 51%
    * - R5
      - high
      - The next wave's header could be granted into packer context *s* while
@@ -85,70 +89,83 @@ are listed below.
        fabric's side too. Its 64-cycle minimum exceeds the register file's
        8-cycle read latency.
      - ``+test=rst_core`` (``rst_n`` in each cycle of a write burst and of a
-       fill, then a stop in the first cycle after release)
+       fill, then a stop in the first ready cycle)
    * - R7
      - medium
      - ``rst_n`` alone reset the ``clk``-side configuration copy and nothing
        sent it again, so later waves used values that the ring side did not
        hold.
      - After either reset the full configuration is transferred again, and
-       stop readiness stays low until it arrives.
+       stop readiness stays low until it arrives. A transfer that a ``clk``
+       reset interrupts is abandoned and started again (B3).
      - ``+test=rst_core``, ``+test=rst_ring`` (each reset alone after
        configuration, then a stop at the first ready cycle)
    * - R8
      - medium
      - An invalidate that crossed while a fill was in flight was followed by
        that fill setting its valid bit with the old table's mask.
-     - An invalidate makes every fill in flight stale. A stale fill serves
-       only its waiting wave and sets no valid bit.
-     - ``+test=mask_cache`` (invalidate in every cycle from AR to the last R
-       beat)
+     - An invalidate makes every fill whose wave was acknowledged before it
+       stale, issued or queued. A stale fill serves only its waiting wave and
+       sets no valid bit, and an invalidate wins over a fill write in the
+       same cycle.
+     - ``+test=mask_cache`` (invalidate with the fill's last R beat from 6
+       cycles before to 96 after its write)
    * - R9
      - high
      - A 43 um packer could not gather four 530-bit buses into one aligner
        (about 1,570 nets over 1,170 usable tracks), and SRAMs turned to R90
        left no room for vias between their 48 nm pins.
-     - A registered collection chain in the packer, SRAMs at R0 or MY only,
-       and a taller packer (57.24 um, see D2).
-     - Packer placement and global route, with its congestion map and the
-       SRAM pin access report
+     - Two registered collection chains that end at the aligner, SRAMs at R0
+       or MY only and paired by data half, and a packer 90.72 um tall (B1).
+     - place_csu_packer_1 to place_csu_packer_7 (route estimate at
+       placement). No packer has been routed yet.
    * - R10
      - high
      - The 660 AXI write pins did not fit a 43 um west edge on M4 alone
        (447 slots).
      - Packer pins on M4 and M6 on its west edge, and the AXI write nets
-       cross the hub to the die's west edge. See D3 for the full count.
-     - Pin placement of the packer and the top, with pins per edge counted
+       cross the hub to the die's west edge. The top drives the constant
+       write attributes (B6), so the packer's west edge holds 769 pins in
+       1,617 slots (48%).
+     - Pin sides counted by the floorplan check in place_csu_packer_7 and
+       place_csu_top_4
    * - R11
      - high
      - The latency table was one cycle short, and two fill beats written on
        consecutive cycles pushed a hit to 7 cycles.
      - Both fill beats are written in one cycle that no lookup uses, and the
        schedulers sit beside the cache. The latency is 5 cycles.
-     - ``stop_to_read_cycles`` in ``+test=mask_cache`` (fills in progress)
+     - ``stop_to_read_cycles`` at 5 over every hit of every bench run,
+       ``+test=mask_cache`` (fills in progress) included
    * - R12
      - high
      - The 10 um spine is the top's only east-west route over the slices, and
        the 256-bit mask to the schedulers used 94% of it.
      - The schedulers sit in the hub with the cache, and only requests, tags,
-       credits and the crossings go east. The spine is at 66% of its usable
-       tracks at its fullest cut, and the port strips stay free.
-     - Top global route, with the spine's congestion
+       credits and the crossings go east, at 66% of the spine's usable tracks
+       at its fullest cut. The top's M5 straps in the spine stand outside the
+       four line bus ranges, so that each bus crosses the spine on M5.
+     - place_csu_top_4 (route estimate 121% peak, straps counted by the
+       floorplan check). The top has not been routed yet.
    * - R13
      - medium
      - The SRAMs need 50 ps of hold at every corner and a flip-flop gives
        about 45 ps at FF, so about 3,500 SRAM inputs needed hold buffers that
        no level counted.
-     - The SRAMs are clocked about 25 ps early from their own tree, and the
-       remaining hold buffers are counted in each level's cells.
-     - FF hold after the clock tree at each level
+     - Each SRAM clock pin is fed from the tree net that reaches it 25 ps
+       before the registers' mean arrival, and the remaining hold buffers are
+       counted in each level's cells.
+     - FF hold after the clock tree at each level. The routed slice keeps
+       +9.9 ps at FF (route_csu_slice_2), and the packer and the top have
+       no tree yet.
    * - R14
      - medium
      - Where a partition touched the die edge, the top had no rows for the
        port buffers that every switching port needs.
-     - Partitions stand at least 4 um inside every edge with ports, and the port
+     - Partitions stand 4.032 um inside every edge with ports, and the port
        buffers are counted in the top's cells.
-     - The top's electrical check (buffers at ports)
+     - Floorplan check in place_csu_top_4, and the top's electrical check
+       (buffers at ports)
    * - P1
      - high
      - With asynchronous assertion, the synchronizer output could fall just
@@ -157,27 +174,31 @@ are listed below.
        the sequencer would release the wrong wave. ``ring_rst_n`` could
        likewise launch a configuration transfer with partly cleared data.
      - Both resets are synchronized on assertion and release by plain
-       flip-flops, and the synchronized reset is timed to every flip-flop as
-       a normal path. The configuration transfer register is not reset and is
-       held stable during the handshake.
-     - ``+test=rst_core``, ``+test=rst_ring``, ``+test=rst_both``, and timing
-       of the reset paths
+       flip-flops, with the test bypass built from fixed cells (B4). The
+       ``clk`` reset is retimed once in the top for each region and timed to
+       every flip-flop as a normal path. The configuration transfer register
+       is not reset and is held stable during the handshake.
+     - ``+test=rst_core``, ``+test=rst_ring``, ``+test=rst_both``, the
+       crossing check, and timing of the reset paths
    * - P2
      - high
      - The 512-bit scalar data had no routing from the hub to the packer's
        west edge, which was already full with the AXI write pins.
-     - ``seq_sgpr_data`` enters the packer's north edge straight from the
-       north pins. Only the descriptor (128 bits) comes from the hub.
-     - The pin and track budget of the block specification, section 8, and
-       the top's global route
+     - ``seq_sgpr_data`` enters the packer's north edge (x 178.56 to 228.0)
+       straight from the north pins. Only the descriptor (128 bits) comes
+       from the hub.
+     - The pin and track budget of the block specification, section 8,
+       pin placement in place_csu_top_4, and the top's global route (not yet
+       run)
    * - P3
      - medium
      - Software could not tell when a ``MASK_BASE`` write or an invalidate
        had reached the ``clk`` side, so a stop shortly after could use the
        old mask.
-     - ``STATUS.cfg_pending`` (bit 8) is set by every configuration or
-       invalidate write and cleared once the ``clk`` side has applied it.
-       Software waits for it before it requests a preemption.
+     - ``STATUS.cfg_pending`` (bit 8) is set by every write to addresses 0
+       to 3 and cleared once a transfer started after the last such write
+       has been acknowledged. Software waits for it before it requests a
+       preemption.
      - ``+test=ring_regs``, ``+test=mask_cache``
    * - P4
      - high
@@ -186,48 +207,49 @@ are listed below.
        so that another wave's header never completed.
      - Every acknowledged wave, disabled or not, sends exactly ceil(S/16)
        scalar beats in acknowledge order (none for S = 0). The packer's
-       header engine takes and discards a disabled wave's beats before the
-       wave is reported done.
+       header engine takes and discards a disabled wave's beats, and its done
+       report and ``ctx_release`` wait for the earlier waves of its SIMD.
      - ``+test=mask_cache`` (disabled SIMDs with S = 0, 5 and 32)
    * - D1
      - medium
      - The packer's outline is set by its reach (it must cover slice 3's bus
-       range) and by its SRAM height, not by its cells. At 384.768 x 57.24 um
-       its estimated 21,000 cells fill 27% to 32% of the free area, against
-       the specification's starting utilization of 45%.
-     - None within the outline. Slices about 83 um wide would bring the
-       packer to 45% but make the die about 2.3:1, against the specified
-       outline of about 3:1. The outline is kept, and the figure stands as a
+       range) and by routing, not by its cells. At 384.768 x 90.72 um its
+       cells start at 19.3% (35.8% at the planned 57.24 um), against the
+       specification's starting utilization of 45%.
+     - None within the block. At 90.72 um a packer at 45% would be about
+       209 um wide and could not reach slice 3's bus. The figure stands as a
        pending miss until the customer decides.
-     - Packer placement (utilization from the placed design)
+     - Floorplan check in place_csu_packer_7 (fails on this item)
    * - D2
      - high
      - With the packer's SRAMs at its west end and its west edge level with
-       slice 0, the bus ranges of slices 0 and 1 lie under the SRAM block. In
-       a 51.84 um packer with the SRAMs centred, 2.5 um remain on each side of
-       them, and the boundary and chain registers of those buses (about 1,040
-       at 0.365 um\ :sup:`2`) would have to share the SRAMs' pin channels.
-     - The SRAMs stand against the packer's north edge and the packer is
-       57.24 um tall, which leaves a 9.36 um band below them for those
-       registers. The aligner stands just east of the SRAM block.
-     - Packer placement and global route, with its congestion map and the
-       SRAM pin access report
+       slice 0, the bus ranges of slices 0 and 1 lie under the SRAM block, and
+       the boundary and chain registers of those buses (about 1,040) would
+       have to share the SRAMs' pin channels.
+     - The SRAMs stand against the packer's north edge, and the entry stages
+       of slices 0 and 1 are held in placement regions in the band below them.
+       The planned 9.36 um band did not route, and the 90.72 um packer leaves
+       about 42 um (B1). The aligner stands just east of the SRAM block.
+     - place_csu_packer_1 to place_csu_packer_7
    * - D3
      - medium
      - The packer's west edge also carries the descriptor, ``ctx_release``
        and ``dn_*`` (140 pins) beside the 653 AXI write pins. On a 52 um
        edge the 793 pins need 84% of the 945 slots at two tracks.
-     - The 57.24 um packer gives 1,043 slots (76%). If pin access fails, the
-       descriptor group moves to the packer's north edge.
-     - Pin placement of the packer and the top, with pins per edge counted
+     - The top drives the 20 constant AXI write outputs (B6), and the 90.72 um
+       packer's pin range gives 1,617 slots, so the 769 pins take 48%.
+     - Pin sides counted by the floorplan check in place_csu_packer_7 and
+       place_csu_top_4
    * - D4
      - high
      - A 560 um die leaves revision B 515.2 um wide, which cuts through
        slice 3 (east edge at 529.3 um), although the partitions must not
        move.
-     - The die is 580.032 um wide, so that revision B (533.376 um) keeps
-       slice 3 4.032 um inside its east edge.
-     - Revision B top floorplan, with the pin comparison of the kept edges
+     - The die is 580.032 um wide, so that revision B (533.376 x 234.432 um)
+       keeps slice 3 4.032 um inside its east edge.
+     - Revision B placed with the flow of place_csu_top_4 (floorplan check
+       passes, east channel 4.032 um), and the pin comparison of the kept
+       edges
    * - D5
      - low
      - A wave reported done shortly before ``rst_n`` is counted only in the
@@ -235,7 +257,8 @@ are listed below.
        ``STATUS.saved`` stays one short.
      - None in the logic, because ``rst_n`` clears every ``clk``-side
        register. The block specification, section 7.3, bounds the shortfall
-       to the done reports of the last transfer period.
+       to the done reports of the last transfer period. Done reports while
+       the ring side is in reset are likewise not counted.
      - ``+test=rst_core`` (``saved`` checked against the done reports, within
        that bound)
    * - D6
@@ -247,21 +270,144 @@ are listed below.
        covers up to about 40 ps of skew between levels with its own input
        delay. The top is balanced to the partitions' routed views, and hold is
        checked flat across the levels.
-     - FF hold after the clock tree at each level, and flat timing
+     - FF hold after the clock tree at each level (slice only so far,
+       route_csu_slice_2), and flat timing (not yet run)
    * - D7
      - low
      - A request or credit carried 450 um between the hub and slice 3 without
        repeaters takes about 230 ps with an 800 ps slew, beyond the PDK's
        slew limits.
-     - Three repeaters on M6 in the spine bring it to about 190 ps.
-       They are counted in the top's cells.
+     - Placement repair cuts every net longer than 60 um, since
+       place_csu_top_2. The repeaters are counted in the top's cells.
      - The top's electrical check
+   * - D8
+     - medium
+     - The configuration transfer register is loaded on the edge that raises
+       the request, and the ``clk`` side copies it 1.89 ns after its first
+       stage has captured the request. A data path at the 2.0 ns bound
+       beside a short request path would be copied before it settles.
+     - The request now rises one ``ring_clk`` cycle after the transfer
+       register loads, so the data settle 10 ns before the request can be
+       seen.
+     - ``+test=rst_core``, ``+test=rst_ring``, ``+test=rst_both``, and the
+       crossing check of the whole sign-off run
+   * - B1
+     - high
+     - At the planned 57.24 um the packer does not route. Over an SRAM only
+       M6 runs horizontally (about 630 tracks), while 2,600 to 5,000 wires
+       cross each vertical cut of its west end. The route estimate peaked at
+       911% to 1,855% with 71% to 88% of the die over 100%, and port paths
+       missed by up to 65.4 ps on distance.
+     - The packer is 90.72 um tall, with its SRAMs against the north edge and
+       a band about 42 um deep below them. The die grows to 234.432 um
+       (2.47:1), which misses the outline of about 3:1 (block
+       specification, section 8.7).
+     - place_csu_packer_1 to place_csu_packer_7 (120% peak and +21.6 ps at
+       90.72 um). No packer has been routed yet.
+   * - B2
+     - medium
+     - The hit and fill-load selects of each scheduler's 256-bit live mask
+       each drove 257 loads right after the SRAM read, estimated 105 ps short
+       of the period at the top's synthesis. place_csu_top_3 shows the path
+       from the cache's hit register at -20.6 ps.
+     - One register copy of the hit, the fill load and the fill error for
+       every 16 mask bits.
+     - Synthesis of the top. The top's placement runs in runs/ predate the
+       copies.
+   * - B3
+     - medium
+     - With ``rst_n`` asserted while a configuration transfer was open, the
+       ``clk`` side took the held copy as soon as it left reset, so
+       ``seq_stop_ready`` rose before any transfer had started after the
+       reset.
+     - The ring side drops its request while the ``clk`` side is in reset
+       and starts a full transfer once it is out. The 64-cycle minimum of
+       ``rst_n`` gives the ring side time to see the reset and drop the
+       request.
+     - ``+test=rst_core`` (``rst_n`` in each cycle of a configuration
+       transfer), ``+test=rst_both``
+   * - B4
+     - medium
+     - Synthesis folded the ring reset synchronizer's test bypass into the
+       ring node's logic, and later into an OA222 with a consensus term.
+       Either way the raw ``ring_rst_n`` stayed live with ``test_mode`` at 0
+       and reached ordinary registers (``cfg_pending``, a ring output).
+     - The bypass is built from fixed cells (an inverter and an AO22), and
+       synthesis keeps each synchronizer whole, so the raw reset reaches only
+       the first stage and the bypass.
+     - Crossing check of the top's netlist (First synthesis run record,
+       section 5)
+   * - B5
+     - medium
+     - The top timed its scan ports in ``func`` against 472 ps outside,
+       while the partitions give their scan ports 566 ps, which left about
+       94 ps for 400 to 550 um of wire. The scan paths were the only failures
+       of place_csu_top_4 (-189.7 ps).
+     - In ``func`` the top checks no setup on ``scan_in`` and ``scan_out``,
+       because with ``scan_en`` at 0 no flip-flop takes scan data and nothing
+       outside reads ``scan_out``. Hold stays checked, and the shift mode
+       times the ports at 200 MHz.
+     - Placement of the top with the exception, which has no run record
+       yet
+   * - B6
+     - medium
+     - The packer drove 20 constant AXI write outputs from tie cells, which
+       its timing view has no arc for, so at the top they were unconstrained
+       endpoints and crossings from an asynchronous source.
+     - The top drives the constant write attributes itself, as it does for
+       the read port, which also frees 20 pins on the packer's west edge.
+     - Early sign-off of the top (First synthesis run record, section 7)
+   * - B7
+     - high
+     - Scan chains stitched by location before the clock tree hopped between
+       tree leaves, where common path removal takes back only 9 ps of the
+       derate on about 250 ps of latency. After the slice's first tree 8,313
+       endpoints were under the hold margin, and hold repair stopped at its
+       cap of 8,707 buffers.
+     - The chains are reordered leaf by leaf after the tree, keeping each
+       chain's flops and its first and last flop. 1,392 endpoints and 2,856
+       hold buffers remain for repair.
+     - route_csu_slice_1 (hold +23.0 ps at SS and +6.8 ps at FF after the
+       tree)
+   * - B8
+     - medium
+     - An ICGx2 gate from the RTL drives a whole branch, and the BUFx12f
+       inputs behind it and behind the BUFx24 root read up to 67.6 ps at SS,
+       against the 60 ps clock slew limit.
+     - The gates are sized to ICGx4 before the tree, the root is a BUFx12f,
+       BUFx6f may serve in the tree, and the tree aims at 40 ps.
+     - route_csu_slice_2 (worst tree pin 57.7 ps at SS). The last build was
+       not run through the clock slew check.
+   * - B9
+     - medium
+     - The scan enable tree that placement builds is constant in the
+       functional constraints, so repair does not time it. In the slice one
+       INVx2 drove 49 scan enables (425 ps), and 73 pins were over the
+       0.32 ns slew limit at SS.
+     - None complete. Drivers of more than 16 scan enables are sized up to
+       INVx8 or BUFx8, which leaves 20 pins higher in the tree at 377 ps.
+     - route_csu_slice_2 (20 pins over the limit). Open.
+   * - B10
+     - medium
+     - Sign-off found two slice inputs (``ln_ready``, ``rf_rd_valid``)
+       meeting logic with no buffer between the port and the logic.
+     - Every partition input is buffered at the port before the tree.
+     - route_csu_slice_1 (the failing item). The rebuilt slice of
+       route_csu_slice_2 has not been run through sign-off.
 
 2  Open items
 =============
 
-D1 is the only finding without a fix in the plan. It stays on the pending list
-with its measured figure until the customer decides between the packer's
-starting utilization and the outline's aspect ratio. The estimates behind D1,
-D3 and the track budgets are recomputed after the first synthesis and the
-first global route of each level.
+D1 and B9 have no complete fix yet. D1 stays on the pending list with its
+measured figure until the customer decides. The other targets that the
+design misses today are listed in the block specification, section 8.7: the
+outline (2.47:1 against about 3:1), the slice's starting utilization (51.2%
+against 46%), the cell counts of the slice and the packer against their
+estimates, and the one-SIMD dense line rate at ``LANES`` = 8 (51%).
+
+Only the slice has been taken through the clock tree and routing
+(route_csu_slice_1 and route_csu_slice_2), and it is not signed off. The
+packer and the top stop at placement with ideal clocks, so R9, R12, B1 and
+the top's side of D6 are covered by placement estimates only. Flat timing, IR
+drop, DRC and LVS have not been run at any level, and every figure that
+rests on the SRAMs' typical-only views is an estimate.

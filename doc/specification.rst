@@ -18,30 +18,38 @@ compresses each one into a variable-length record and writes a save slot over
 a 512-bit AXI4 write port. The GPU has 48 shader cores, each with one CSU.
 
 The block is built in the ASAP7 PDK at 1.06 GHz as three hardened levels,
-which are listed below.
+which are listed below with their planned cells and the cells of their first
+synthesis (runs synth-s8, synth-p1 and synth-t1 in runs/). The synthesized
+counts include each level's SRAMs, and the top's also its five partition
+instances.
 
-=========== ============== ====== ============== ==============================
-level       module         copies planned cells  SRAMs
-=========== ============== ====== ============== ==============================
-slice       ``csu_slice``  4      21,000         2 x fakeram7_64x256
-packer      ``csu_packer`` 1      21,000         4 x fakeram7_64x256
-top         ``csu_top``    1      11,000 own     2 x fakeram_256x128
-=========== ============== ====== ============== ==============================
+=========== ============== ====== ============== =============== ====================
+level       module         copies planned cells  first synthesis SRAMs
+=========== ============== ====== ============== =============== ====================
+slice       ``csu_slice``  4      21,000         25,205          2 x fakeram7_64x256
+packer      ``csu_packer`` 1      21,000         27,953          4 x fakeram7_64x256
+top         ``csu_top``    1      11,000 own     10,199 own      2 x fakeram_256x128
+=========== ============== ====== ============== =============== ====================
 
-The block holds about 116,000 cells and 14 SRAMs. Each slice serves one SIMD.
-It takes one 512-bit half register per cycle from its register file, flags
-all-zero and uniform registers and zero lanes, compacts the nonzero lanes and
-builds records, which it packs densely into 512-bit lines. The packer merges
-the four slices' record streams behind each wave's header, aligns them at
-32-bit granularity and writes the lines out. The top holds the liveness-mask
-cache, the four register-file read schedulers, the stop control and header
-path, and the register ring node with its two clock-domain crossings.
+The plan was about 116,000 cells and 14 SRAMs. As synthesized the block holds
+about 139,000 cells, and the reasons are given in 8.7. Each slice serves one
+SIMD. It takes read data from its register file one 512-bit half register at
+a time, flags all-zero and uniform registers and zero lanes, compacts the
+nonzero lanes and builds records, which it packs densely into 512-bit lines.
+The packer merges the four slices' record streams behind each wave's header,
+aligns them at 32-bit granularity and writes the lines out. The top holds the
+liveness-mask cache, the four register-file read schedulers, the stop control
+and header path, and the register ring node with its two clock-domain
+crossings.
 
 The sustained output is one 512-bit line per ``clk`` cycle (68 GB/s). The
 slice is sized by its parameter ``LANES``, the lanes compacted in one pass
-(16 planned, 8 to 16 accepted). At 8 a slice takes a half register every two
-cycles. ``LANES`` is fixed after the first synthesis to bring the slice
-nearest 21,000 cells.
+(16 planned, 8 to 16 accepted). ``LANES`` was set to 8 after the first
+synthesis, because 8 brings the slice nearest 21,000 cells (25,205 cells at 8
+in synth-s8, 27,062 at 16 in synth-s16). At 8 a slice takes a half register
+every two cycles. One SIMD saving dense registers alone therefore reaches
+about half the line rate (3.4), and the full rate rests on several SIMDs
+saving at once.
 
 The ports, registers, ordering rules and partition interfaces are given in the
 Emblica-CSU interface specification. This document gives the save format, the
@@ -95,10 +103,10 @@ w8     zero                   w8 to w15 are all zero
 2.3  Records
 ------------
 
-Each record starts with a header word: the register index in bits 7:0, the
-kind in bits 9:8 and the payload length in words (the record's words less one)
-in bits 15:10. Bits 31:16
-are zero except in the end record. The record kinds are listed below.
+Each record starts with a header word. It holds the register index in bits
+7:0, the kind in bits 9:8 and the payload length in words (the record's words
+less one) in bits 15:10. Bits 31:16 are zero except in the end record. The
+record kinds are listed below.
 
 ======== ==== ======= ========================================================
 kind     code words   payload
@@ -118,109 +126,234 @@ an end record with count 0.
 3  Units
 ========
 
+A value registered at the end of cycle *k* is visible in cycle *k* + 1 in
+every pipeline table of this section.
+
 3.1  Stop control and header path
 ---------------------------------
 
 The stop control raises ``seq_stop_ready[s]`` while SIMD *s* can take a wave.
-That requires scheduler *s* to be free, two input credits of slice *s* to be
-reserved for the new wave, packer context *s* to have released the previous
-wave (``ctx_release``), and the ``clk``-side configuration copy to be valid.
-A stop is acknowledged for one cycle, never in two consecutive cycles. The
-wave's descriptor is registered at the end of that cycle, together with the
-configuration copy (``SAVE_BASE``, ``MASK_BASE``, ``ENABLE``) that the wave
-will use.
+That requires scheduler *s* to be idle, at least two input credits of slice
+*s* to be free after the cycle's reads and returns, packer context *s* to have
+released the previous wave (``ctx_release``), and the ``clk``-side
+configuration copy to be valid. The readiness is registered, and it is
+already low in the cycle in which a stop of that SIMD is acknowledged.
+
+The stop fields are registered in the cycle after ``seq_stop_valid`` is first
+seen, and a stop for a ready SIMD is acknowledged one cycle later, two cycles
+after it was presented. ``seq_stop_ack`` is high for one cycle and at most
+once in three cycles. The registered stop fields are the wave's descriptor.
+``SAVE_BASE`` and the disabled flag are taken from the configuration copy in
+the acknowledge cycle, and ``MASK_BASE`` is taken for the wave's fill address
+in the same cycle.
 
 The header path sends the packer one descriptor (``hd_*``) per acknowledged
-stop. A wave is disabled when ``ENABLE`` bit 0 or bit 1 + *s* is 0 at its
-acknowledge. A disabled wave gets no mask lookup, no read and no tag. The
-packer still takes its ceil(S/16) scalar beats in acknowledge order, discards
-them and then reports the wave done with the error flag. The done report
-(``dn_*``) of the packer is passed to the sequencer as ``seq_done_*``.
+stop, in the cycle after the acknowledge. A wave is disabled when ``ENABLE``
+bit 0 or bit 1 + *s* is 0 at its acknowledge. A disabled wave gets no mask
+lookup, no read and no tag. The packer still takes its ceil(S/16) scalar beats
+in acknowledge order and discards them. Its done report and ``ctx_release``
+wait until the earlier waves of the same SIMD are done, so that done reports
+of one SIMD keep stop order, and the report carries the error flag. The
+packer's done report (``dn_*``) is registered once more and leaves as
+``seq_done_*``.
 
-3.2  Mask cache
----------------
+A SIMD can take a second wave after ``ctx_release`` while the first still
+waits for its last B response. The top therefore counts the waves of each
+SIMD between acknowledge and done report, and ``busy[s]`` is high while that
+count is nonzero.
+
+3.2  Mask cache and fills
+-------------------------
 
 The mask cache holds 256 masks of 256 bits in the two 256x128 SRAMs (registers
 0 to 127 in one, 128 to 255 in the other), with the valid bits in flip-flops.
-A lookup reads both SRAMs in one cycle. A miss queues a fill, which is one
-two-beat AXI read burst. Both beats are held in flip-flops and written to the
-two SRAMs in one cycle in which no lookup reads them, so a hit never waits for
-a fill. A fill serves the wave that missed. It sets the valid bit unless an
-invalidate was applied while it was in flight or its response was an error.
-A fill error gives its wave a mask of all ones, sets the error bit and ends
-the wave with ``tg_error``.
+A lookup reads both SRAMs in one cycle. On a hit the SRAM output is loaded
+straight into the scheduler. The hit is registered as one copy for every
+16 mask bits, so that the scheduler's 256-bit load select has no
+high-fanout net after the SRAM.
+
+A miss puts its SIMD into the fill queue (4 entries, one per SIMD), which
+issues one fill at a time in miss order. A fill is one two-beat AXI read
+burst from ``MASK_BASE`` + 32 x index, with the address computed from the
+``MASK_BASE`` of the wave's stop. The fill timing is listed below.
+
+===================================== ==========================================
+event                                 cycle
+===================================== ==========================================
+``axr_arvalid`` high                  2 cycles after the miss is queued, when
+                                      no fill is in progress
+scheduler *s* loaded from the beat    the cycle after the last R beat
+registers
+SRAM write and valid bit              the first later cycle with no lookup
+===================================== ==========================================
+
+Both beats are held in flip-flops and written to the two SRAMs in one cycle,
+so a hit never waits for a fill. A fill serves the wave that missed. It sets
+the valid bit unless it is stale or its response was an error. A fill is
+stale when an invalidate reached the ``clk`` side after its wave's
+acknowledge, whether the fill was issued or still queued. An invalidate in
+the cycle of a fill write wins. A fill error gives its wave a mask of all
+ones, sets the error bit and ends the wave with ``tg_error``.
 
 3.3  Schedulers
 ---------------
 
 Each SIMD has its own scheduler beside the cache. It loads the wave's
-256-bit live mask and each cycle picks and clears the lowest live register by
-a two-level find-first (16 groups of 16 bits). For every pick it issues two
-register-file reads (half 0, then half 1), each against one slice credit from
-a registered credit count, and sends slice *s* a matching tag. After the last
-pick, or at once for an empty mask, it sends an end tag, which takes no read
-and no credit. Requests and tags leave the hub together as one bundle per
-SIMD and are registered in the spine above their slice.
+256-bit live mask and picks and clears the lowest live register by a
+two-level find-first (16 groups of 16 bits). The first live group is found
+whenever the mask is written, and the bit within it in the half-0 cycle. Each
+register takes two cycles, half 0 with its pick and half 1 with its clear, and
+each read waits for one slice credit from a registered credit count. For
+every read the scheduler sends slice *s* a matching tag. The end tag follows
+in the cycle after the last half 1, or in cycle 3 for an empty mask, and takes
+no read and no credit. Requests and tags leave the hub together as one bundle
+per SIMD and are registered in the spine above their slice.
 
 The latency from the cycle in which ``seq_stop_ack`` is high to the first
 cycle in which ``rfN_req_valid`` is high is 5 cycles on a mask-cache hit, and
-the specification's bound is 6. The pipeline is given below. A value
-registered at the end of cycle *k* is visible in cycle *k* + 1.
+the specification's bound is 6. The bench's ``stop_to_read_cycles`` figure is
+5 over every hit of every bench run. The pipeline is given below.
 
 ===== ==========================================================================
 cycle step
 ===== ==========================================================================
-0     ``seq_stop_ack`` high, descriptor registered at the end of the cycle
-1     valid bit checked, SRAM read launched
-2     SRAM output registered into scheduler *s*
-3     first pick registered in the hub
-4     request and tag carried east, registered in the spine above slice *s*
-5     ``rfN_req_valid`` high
+-1    stop fields in their registers, readiness checked, context-busy bit
+      of SIMD *s* set on an acknowledge
+0     ``seq_stop_ack`` high, ``seq_stop_ready[s]`` low, ``SAVE_BASE`` and the
+      disabled flag taken from the ``clk``-side copy
+1     ``hd_valid`` to the packer, valid bit checked and SRAM read launched for
+      an enabled wave
+2     on a hit, SRAM output loaded into scheduler *s* and first live group
+      registered (on a miss, the SIMD enters the fill queue)
+3     first pick registered in the hub as a half-0 request
+4     request and tag registered in the spine above slice *s*
+5     ``rfN_req_valid`` and ``tg_valid`` high
 ===== ==========================================================================
 
 3.4  Slice
 ----------
 
-The slice registers every port at its boundary. Read data enter one of
-``SLICE_CREDITS`` (12) input slots of a half register, matched to the tags in
-order. The slice flags zero lanes and all-zero and uniform registers,
-compacts the nonzero lanes ``LANES`` at a time, builds each record and
-appends it densely to 512-bit lines. On the end tag it appends the end record
-and closes the last, partial line. A line goes straight to the packer when the
-staging is empty and the packer takes it. Otherwise it is staged in the two
-SRAMs (64 lines of 512 bits, one access per cycle). The line bus carries 512
-data bits, the word count, a last flag, an error flag and valid and ready.
+The slice registers every port at its boundary. Each tag reaches the slice in
+the cycle of its request, at least one cycle before its data, and waits in a
+tag queue of 16 entries (the 12 credited reads and up to 4 end tags). Read
+data enter one of ``SLICE_CREDITS`` (12) input slots of 512 bits and are
+matched to the tags in order. The slice flags zero lanes and all-zero and
+uniform registers, compacts the nonzero lanes ``LANES`` at a time, builds each
+record and appends it densely to 512-bit lines. The pipeline for half 0 at
+``rf_rd_*`` in cycle 0 and half 1 in cycle 1, with the slice idle and the
+packer ready, is given below.
+
+===== ==========================================================================
+cycle step
+===== ==========================================================================
+0     read beat registered at the boundary
+1     beat written to an input slot, and also taken into analysis when the
+      slots are empty (a zero flag per lane, and whether lanes 1 to 15 equal
+      lane 0)
+2     ``cr_return`` high for the beat, half 0 in the holding register with its
+      lane shift amounts and nonzero counts, half 1 analysed
+3     kind, length, header and mask decided, the nonzero lanes of half 0
+      compacted ``LANES`` per pass into the chunk register, half 1 in the
+      holding register
+4     chunk rotated to the line's fill and merged with the waiting words, and
+      a completed line loaded into the output register
+5     ``ln_valid`` high
+===== ==========================================================================
+
+A completed line goes straight to the output register when nothing is staged
+or in flight and the output register is free or being taken. Otherwise it
+waits in the staging write register and goes to the two SRAMs (64 lines of
+512 bits, one access per cycle). A line written to staging at the end of
+cycle *k* reaches ``ln_valid`` in cycle *k* + 4 at the earliest. Reads from
+staging normally win the SRAM port. While the packer held the output register
+in the previous cycle, a waiting line wins instead, so the builder never
+waits for ``ln_ready``. The last line of a wave is never staged. With all 64
+staging lines in use the builder stalls, the input slots fill and credits
+stop returning.
+
+The end tag passes through as an item without data. On it the builder
+appends the end record and closes the line, which leaves with ``ln_last``,
+``ln_words`` of 1 to 16 and ``ln_error``. The line bus carries 512 data bits,
+the word count, a last flag, an error flag and valid and ready.
+
+At ``LANES`` = 8 a half register of 16 nonzero lanes stays two cycles in the
+holding register, one for each pass, so the slice takes one half every two
+cycles. A dense register (34 words) then takes 4 cycles, which bounds one
+slice at 8.5 words, or 53% of a line, per cycle.
 
 3.5  Packer
 -----------
 
 The packer registers each slice bus where it enters and keeps one context per
-SIMD (slot address, word offset, residue line). A registered collection chain
-brings the granted line to the aligner, so that no more than one bus crosses
-any point of the packer. Each cycle one source is granted, either a header
-beat (the descriptor line, then the scalar beats) or a slice line. It is
-rotated by its context's word offset, merged with the residue, and any full
-line is emitted with its address. The grant is decided a cycle ahead, the
-offset registers are replicated per group of lanes, and a residue bypass
-serves back-to-back grants of one context.
+SIMD (slot address, word offset, residue line). Slices 0 and 1 feed a
+registered collection chain that runs east, and slices 3 and 2 one that runs
+west. Both chains end in the aligner's input register just east of the SRAM
+block, so no point of the packer carries more than one line bus.
 
-A context takes no slice line of a wave before that wave's header is complete,
-and no header before the previous wave's end record. Grants stay on one
-context for up to 16 lines, so that lines leave in bursts. Output lines are
-staged in two banks of 64 x 512 bits by line parity and written as INCR bursts
-of up to 16 beats that never cross a 1 KB boundary. B responses return in
-order on ID 0. The packer reports each wave done after the B response of its
-last burst, with the error flag set by an error response, a mask fill error
-or a disabled SIMD.
+Each cycle one source is granted from registered state. A header beat (the
+descriptor line, then the scalar beats) comes first, then the running
+context, then the others in round-robin order. A context takes no slice line of a wave
+before that wave's header is complete, and no header before the previous
+wave's end record. The run of one context ends at its wave's last line or at
+the last line of a 1 KB block. The pipeline of a line granted in cycle *g* is
+given below.
+
+========== =====================================================================
+cycle      step
+========== =====================================================================
+*g*        grant decided from registered state
+*g* + 1    claimed slot popped (a scalar beat, or the descriptor line built from
+           its queue slot), line moved into the aligner input register, next
+           context's offset picked (with a bypass for back-to-back grants),
+           offset plus words summed, per-word merge selects and one-hot residue
+           select formed
+*g* + 2    line rotated by 16 offset copies, merged with the residue, and a full
+           line or the wave's last partial line put into its bank's hold
+           register
+*g* + 3    SRAM write (*g* + 4 if a read holds that bank, since reads win),
+           burst close decided
+*g* + 4    closed burst entered into the AW, B-tracking and W-burst queues, line
+           readable
+*g* + 5    SRAM read
+*g* + 6    ``axw_awvalid`` high, read data registered at the end of the cycle
+*g* + 7    W register loaded
+*g* + 8    ``axw_wvalid`` high
+========== =====================================================================
+
+A last line that spills past 16 words is flushed at *g* + 3. The grant leaves
+*g* + 1 free for it. Output lines are staged in two banks of 64 x 512 bits by
+line parity.
+
+A burst ends at line L of context *c* in the cycle after the aligner emits L,
+when one of the following holds:
+
+- L is the wave's last line.
+- L's line index mod 16 is 15. This is the last line of a 1 KB block, and it
+  also caps bursts at 16 beats.
+- The aligner does not emit line L + 1 of context *c* in the next cycle.
+
+Bursts are INCR and written in order on ID 0. The AW queue holds 8 bursts and
+the B tracking 32. The grant stops while more than 3 bursts wait for AW or
+more than 24 for B. The RTL asserts (``closed_line_sent``) that once the
+oldest unsent line has been in staging with its burst closed for 3 cycles,
+``axw_wvalid`` is high in every cycle in which ``axw_wready`` is high. The
+bench run ``+test=workload`` averages 4.4 beats per burst.
+
+``ctx_release`` pulses in the cycle after the aligner emits a wave's end line.
+The done report follows 3 cycles after the B handshake of the wave's last
+burst, with the error flag set by an error response, a mask fill error or a
+disabled SIMD.
 
 3.6  Ring node
 --------------
 
 The ring node registers the incoming flit and forwards it one ``ring_clk``
 cycle later. A flit addressed to ``ring_id`` is executed as the Emblica-CSU
-interface specification, sections 2.6 and 3, describe. The registers live in
-the ``ring_clk`` domain. Their values reach the ``clk`` side only through the
-configuration crossing (section 7).
+interface specification, sections 2.6 and 3, describe. Any write to
+addresses 0 to 3 counts as a configuration write, including a ``CONTROL``
+write with bit 0 at 0. The registers live in the ``ring_clk`` domain. Their
+values reach the ``clk`` side only through the configuration crossing
+(section 7).
 
 4  Memories
 ===========
@@ -229,7 +362,7 @@ Every SRAM sits behind a wrapper with its own behavioural model, because the
 PDK's model of fakeram7_64x256 is an empty stub. Only typical timing exists
 for these macros, so they are timed with a 10% derate and every figure that
 rests on them is an estimate. Their 50 ps hold time is met mainly by clocking
-them about 25 ps early (section 10). The memories are listed below.
+them 25 ps early (section 10). The memories are listed below.
 
 ==================== ================ ========= ======================= =============
 wrapper              macro            instances organization            use
@@ -274,10 +407,18 @@ Each domain has its own active-low reset input, ``rst_n`` for ``clk`` and
 flip-flops without an asynchronous clear, on assertion and release alike, so
 the block's reset is synchronous in both directions. Every other flip-flop has
 a synchronous reset, because the PDK's scan flip-flops have no asynchronous
-one. The synchronized reset is a normal timed signal. The top registers it
-once more on its way to each region, and each partition registers it at its
-boundary. In ``test_mode`` both synchronizers are bypassed, so that the reset
-pins control the flip-flops directly during scan.
+one. The synchronized reset is a normal timed signal.
+
+The top registers the ``clk`` reset once more for each partition and for its
+own logic, near the loads, so that every region leaves reset in the same
+cycle. The partitions take it as a retimed synchronous reset and do not
+register it again. The ``ring_clk`` reset goes from its synchronizer straight
+to the ring node and the ring side of the crossings.
+
+In ``test_mode`` both synchronizers are bypassed, so that the reset pins
+control the flip-flops directly during scan. The bypass is built from fixed
+cells (an inverter and an AO22), because synthesis otherwise folded it into a
+gate through which the raw reset stayed live with ``test_mode`` at 0.
 
 The effect of each reset, the block's behaviour while it is asserted and the
 transfer of the configuration after it are given in the Emblica-CSU interface
@@ -285,7 +426,8 @@ specification, section 5. In short, ``rst_n`` alone drops every wave that was
 not reported done and abandons every AXI transaction on both sides, and
 ``ring_rst_n`` alone clears the registers and lets saves in progress finish.
 After either, ``seq_stop_ready`` stays low until a full configuration copy has
-crossed.
+crossed. After ``rst_n`` alone that takes two to three ``ring_clk`` cycles
+from the end of the reset (about 30 to 40 ``clk`` cycles).
 
 6.2  Minimum lengths
 --------------------
@@ -295,9 +437,8 @@ The minimum length of each reset is given below.
 ============== ================ ============================================
 reset          minimum          reason
 ============== ================ ============================================
-``rst_n``      64 ``clk``       register-file reads in flight, and the
-               cycles (60.4 ns) ``ring_clk`` side must see the ``clk`` side
-                                in reset
+``rst_n``      64 ``clk``       the ``ring_clk`` side must see the ``clk``
+               cycles (60.4 ns) side in reset and drop an open transfer
 ``ring_rst_n`` 4 ``ring_clk``   the ring synchronizer must assert, and the
                cycles (40 ns)   ``clk`` side must see the ring side in reset
 ============== ================ ============================================
@@ -305,30 +446,27 @@ reset          minimum          reason
 For ``rst_n`` the derivation is as follows. A low level held over *L* rising
 edges of ``clk`` is sampled low by the first synchronizer stage at least
 *L* - 1 times, because one edge at each end may resolve either way. The
-synchronized reset therefore asserts at most 3 cycles after ``rst_n`` falls
-and stays asserted for at least *L* - 1 cycles. Two distribution registers
-and the output registers bring every output to its reset value at most
-6 cycles after the fall, within the 8 cycles that the interface allows. A read
-request issued in the last cycle before the request outputs reset (cycle 6)
-returns its data at most 8 cycles later (cycle 14). The slices ignore
-``rfN_rd_valid`` while they are in reset and expect no read data after it, so
-the reset must last past cycle 14, which a length of 16 cycles already
-covers.
+synchronized reset asserts at the second edge after the fall (the third after
+a metastable first sample). The retiming register follows one edge later and
+the output registers one edge after that, so every output reaches its reset
+value 4 cycles after ``rst_n`` falls, or 5, within the 8 that the interface
+allows. A read request issued in the last cycle before the requests reset
+returns its data by cycle 12. The slices are then in reset, ignore
+``rfN_rd_valid`` and expect no read data after it, which a length of 16
+cycles already covers.
 
-The binding case is the configuration crossing. The ``clk`` side tells the
-ring side that it is out of reset by a level, and the ring side must see that
-level fall, or it would take a later acknowledge as the answer to a transfer
-that was cut by the reset. The level is low for at least *L* - 1 ``clk``
-cycles, and a two-flop synchronizer on ``ring_clk`` is certain to capture a
-level that is held for two ``ring_clk`` periods (20 ns) plus the setup time.
-At *L* = 64 the level is low for at least 63 x 0.9434 = 59.4 ns, three times
-the need. The 64-cycle minimum also covers the longest pipeline of the block
-(the stop-to-read path, 6 cycles) with ample margin.
+The binding case is the configuration crossing. The ``clk`` side shows the
+ring side that it is out of reset by a level. The ring side needs up to three
+``ring_clk`` periods to see that level fall and drop its request, and the
+drop must reach the ``clk`` side within the 2.0 ns bound before that side
+leaves reset, about 32 ns in all. Otherwise the ``clk`` side would take the
+transfer held from before the reset as a new copy. The level is low for at
+least *L* - 1 ``clk`` cycles, which at *L* = 64 is 63 x 0.9434 = 59.4 ns. The 64-cycle minimum also covers the longest pipeline
+of the block (the stop-to-read path, 6 cycles) with ample margin.
 
-For ``ring_rst_n`` the ring synchronizer takes at least 2 clean low samples
-in 4 cycles, so the ring-side reset lasts at least 2 ``ring_clk`` cycles
-(20 ns).
-That clears the ring node's one flit stage and the ring side of both
+For ``ring_rst_n`` the ring synchronizer takes at least 2 clean low samples in
+4 cycles, so the ring-side reset lasts at least 2 ``ring_clk`` cycles
+(20 ns). That clears the ring node's one flit stage and the ring side of both
 crossings. The ring side's own level stays low for those 20 ns, and the
 ``clk`` side, whose synchronizer needs two ``clk`` periods (1.9 ns), is
 certain to see it. The configuration transfer register is not reset and is
@@ -350,55 +488,78 @@ crossing       direction  wires  mechanism
 configuration  ring to    62     ``SAVE_BASE`` 24, ``MASK_BASE`` 32, ``ENABLE``
                clk               5, invalidate 1, in a transfer register, with a
                                  four-phase request and acknowledge (2)
+copy request   clk to     1      level, high while the ``clk``-side copy is not
+               ring              valid
 status events  clk to     10     count of done reports since the last transfer
                ring              (8 bits), wave error and mask error events,
                                  with a four-phase request and acknowledge (2)
 busy           clk to     4      one level per SIMD
                ring
-reset levels   both       2      each side's out-of-reset level
+reset levels   both       2      each side's out-of-reset level (``ring_alive``
+                                 and ``core_alive``)
 ============== ========== ====== ===============================================
 
 7.2  Configuration transfer
 ---------------------------
 
-The ring side starts a transfer after a write to ``SAVE_BASE``,
-``MASK_BASE``, ``ENABLE`` or ``CONTROL``, and after either reset once both
-sides show their out-of-reset levels. It loads the transfer register from the
-registers, raises the request one ``ring_clk`` cycle later and holds the
-register unchanged until it has seen the acknowledge fall. The ``clk`` side
-applies the whole copy in one cycle, marks its copy valid and raises the
-acknowledge. An invalidate bit in the copy clears every valid bit of the mask
-cache and makes every fill in flight stale. ``cfg_pending`` is set by each
-such write and cleared when a transfer that was loaded after the last write
-completes. A transfer takes about 6 to 8 ``ring_clk`` cycles.
+A write to addresses 0 to 3 sets a dirty flag and ``cfg_pending``. The ring
+side starts a transfer when all of the following hold:
 
-If either side enters reset during a transfer, the other side sees the
-out-of-reset level fall and abandons the transfer. The ``clk`` side then
-marks its copy invalid, and the ring side starts a full transfer once both
-levels are high again.
+- Its request and the synchronized acknowledge are both low.
+- It has been out of reset for at least one cycle.
+- It sees the ``clk`` side out of reset (the synchronized ``core_alive``).
+- It has a reason, which is the dirty flag, the flag that each ring reset
+  sets, or the ``clk`` side's copy request.
+
+On that edge it loads the transfer register (``SAVE_BASE``, ``MASK_BASE``,
+``ENABLE`` and a pending invalidate) and raises the request. The transfer
+register is not reset and holds until the next transfer starts, which cannot
+happen before the acknowledge has fallen. The ``clk`` side copies the whole
+register in the cycle after it sees the request, pulses the invalidate if the
+copy carries one, and raises the acknowledge. The ring side drops the request
+when it sees the acknowledge, and clears ``cfg_pending`` then unless a write
+came after the transfer started. A transfer takes about 6 to 8 ``ring_clk``
+cycles from start to the acknowledge falling.
+
+The ``clk``-side copy is valid only while the synchronized ``ring_alive`` is
+high and a transfer has arrived since it rose. A transfer that is open when
+the ``clk`` side enters reset is abandoned. The ring side drops its request
+while ``core_alive`` is low, sets its reset flag, and starts a full transfer
+once the ``clk`` side is out of reset. When the ring side enters reset, its
+request is cleared, the ``clk`` side sees ``ring_alive`` fall and marks its
+copy invalid, and a full transfer follows the end of the ring reset.
 
 7.3  Status transfer
 --------------------
 
 The ``clk`` side counts done reports and error events since the last
-transfer, loads them into its transfer register and raises the request. The
-ring side adds the count to ``STATUS.saved`` and sets the sticky error bits.
-Eight bits cover one done report in every ``clk`` cycle of a transfer.
-Transfers repeat while any count or event is pending. An ``rst_n`` clears the
-pending count, so the done reports of the last transfer period before the
-reset (at most about 90 ``clk`` cycles) can be missing from
-``STATUS.saved``. The busy bits are levels, set at the acknowledge and cleared
-at the done report of each SIMD.
+transfer. It loads them into its transfer register on the edge that raises
+the request. The ring side adds the count to ``STATUS.saved`` and sets the
+sticky error bits. Eight bits cover one done report in every ``clk`` cycle of
+a transfer. Transfers repeat while any count or event is pending. While
+``ring_alive`` is low, the ``clk`` side drops its request and clears its
+count, so done reports while the ring side is in reset are not counted. An
+``rst_n`` also clears the pending count, so the done reports of the last
+transfer period before the reset (at most about 90 ``clk`` cycles) can be
+missing from ``STATUS.saved``. The busy bits are levels, each high while its
+SIMD's wave count (3.1) is nonzero, and cross through one synchronizer each.
 
 7.4  Constraints
 ----------------
 
-Every crossing path has a maximum delay of 2.0 ns without clock latency and no
-hold check. The data of each transfer are stable at least one source cycle
-before the request rises and until the acknowledge falls, so 2.0 ns is far
-below the time in which a skew between data and request could matter. The
-reset inputs are bounded in the same way into their first synchronizer stage.
-There is no false path or clock group between the two clocks.
+Every crossing path has a maximum delay of 2.0 ns without clock latency, and
+hold is not checked between the two clocks. There is no setup false path and
+no clock group between them. The reset inputs are bounded in the same way
+into their first synchronizer stage.
+
+The configuration transfer register is loaded one ``ring_clk`` cycle before
+the request rises, and the status transfer register on the edge that raises
+its request. The destination takes the data two of its own cycles after its
+first synchronizer stage has captured the request. For the configuration the
+data have therefore settled 10 ns before the request can be seen, and for the
+status the copy comes 20 ns after it, so the 2.0 ns bound leaves a wide
+margin on both (Emblica-CSU design review, D8).
+
 8  Floorplan
 ============
 
@@ -416,13 +577,14 @@ carries ports, and these port strips hold the top's port buffers.
 
 Every partition origin lies on a 0.576 um grid, the common multiple of the M3
 to M7 pitches, so that every partition's pins land on the top's tracks.
-Partition heights are whole rows (0.27 um). The regions of revision A are
-listed below, with the die's lower-left corner at the origin.
+Partition heights are whole rows (0.27 um). The regions of revision A, as
+placed in the runs place_csu_slice_2, place_csu_packer_7 and place_csu_top_4,
+are listed below, with the die's lower-left corner at the origin.
 
-=================== ===================== ================== ================
+=================== ===================== ================== =================
 region              x (um)                y (um)             size (um)
-=================== ===================== ================== ================
-die                 0 to 580.032          0 to 200.448       580.032 x 200.448
+=================== ===================== ================== =================
+die                 0 to 580.032          0 to 234.432       580.032 x 234.432
 south port strip    0 to 580.032          0 to 4.032         height 4.032
 slice 0             104.256 to 204.480    4.032 to 129.312   100.224 x 125.28
 slice 1             212.544 to 312.768    4.032 to 129.312   100.224 x 125.28
@@ -430,14 +592,16 @@ slice 2             320.832 to 421.056    4.032 to 129.312   100.224 x 125.28
 slice 3             429.120 to 529.344    4.032 to 129.312   100.224 x 125.28
 slice gaps          8.064 each            4.032 to 129.312   8.064 x 125.28
 spine               104.256 to 580.032    129.312 to 138.816 height 9.504
-packer              104.256 to 489.024    138.816 to 196.056 384.768 x 57.24
-north port strip    0 to 580.032          196.056 to 200.448 height 4.392
-hub                 0 to 104.256          0 to 200.448       104.256 wide
-east strip          529.344 to 580.032    0 to 200.448       50.688 wide
-=================== ===================== ================== ================
+packer              104.256 to 489.024    138.816 to 229.536 384.768 x 90.72
+north port strip    0 to 580.032          229.536 to 234.432 height 4.896
+hub                 0 to 104.256          0 to 234.432       104.256 wide
+east strip          529.344 to 580.032    0 to 234.432       50.688 wide
+=================== ===================== ================== =================
 
-The die is 2.89:1 and 0.1163 mm\ :sup:`2`. The slice pitch is 108.288 um.
-The derivation of each size is given in 8.4.
+The die is 0.1360 mm\ :sup:`2` and 2.47:1, against the specification's
+outline of about 3:1. The packer is 90.72 um tall instead of the planned
+57.24 um, because at that height it did not route (8.4). The slice pitch is
+108.288 um. The derivation of each size is given in 8.4.
 
 8.2  Macro placement
 --------------------
@@ -451,27 +615,29 @@ given below, in each level's own coordinates.
 ========== ===================== ====== ==========================================
 level      macros                orient placement
 ========== ===================== ====== ==========================================
-slice      staging 0             MY     flush with the west edge, near mid height
-                                        (y about 39.2), pins facing east
-slice      staging 1             R0     flush with the east edge at the same
-                                        height, pins facing west
-packer     bank 0 (A, B)         MY, R0 facing pair at the west end, with a pin
-                                        channel of about 20 um between them,
-                                        flush with the north edge
-packer     bank 1 (C, D)         MY, R0 facing pair east of B, with a pin
-                                        channel of about 20 um; the block ends
-                                        near x 175
-hub        mask cache 0 and 1    MY, MY side by side in the hub's south part,
-                                        with a pin channel between them, pins
+slice      staging 0             MY     flush with the west core edge at
+                                        y 39.216, pins facing east
+slice      staging 1             R0     flush with the east core edge at the
+                                        same height, pins facing west
+packer     half 0 of banks 0     MY, R0 facing pair at the west end (x 0.54
+           and 1                        and 53.79), 20 um pin channel, against
+                                        the north core edge (y 43.2)
+packer     half 1 of banks 0     MY, R0 facing pair east of the first
+           and 1                        (x 88.128 and 141.378), 20 um pin
+                                        channel, the block ending at x 174.6
+hub        mask cache 0 and 1    MY, MY at x 6.336 and 43.056, y 20.016, with
+                                        a 20 um pin channel between them, pins
                                         facing east toward the schedulers
 ========== ===================== ====== ==========================================
 
-The packer's SRAMs stand against its north edge, so that a band of 9.36 um
-(34 rows) stays free below them. The line buses of slices 0 and 1 enter the
-packer under the SRAM block, and their boundary registers and the first stage
-of the collection chain sit in that band. The aligner stands just east of the
-SRAM block, so slice 0's lines run east to it and those of slices 2 and 3 run
-west. The AXI write registers sit along the packer's west edge.
+The packer's SRAMs are paired by data half, so each pin channel takes 256
+write and 256 read bits of both banks. They stand against the packer's north
+edge, which leaves a band of rows about 42 um deep below them. The entry
+stages of the four line buses are held in placement regions above their
+slices' pins, those of slices 0 and 1 in that band. Soft blockages keep logic
+out of the first 3 um in front of each SRAM pin edge, where the SRAM inputs'
+hold buffers go. The aligner stands just east of the SRAM block, and the AXI
+write engine near the west edge.
 
 The slice's SRAMs leave the north edge free for the bus pins and the south
 edge free for the register-file pins. Because they are flush with the side
@@ -489,24 +655,23 @@ and west edges. The pin groups of the die are listed below.
 ===== ============================= ===== ========================================= =======
 edge  group                         pins  span (um)                                 layers
 ===== ============================= ===== ========================================= =======
-north sequencer stop and done       116   above the hub, x 4 to 100                 M5
-north ``clk``, ``rst_n``            2     middle of the edge, beside the scalar     M5
-                                          group
+north sequencer stop and done       116   above the hub, x 8 to 100                 M5
+north ``clk``, ``rst_n``            2     middle of the edge, x 288 to 292          M5
 north scalar beats (``seq_sgpr_*``) 515   x 282.8 to 332.3, straight above the      M5
                                           packer's scalar pins
 south register file *N*             527   read data from 25.536 um into slice *N*,  M5
-                                          requests beside them, SIMD order from
-                                          the west
-west  AXI write                     653   y 138.8 to 196.1 (the packer's height)    M4, M6
-west  AXI read                      203   level with the mask cache                 M4
-east  ring                          96    upper half of the edge                    M4
-east  scan and test                 48    lower half of the edge                    M4
+                                          requests 78 to 98 um into it, SIMD
+                                          order from the west
+west  AXI write                     653   y 139.3 to 229.0 (the packer's height)    M4, M6
+west  AXI read                      203   y 8 to 130, beside the mask cache         M4, M6
+east  ring                          96    y 104 to 196                              M4, M6
+east  scan and test                 48    y 8 to 96                                 M4, M6
 ===== ============================= ===== ========================================= =======
 
 The die has 3,741 signal pins. The scalar data enter the packer's north edge
 straight from the north pins, and the AXI write nets run straight east across
-the hub to the packer's west edge. The AXI write group uses 653 of the 1,043
-slots of its span at two tracks (63%).
+the hub to the packer's west edge. The AXI write group uses 653 of the 1,634
+slots of its span at two tracks (40%).
 
 The partition pins are listed below. Partitions place pins on M3 to M6.
 
@@ -519,41 +684,73 @@ slice     north tags, credit, clock, reset, test and scan,        25    M3, M5
 slice     south read data (``rf_rd_*``), x 25.536 to 74.8         513   M5
 packer    south four line buses, each at its slice's x            2,084 M5
 packer    south clock, reset, test and scan, x 60 to 100          12    M3, M5
-packer    west  AXI write                                         653   M4, M6
+packer    west  AXI write (``axw_*``)                             629   M4, M6
 packer    west  descriptor, ``ctx_release``, ``dn_*``             140   M4, M6
 packer    north scalar beats (``sg_*``), x 178.56 to 228.0        515   M5
 ========= ===== ================================================= ===== =======
 
-The packer's west edge is the fullest. Its 793 pins take 76% of the 1,043
-slots of the 57.24 um edge at two tracks (596 on M4, 447 on M6). If pin access
-fails there, the descriptor group moves to the packer's north edge west of the
-scalar pins.
+The constant AXI write attributes (``AWID``, ``AWSIZE``, ``AWBURST``,
+``AWCACHE``, ``AWPROT`` and the upper four bits of ``AWLEN``) are driven by
+the top, so the packer has 629 AXI write pins rather than 653. Its west edge
+holds 769 pins in the 1,617 slots of its 88.7 um pin range at two tracks
+(924 on M4, 693 on M6), which is 48%.
 
 8.4  Sizes
 ----------
 
-The slice is sized by its cells. Its flip-flops are estimated at 8,900 of its
-21,000 cells, most of them in the twelve 512-bit input slots, so the mean cell
-area is taken as 0.204 um\ :sup:`2` (a scan flip-flop is 0.365 um\ :sup:`2`
-and the mean of the other cells about 0.085 um\ :sup:`2`). This gives
-4,280 um\ :sup:`2` of cells. Each SRAM with a 1.08 um halo takes
-1,681 um\ :sup:`2`, so the 100.224 x 125.28 um slice leaves 9,194 um\ :sup:`2`
-for cells and starts at 46.6%. Utilization here is the standard-cell area over
-the partition's area less its SRAMs and halos.
+Utilization here is the standard-cell area over the level's area less its
+SRAMs with their 1.08 um halos, as the floorplan check computes it. The area
+budget of each level is given below, with the cell area of the synthesized
+netlist at the floorplan for the partitions and the placed cell area for the
+top.
 
-A slice width of about 100 um keeps the die near 3:1 and leaves room on the
-south edge for the 527 pins of a register-file group. The gaps of 8.064 um and
-the spine of 9.504 um are under the channel limit of 10 um of revision B, so
-no partition moves between the revisions.
+====== ================== ======== ========= ======== ========= ====== ====== ==================
+level  outline (um)       area     SRAMs and free     cell area start  target run
+                          (um2)    halos     (um2)    (um2)
+====== ================== ======== ========= ======== ========= ====== ====== ==================
+slice  100.224 x 125.28   12,556   3,467     9,089    4,650     51.2%  46%    place_csu_slice_2
+packer 384.768 x 90.72    34,906   6,935     27,971   5,400     19.3%  45%    place_csu_packer_7
+top    die less the five  50,848   3,253     47,595   2,493     5.2%   none   place_csu_top_4
+       partitions
+====== ================== ======== ========= ======== ========= ====== ====== ==================
 
-The packer is sized by its reach and its SRAMs, not by its cells. Its south
+The slice is sized by its cells. The plan took 21,000 cells at a mean of
+0.204 um\ :sup:`2` (4,280 um\ :sup:`2`, 47.1%). Its 25,205 cells take
+4,650 um\ :sup:`2` and start at 51.2%. After the scan swap, taps and repair
+the slice is 61.5% full, under the check's ceiling of 70%, and it meets
+timing with +68.5 ps at placement. It routes with no router violation and
++20.7 ps of setup after extraction (route_csu_slice_2), so the outline is
+kept. A start of 46%
+would need about 10 um more height or 8 um more width per slice. A slice
+width of about 100 um also leaves room on the south edge for the 527 pins of
+a register-file group. The gaps of 8.064 um and the spine of 9.504 um are
+under the channel limit of 10 um of revision B, so no partition moves between
+the revisions.
+
+The packer is sized by its reach and its routing, not by its cells. Its south
 edge must cover slice 3's bus range, which ends 52.3 um into slice 3, so it
-runs from x 104.256 to 489.024 (384.768 um). Its height is the SRAM height
-(46.8 um) plus a 1.08 um halo and the 9.36 um band below, 57.24 um. With four
-SRAMs and halos (6,575 um\ :sup:`2`) it leaves 15,449 um\ :sup:`2` for cells.
-Its estimated 21,000 cells at 0.20 um\ :sup:`2` (4,200 um\ :sup:`2`, about
-4,900 with hold buffers and repeaters) start at 27% to 32%, which does not
-meet the specification's 45% (see 8.7).
+runs from x 104.256 to 489.024 (384.768 um). Its height was set by placement.
+Over an SRAM only M6 runs horizontally (about 630 tracks after the straps),
+while 2,600 to 5,000 wires cross each vertical cut of the packer's west end
+(place_csu_packer_1). The band below the SRAMs is the only place where M2 and
+M4 carry them too, so the packer was made taller with the SRAMs kept against
+its north edge. The three heights tried on the same netlist are compared
+below. Congestion is the placement's route estimate, and no packer has been
+routed yet.
+
+================== ======== ====== ========= ========== ============
+run                height   band   WNS (ps)  peak       die over
+                   (um)     (um)             congestion 100%
+================== ======== ====== ========= ========== ============
+place_csu_packer_5 57.24    8.1    -65.4     999%       83%
+place_csu_packer_6 74.52    25.4   -15.1     306%       47%
+place_csu_packer_7 90.72    41.6   +21.6     120%       22%
+================== ======== ====== ========= ========== ============
+
+At 90.72 um (336 rows) the packer places with every path met. The netlist
+of these runs (28,852 cells, synthesized from the committed RTL) takes
+5,400 um\ :sup:`2` of 27,971 um\ :sup:`2` and starts at 19.3%, against the
+specification's 45% (8.7).
 
 The hub's width follows the mask cache and the AXI write crossing. Its south
 part holds the two mask SRAMs with their pin channel, the four schedulers east
@@ -566,16 +763,16 @@ The die's width follows revision B. The east strip must give up 8% of the die
 width and still leave a port strip of at least 4 um east of slice 3, so
 W\ :sub:`A` >= (529.344 + 4.032) / 0.92 = 579.8 um, which is 580.032 um on the
 grid. Revision B is then 533.376 um wide (46.656 um, 8.04%, removed). The
-height is 4.032 + 125.28 + 9.504 + 57.24 + 4.392 = 200.448 um, the north strip
-taking up the grid remainder.
+height is 4.032 + 125.28 + 9.504 + 90.72 + 4.896 = 234.432 um.
 
 8.5  Routing layers and track budget
 ------------------------------------
 
 Partitions route on M1 to M6. The top routes on M1 to M7 and has only M7, which
 is vertical, over a partition. A third of the M7 tracks is left free over the
-whole outline for the shader core, as routing blockages 4.096 um wide every
-12.288 um. The layer directions and pitches of the PDK are listed below.
+whole outline for the shader core, as 48 routing blockages 4.096 um wide every
+12.288 um, which hold 33.6% of the M7 tracks. The layer directions and pitches
+of the PDK are listed below.
 
 ===== ========== ========= ==============================================
 layer direction  pitch     use
@@ -585,16 +782,16 @@ M2    horizontal 36 nm     rails, cells
 M3    vertical   36 nm     signal, pins
 M4    horizontal 48 nm     signal, pins (east, west)
 M5    vertical   48 nm     signal, bus pins, partition straps
-M6    horizontal 64 nm     signal, pins (packer west), partition straps
+M6    horizontal 64 nm     signal, pins (east, west), partition straps
 M7    vertical   64 nm     top only, two thirds of the tracks
 M8    horizontal 80 nm     top straps
 M9    vertical   80 nm     top straps
 ===== ========== ========= ==============================================
 
-Every east-west net of the top runs in the spine or a port strip. The
-horizontal capacity there is counted on M4 and M6 only, at 70% of the tracks,
-because M2 serves the top's own cells and vias take part of the rest. The
-budget at the fullest cut of each channel is listed below.
+Every east-west net of the top runs in the spine, a port strip or the hub.
+The horizontal capacity there is counted on M4 and M6 only, at 70% of the
+tracks, because M2 serves the top's own cells and vias take part of the rest.
+The budget at the fullest cut of each channel is listed below.
 
 =================== ====== ====== ====== ============================================= ===== =====
 channel             height tracks usable nets at the fullest cut                       nets  use
@@ -603,45 +800,87 @@ spine               9.504  346    242    request and tag bundles 4 x 16, credits
                                          configuration 64, status 16, reset levels 2,
                                          resets 2, clocks 2, scan 6 (at x 104.3)
 south port strip    4.032  147    102    none planned                                  0     0%
-north port strip    4.392  159    111    none planned                                  0     0%
-hub north band      57.24  2,086  1,460  AXI write 653, descriptor and done 140        793   54%
+north port strip    4.896  178    124    none planned                                  0     0%
+hub north band      90.72  3,307  2,315  AXI write 653, descriptor and done 140        793   34%
 =================== ====== ====== ====== ============================================= ===== =====
 
 Heights are in um, tracks are the M4 and M6 tracks of the channel, and usable
 tracks are 70% of them. Further east the spine is lighter (133 nets, 55%, just
 west of slice 3), because the bundles end at their slices while the scan
 chains of slices 0 to 2 join. The port strips stay free as a reserve. The
-256-bit mask never leaves the hub.
+256-bit mask never leaves the hub. The net counts are the plan's. The top's
+placement estimate peaks at 121% with no part of the die over 100%
+(place_csu_top_4), and the top has not been routed yet.
 
 Each request and tag bundle carries read, end, wave, index, half and error
 (16 bits). It is registered in the spine above its slice, where the tag enters
 the slice's north edge and the request goes down to the south pins on M7.
 Each line bus crosses the spine on M5, its pin layer, using 521 of the 1,042
-M5 tracks of its 50 um range, so it takes no M7 track at all. Over each slice
-column M7 carries only the 14 request wires, which use free tracks between the
-reserved stripes, and over the packer only the clock and reset from the north
-pins to the spine.
+M5 tracks of its 50 um range, so it takes no M7 track at all. The top's M5
+straps in the spine stand outside the four bus ranges for this. Over each
+slice column M7 carries only the 14 request wires, which use free tracks
+between the reserved stripes, and over the packer only the clock and reset
+from the north pins to the spine.
 
 8.6  Plan figures that are estimates
 ------------------------------------
 
-The mean cell areas, the packer's hold buffers and the 70% track factor are
-estimates. They are recomputed from the first synthesis and the first global
-route of each level, and the sizes above are then fixed for revision A.
+The track budgets, the 70% track factor, the hold buffers of every level and
+the currents of section 9 are estimates. Every timing and congestion figure of
+this section comes from placement with ideal clocks, except for the slice, which has been
+routed (route_csu_slice_1 and route_csu_slice_2). The packer and the top have
+no clock tree or route yet, so their congestion is the placement's route
+estimate. Timing through the SRAMs rests on their typical-only views and is
+an estimate at every level.
 
-8.7  Misses and proposed fixes
-------------------------------
+8.7  Misses
+-----------
 
-Two figures of the floorplan do not close as planned:
+The targets that the design misses today are listed below. Each stands as a
+pending miss with its figure until it is met or the customer decides.
 
-- The packer starts at an estimated 27% to 32% utilization against the
-  specification's 45%. Its outline is fixed by the bus reach (at least
-  3 x 108.288 + 52.3 um) and by the SRAM height, so area cannot be removed
-  without narrower slices. Slices of about 83 um would bring the packer to 45%
-  but make the die about 2.3:1, against the specification's outline of about
-  3:1. The plan keeps the 3:1 outline, and the packer's utilization stands as
-  a pending miss with its measured figure until the customer decides.
-- The packer's west edge holds 793 pins in 1,043 slots (76%), as noted in 8.3.
+=================== ================= ================== =================================
+target              specification     as built           run
+=================== ================= ================== =================================
+outline             about 3:1         2.47:1             place_csu_packer_7,
+                                                         place_csu_top_4
+slice starting      46%               51.2%              place_csu_slice_2
+utilization
+packer starting     45%               19.3%              place_csu_packer_7
+utilization
+cells of a slice    21,000 (estimate) 25,205             synth-s8
+cells of the packer 21,000 (estimate) 27,953             synth-p1
+one-SIMD dense      (reported only)   51%                bench run ``+test=dense_one``
+line rate
+=================== ================= ================== =================================
+
+The outline follows from the packer's height. At the planned 57.24 um the
+packer did not route (999% peak congestion and -65.4 ps in
+place_csu_packer_5), and 90.72 um was the first height tried that placed with
+every path met. Keeping 57.24 um would need a change of the packer's data
+paths, for example staging SRAMs outside the strip, or write and read paths
+that do not cross the SRAM block. A die of 3:1 at the present height would
+need wider slices.
+
+The cell counts are over their estimates for two reasons, and nothing was
+added or cut to close the gap. The slice's twelve 512-bit input slots hold
+6,144 of the input stage's 7,428 flip-flops. The estimate of 8,900
+flip-flops counted the slots but left too little for the rest of the slice,
+which holds 3,529 more at ``LANES`` = 8 (10,957 in all). Synthesis also
+keeps every register at its RTL polarity, so each flip-flop that has only an
+inverted output needs an inverter after it, about 6,300 in a slice and about
+5,000 in the packer. The top's own logic is 10,192 cells, under its
+estimate of 11,000 before the port and hold buffers.
+
+The slice starts above its target because of its cells, and the packer below
+its target because its outline is set by reach and routing. The slice keeps
+its outline because it meets timing and its placed utilization is under the
+ceiling.
+
+One SIMD saving dense registers alone is bounded near 53% of the line rate by
+eight lanes per pass (3.4), and the bench run ``+test=dense_one`` measures
+``one_simd_line_rate_pct`` at 51% (about 35 GB/s). The block's rate of one
+line per cycle rests on several SIMDs saving at once.
 
 9  Power grid
 =============
@@ -672,12 +911,13 @@ The SRAMs are taken at the specification's figures (6 mW per fakeram7_64x256
 and 4 mW per fakeram_256x128), 80 mW in all. The logic power is an estimate
 of about 150 mW until the workload run gives its activity. The top's grid is
 fed at points on its M9 straps on a 50 um grid, which stands in for the
-shader core's connection from above.
+shader core's connection from above. The grids are built in every placement
+run, and no IR drop analysis has been run yet.
 
 10  Clock distribution
 ======================
 
-``clk`` enters at the middle of the north edge (x about 290). It is buffered
+``clk`` enters at the middle of the north edge (x 290). It is buffered
 straight south on M7 over the packer to the root at the spine's centre. From
 the root the top drives the clock pins of the four slices (on their north
 edges, east of the bus ranges), the packer's clock pin (on its south edge,
@@ -691,14 +931,21 @@ insertion delay, as their timing views give it, so that paths between levels
 see little skew. A partition's insertion delay changes between the clock-tree
 view and the routed view, so the top is balanced to the routed views.
 
-In every level the SRAM clock pins hang on a separate macro tree that reaches
-them about 25 ps before the registers' mean arrival. The SRAMs need 50 ps of
-hold at every corner and a flip-flop gives about 45 ps at FF, while their
-inputs have several hundred picoseconds of setup slack. The hold buffers that
-remain are counted in each level's cells. ``ring_clk`` enters on the east edge
-and serves only the east strip. Clock gates are the PDK's integrated clock
-gates, enabled by ``scan_en`` in shift. The clock-pin slew limit is met at the
-slow corner.
+In every level the SRAM clock pins are taken off the register tree, and each
+is fed through its own buffer from the tree net that reaches it 25 ps before
+the registers' mean arrival at SS. The SRAMs need 50 ps of hold at every
+corner and a flip-flop gives about 45 ps at FF, while their inputs have
+several hundred picoseconds of setup slack. The hold buffers that remain are
+counted in each level's cells. ``ring_clk`` enters on the east edge and serves
+only the east strip. Clock gates are the PDK's integrated clock gates, enabled
+by ``scan_en`` in shift.
+
+The tree is built to meet the clock-pin slew limit of 60 ps at the slow
+corner. An ICGx2 gate that drives a whole branch misses it (67.6 ps at SS in
+route_csu_slice_2), so the gates are sized to ICGx4 before the tree, the root
+is a BUFx12f, and the tree aims at 40 ps. The slice's worst tree pin then
+reads 57.7 ps at SS. Only the slice has a clock tree so far, and its last
+build was not run through the clock slew check.
 
 11  Timing budgets
 ==================
@@ -718,9 +965,9 @@ ports                          mode   outside  inside   status     longest path 
                                                                    input (about 250 ps)
 ``seq_*``                      func   470 ps   445 ps   locked     port buffer, 5 um, packer
                                                                    input (about 250 ps)
-``axw_*``, ``axr_*``           func   500 ps   415 ps   locked     packer output, 100 um
+``axw_*``, ``axr_*``           func   500 ps   415 ps   locked     packer output, 104 um
                                                                    across the hub, port
-                                                                   buffer (about 280 ps)
+                                                                   buffer
 ``ring_*``                     func   5.0 ns   5.0 ns   proposed   east strip only
 ``scan_*``, ``test_mode``      shift  2.5 ns   2.5 ns   proposed   450 um along the spine
 ============================== ====== ======== ======== ========== ==========================
@@ -728,11 +975,28 @@ ports                          mode   outside  inside   status     longest path 
 The minimum outside delay is 0 for every port. ``rst_n`` and ``ring_rst_n``
 are asynchronous and bounded as in 7.4.
 
+In ``func`` the scan ports have no setup check, and their hold stays checked.
+In that mode ``scan_en`` is 0, so no flip-flop takes data from ``scan_in``,
+and nothing outside reads ``scan_out``. The shift mode times them at
+200 MHz. Timed in ``func`` against 472 ps outside, they left the top about
+94 ps for 400 to 550 um of wire to the partitions' scan pins, which no
+layout meets (-189.7 ps in place_csu_top_4, where they were the only failing
+paths).
+
+The AXI write nets cross the hub in two buffers each. In place_csu_top_2 the
+crossing took 129 ps from ``axw_awready`` to the packer pin and 133 ps from
+the packer pin to ``axw_wdata[100]``, against the 100 ps that the packer's
+budget sets aside, and every AXI path met with the packer of
+place_csu_packer_7 (place_csu_top_3 and place_csu_top_4).
+
 11.2  Partition ports
 ---------------------
 
 Every partition port is registered at the boundary, so a path between levels
-is one flip-flop, a wire and one flip-flop. The period is shared as follows:
+is one flip-flop, a wire and one flip-flop. The exceptions are the slice's
+``ln_ready`` and the packer's ``axw_awready`` and ``axw_wready``, which steer
+the output registers in the cycle in which they arrive, and ``rst_n``, which
+arrives retimed from the top. The period is shared as follows:
 
 ================================== ========= ===================================
 share                              time      basis
@@ -753,68 +1017,93 @@ The figures are for an SDFHx2 flip-flop in LVT at SS with the 5% derate, from
 the PDK's Liberty and the platform's layer resistance and capacitance
 (M6 11.9 ohm/um and 0.176 fF/um). Every partition port therefore gets an
 outside delay of 566 ps (60% of the period) against the mean clock arrival at
-the partition's registers, and 349 ps inside, of which it needs about 130 ps.
-The packer's AXI write ports get 600 ps outside, the top's 500 ps plus 100 ps
-to cross the hub.
+the partition's registers, and 349 ps inside, of which a registered port
+needs about 130 ps. The packer's AXI write ports get 600 ps outside, the
+top's 500 ps plus 100 ps to cross the hub. The packer's ``axw_wready`` reaches
+the output staging registers through about 280 ps of logic, 11 ps inside its
+budget in the synthesis estimate of synth-p1, and the slice's ``ln_ready``
+has 29 ps to spare.
+
+The packer's ``rst_n`` fans out over its whole length within the 349 ps
+inside. It was the packer's worst path in place_csu_packer_7 (+21.6 ps to
+``u_entry_3.slot_valid[1]``), and it failed by 65.4 ps at the planned
+height (place_csu_packer_5).
 
 Between a partition and the top's own registers the top side needs only its
 setup time, so the wire may take up to about 500 ps. The longest wires are
 listed below.
 
-=============================== ======== ====== ========== =====================
-path                            length   layer  repeaters  wire and repeaters
-=============================== ======== ====== ========== =====================
-slice line bus to packer        about 10 M5     none       about 5 ps
+=============================== ======== ====== ===================================
+path                            length   layer  repeaters
+=============================== ======== ====== ===================================
+slice line bus to packer        about 10 M5     none (about 5 ps)
                                 um
-hub to packer (descriptor)      about 30 M4, M6 none       under 5 ps
+hub to packer (descriptor)      about 30 M4, M6 none (under 5 ps)
                                 um
-slice 3 credit to hub           about    M6     3 BUFx6f   about 190 ps
-                                450 um
-hub pick to the request         about    M6     3 BUFx6f   about 190 ps
-register above slice 3          450 um
-=============================== ======== ====== ========== =====================
+slice 3 credit to hub           about    M6     placement repair, every net cut
+                                450 um          to pieces of at most 60 um
+hub pick to the request         about    M6     placement repair, every net cut
+register above slice 3          450 um          to pieces of at most 60 um
+=============================== ======== ====== ===================================
 
-Without repeaters the 450 um wire takes about 230 ps with an 800 ps slew, so
-it needs its three. For hold the outside delay is 0 on every partition port,
-so each partition's own input delay covers the skew between levels up to
-about 40 ps, because the fastest launch gives 45 ps at FF and the flip-flops
-need about 5 ps of hold.
+Without repeaters a 450 um wire takes about 230 ps with an 800 ps slew.
+Placement repair cuts every net longer than 60 um since place_csu_top_2. For
+hold the outside delay is 0 on every partition port, so each partition's own
+input delay covers the skew between levels up to about 40 ps, because the
+fastest launch gives 45 ps at FF and the flip-flops need about 5 ps of hold.
+In the routed slice this makes each input need about 55 ps of hold at SS,
+because the port's early launch at the mean arrival meets the register's late
+capture with the 5% derates and no common clock path. Hold repair covers it
+with buffers that are counted in the level's cells (2,856 in
+route_csu_slice_1), and the slice keeps +23.7 ps of hold at SS and +9.9 ps
+at FF after extraction (route_csu_slice_2). Every partition input is also
+buffered at the port before the tree, because sign-off requires a buffer
+between a port and its logic.
 
 12  Scan and test
 =================
 
-Every flip-flop is a scan flip-flop, except the first stage of each
-synchronizer, which ends no chain. There are 23 chains: 4 in each partition,
-2 on ``clk`` in the top and 1 on ``ring_clk``. Their port assignment is given
-in the Emblica-CSU interface specification, section 2.1. Chains are stitched
-by location after the first global placement and balanced within each level
-(about 2,200 flip-flops in a slice chain). The PDK's scan flip-flop has only
-an inverted output, so every chain inverts at each stage. In ``shift`` the
-clock gates are enabled by ``scan_en``, and ``test_mode`` bypasses the reset
+Every flip-flop is a scan flip-flop. The first stage of a synchronizer never
+ends a chain. There are 23 chains: 4 in each partition, 2 on ``clk`` in the
+top and 1 on ``ring_clk``. Their port assignment is given in the Emblica-CSU
+interface specification, section 2.1. Chains are stitched by location after
+the first global placement, each starting at the end nearer its scan input,
+and reordered leaf by leaf after the clock tree, keeping each chain's flops
+and its first and last flop. They are balanced within each level (about 2,740 flip-flops in a slice chain and
+3,240 in a packer chain). The PDK's scan flip-flop has only an inverted
+output, so every chain inverts at each stage. In ``shift`` the clock gates
+are enabled by ``scan_en``, and ``test_mode`` bypasses the reset
 synchronizers.
 
 13  Cell rules
 ==============
 
 SLVT cells may make up at most 25% of the standard cells at every level,
-counted without taps and fill. LVT and RVT are not limited. Flip-flops and
-clock-tree cells are LVT. The SRAM flavour of the PDK's cells is not used.
+counted without taps and fill. LVT and RVT are not limited. Synthesis maps
+to LVT only, and SLVT is left to timing repair after placement, where its
+share is counted. Flip-flops and clock-tree buffers are LVT. The clock gates
+are the PDK's RVT integrated clock gate, which the wrapper instantiates as
+ICGx2 and the flow sizes to ICGx4 before the tree, and they stand on rows of
+their own implant. The SRAM flavour of the PDK's cells
+is not used.
 
 14  Revision B
 ==============
 
 The texture unit east of the block takes a strip of 8% of the width along the
-east edge. Revision B is 533.376 x 200.448 um, 46.656 um (8.04%) narrower
+east edge. Revision B is 533.376 x 234.432 um, 46.656 um (8.04%) narrower
 than revision A. The partitions are reused exactly as signed off, at the same
 coordinates. Only the top is floorplanned, placed and routed again.
 
 North, south and west pins keep their coordinates. East pins keep their order
 and y coordinates and move with the edge. The ring node, the ring side of both
 crossings and the scan fan-out move from the east strip into the corner east
-of the packer (44.4 x 57.2 um) and the spine's east end. Slice 3 then stands
+of the packer (44.4 x 95.6 um) and the spine's east end. Slice 3 then stands
 4.032 um inside the new east edge, which leaves its port strip. The channels
 (8.064 um gaps, 9.504 um spine) are within the 10 um limit of revision B. Every
 other target holds.
 
 Revision B is accepted when its partition databases are identical to revision
-A's and the pin coordinates on the three kept edges match.
+A's and the pin coordinates on the three kept edges match. It has been placed
+with the flow of place_csu_top_4, with the same floorplan check result and
+-160.2 ps, again on the scan ports alone.
