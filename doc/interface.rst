@@ -368,12 +368,14 @@ the ``clk`` side, and ``seq_stop_ready`` stays low until it has arrived.
 =======================
 
 Every partition port is registered at the partition boundary, inputs and
-outputs alike, with the exceptions named below: the slice's ``ln_ready``
-input, which comes from a register in the packer, steers the slice's output and staging
-in the cycle in which it arrives, because the slice's line outputs are
-themselves registers. Each partition has ``clk``, ``rst_n`` (a synchronous reset
-from the top's synchronizer, already retimed), ``test_mode``, ``scan_en``,
-``scan_in[3:0]`` and ``scan_out[3:0]``. The shared constants are in
+outputs alike, with the exceptions named here and in 6.2. The slice's
+``ln_ready`` input, which comes from a register in the packer, steers the
+slice's output and staging in the cycle in which it arrives, because the
+slice's line outputs are themselves registers. Each partition has ``clk``,
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and
+``scan_out[3:0]``. ``rst_n`` is a synchronous reset, already synchronized and
+retimed once in the top, and is used without a further register, so that the
+partitions and the hub leave reset in the same cycle. The shared constants are in
 ``csu_pkg``: ``SLICE_CREDITS`` (input slots of a slice, 12) and
 ``SLICE_LANES`` (the default of ``csu_slice``'s ``LANES``).
 
