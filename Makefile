@@ -66,3 +66,24 @@ equiv-ci: build/csu_packer/6_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=build/csu_packer/6_place.v
 
 check-floorplan-ci: check-floorplan-csu_packer
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS and its views, then the sign-off
+# command on each level in turn (partitions first, one at a time, since each
+# run takes most of the memory, so make runs them in this order without -j),
+# then the project's own checks on the final
+# layouts. Run it as make -k signoff so that every miss is reported.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) check-clock-slew checks \
+         $(addprefix check-floorplan-,$(LEVELS))
+
+signoff-csu_slice: handoff-csu_slice
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice.toml --out build/signoff/csu_slice
+
+signoff-csu_packer: handoff-csu_packer
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer.toml --out build/signoff/csu_packer
+
+signoff-csu_top: handoff-csu_top
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml --out build/signoff/csu_top
