@@ -71,10 +71,9 @@ check-floorplan-ci: check-floorplan-csu_packer
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS and its views, then the sign-off
-# command on each level in turn (partitions first, one at a time, since each
-# run takes most of the memory, so make runs them in this order without -j),
-# then the project's own checks on the final
-# layouts. Run it as make -k signoff so that every miss is reported.
+# command on each level, partitions first, then the project's own checks on
+# the final layouts. Each sign-off run takes most of the memory, so run this
+# without -j, as make -k signoff, so that every miss is reported.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS)) check-clock-slew checks \
          $(addprefix check-floorplan-,$(LEVELS))
