@@ -37,7 +37,7 @@ The figures before and after are listed below.
 run         WNS (ps)   TNS (ps)   hold     congestion   cells
 =========== ========== ========== ======== ============ ===========
 4           -189.7     -1,904.3   +12.9    121% peak    as synthesized
-5           +66.1      0          +12.9    under 100%   26,931
+5           +66.1      0          +12.9    routable     26,931
 =========== ========== ========== ======== ============ ===========
 
 Not checked here: routing, the clock tree and hold after it, the FF corner,

@@ -18,4 +18,4 @@ synth-p1,csu_packer,synthesis,RTL uncommitted,2,0.0,-,-,-,11437.3,"27,953 cells 
 synth-t1,csu_top,synthesis,RTL 5d2fde4,2,0.0,-,-,-,4245.0,"10,199 cells (7,450 logic, 32 buffers, 2,693 flops, 15 clock gates, 2 SRAMs, 5 partitions); slack is the synthesis estimate"
 route_csu_slice_1,csu_slice,10_finish,synthesis LANES 8,32.5,0.0,4.6,75 tracks over adjusted capacity; none over tracks,0,6045.8,"signoff timing,layout: port_buffers fails (ln_ready, rf_rd_valid); slack +34.5/+7.1 ps"
 route_csu_slice_2,csu_slice,10_finish,synthesis LANES 8,20.7,0.0,9.9,78 tracks over adjusted capacity; none over tracks,0,-,"inputs buffered, ICGx4, tree aim 40 ps; 20 scan enable pins still over 320 ps at SS; not signed off"
-place_csu_top_5,csu_top,6_place,make synth-csu_top (c48b257),66.1,0.0,12.9,routable; 0% of die over,not routed,2550.0,"scan ports in func checked for hold only (524857a); 26,931 cells placed"
+place_csu_top_5,csu_top,6_place,make synth-csu_top (c48b257),66.1,0.0,12.9,routable (no peak reported),not routed,2550.0,"scan ports in func checked for hold only (524857a); 26,931 cells placed"
