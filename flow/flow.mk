@@ -96,7 +96,7 @@ floorplan-$(1): $(call layout_dir,$(1))/1_floorplan.odb
 place-$(1): $(call layout_dir,$(1))/6_place.odb
 check-floorplan-$(1): $(call layout_dir,$(1))/6_place.odb
 	$(CHECK_FLOORPLAN) --level $(1) --rev $(REV) --def $(call layout_dir,$(1))/6_place.def \
-	    --floorplan-def $(call layout_dir,$(1))/1_floorplan.def --settings $(FLOW_DIR)/settings --build $(BUILD)
+	    --floorplan-def $(call layout_dir,$(1))/1_floorplan.def --settings $(FLOW_DIR)/settings --build $(BUILD) --pending signoff/pending
 endef
 
 $(eval $(call level_rules,csu_slice,))

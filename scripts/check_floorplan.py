@@ -132,9 +132,40 @@ class Result:
     def __init__(self):
         self.failures = []
         self.passes = []
+        self.names = {}
 
     def check(self, name, condition, detail):
         (self.passes if condition else self.failures).append(f"{name}: {detail}")
+        self.names[f"{name}: {detail}"] = name
+
+
+# Rows of the open-items list whose key is a check's name with its level, as
+# in starting_utilization_csu_packer, mark a known miss: it is printed as
+# OPEN and does not fail the run. A listed row whose check passes fails, so
+# that the list stays true.
+def read_pending(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                key, _, reason = line.partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def apply_pending(result, rows, level):
+    opened = []
+    for line in list(result.failures):
+        key = result.names.get(line, "").replace(" ", "_") + "_" + level
+        if key in rows:
+            result.failures.remove(line)
+            opened.append(f"{line} (listed as {key})")
+    for line in result.passes:
+        key = result.names.get(line, "").replace(" ", "_") + "_" + level
+        if key in rows:
+            result.failures.append(f"{key}: listed as open, but the check passes: {line}")
+    return opened
 
 
 def macro_boxes(design, sizes):
@@ -471,6 +502,7 @@ def main():
     parser.add_argument("--floorplan-def", dest="floorplan_def", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", help="open-items list whose rows mark known misses")
     args = parser.parse_args()
 
     result = Result()
@@ -497,8 +529,17 @@ def main():
     except (OSError, ValueError, KeyError, IndexError, tkinter.TclError) as error:
         result.failures.append(f"input: {error}")
 
+    opened = []
+    if args.pending:
+        try:
+            opened = apply_pending(result, read_pending(args.pending), args.level)
+        except OSError as error:
+            result.failures.append(f"input: {error}")
+
     for line in result.passes:
         print(f"pass  {line}")
+    for line in opened:
+        print(f"OPEN  {line}")
     for line in result.failures:
         print(f"FAIL  {line}")
     print(f"{len(result.passes)} passed, {len(result.failures)} failed")

@@ -80,13 +80,15 @@ check-scan-$(1): $(CHECK_DIR)/cells/asap7_cells.v
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
-# A slice netlist with chain 1 opened and chain 2 shortened must fail on
-# those two chains alone
+# A partition netlist with chain 1 opened and chain 2 shortened must fail on
+# those two chains alone. The packer is the default, since CI places it.
+SCAN_BAD_LEVEL ?= csu_packer
+
 check-scan-bad: $(CHECK_DIR)/cells/asap7_cells.v
-	$(call require,$(call check_netlist,csu_slice) $(BUILD)/csu_slice/scan_chains.tsv)
-	$(CHECK_PYTHON) tests/checks/damage_scan.py --level csu_slice --netlist $(call check_netlist,csu_slice) \
-	    --output $(CHECK_DIR)/bad/csu_slice_damaged.v
-	$(call scan_run,bad,csu_slice,$(CHECK_DIR)/bad/csu_slice_damaged.v,-)
+	$(call require,$(call check_netlist,$(SCAN_BAD_LEVEL)) $(BUILD)/$(SCAN_BAD_LEVEL)/scan_chains.tsv)
+	$(CHECK_PYTHON) tests/checks/damage_scan.py --level $(SCAN_BAD_LEVEL) --netlist $(call check_netlist,$(SCAN_BAD_LEVEL)) \
+	    --output $(CHECK_DIR)/bad/$(SCAN_BAD_LEVEL)_damaged.v
+	$(call scan_run,bad,$(SCAN_BAD_LEVEL),$(CHECK_DIR)/bad/$(SCAN_BAD_LEVEL)_damaged.v,-)
 	@grep -q '^FAIL  chain  1 ' $(CHECK_DIR)/scan_bad/result.txt && \
 	 grep -q '^FAIL  chain  2 ' $(CHECK_DIR)/scan_bad/result.txt && \
 	 grep -q '^2 passed, 2 failed' $(CHECK_DIR)/scan_bad/result.txt || \
