@@ -42,6 +42,16 @@ module csu_fill_engine (
   output logic [255:0] fill_data
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Waves that may miss, one per SIMD
   // ==========================================================================
@@ -315,16 +325,16 @@ module csu_fill_engine (
   // ==========================================================================
 
   queue_bounded: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= 3'd4
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) queue_count <= 3'd4
   );
 
   entry_held_to_commit: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(state == F_COMMIT && accept && accept_simd == fill_simd)
   );
 
   miss_needs_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) miss |-> queue_count != 3'd4
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) miss |-> queue_count != 3'd4
   );
 
 endmodule

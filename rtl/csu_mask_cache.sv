@@ -25,6 +25,16 @@ module csu_mask_cache (
   input  logic         invalidate
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [255:0] valid;
   logic         sram_enable;
   logic [7:0]   sram_addr;
@@ -110,7 +120,7 @@ module csu_mask_cache (
   // ==========================================================================
 
   write_not_in_lookup: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(lookup && fill_write)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(lookup && fill_write)
   );
 
 endmodule

@@ -29,6 +29,16 @@ module csu_packer_aligner (
   output logic [3:0]   end_emit
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Input register
   // ==========================================================================
@@ -282,10 +292,10 @@ module csu_packer_aligner (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  flush_has_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  flush_has_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     flush |-> !merge_valid);
 
-  words_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  words_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     merge_valid |-> ((merge_words != 5'd0) && (merge_words <= 5'd16)));
 
 endmodule

@@ -22,6 +22,16 @@ module csu_packer_entry #(
   output logic [511:0]        chain_out
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Slot state
   // ==========================================================================
@@ -119,10 +129,10 @@ module csu_packer_entry #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  claim_has_line: assert property (@(posedge clk) disable iff (!rst_n)
+  claim_has_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     claim |-> (available != 2'd0));
 
-  write_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  write_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ready_q |-> ((count - 2'(pop)) < 2'd2));
 
 endmodule

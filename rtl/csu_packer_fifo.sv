@@ -18,6 +18,16 @@ module csu_packer_fifo #(
   output logic [$clog2(DEPTH):0]   count
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int PW = $clog2(DEPTH);
 
   logic [WIDTH-1:0] entry [DEPTH];
@@ -86,10 +96,10 @@ module csu_packer_fifo #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     push |-> ((count < (PW+1)'(DEPTH)) || pop));
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     pop |-> (count != '0));
 
 endmodule

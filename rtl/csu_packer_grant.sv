@@ -32,6 +32,16 @@ module csu_packer_grant (
   output logic [3:0] ctx_release
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     CTX_IDLE,
     CTX_HEADER,
@@ -163,7 +173,7 @@ module csu_packer_grant (
         end
       end
 
-      end_after_last_line: assert property (@(posedge clk) disable iff (!rst_n)
+      end_after_last_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         end_emit[k] |-> (ctx_state[k] == CTX_END));
     end
   endgenerate
@@ -207,7 +217,7 @@ module csu_packer_grant (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  discard_idle_context: assert property (@(posedge clk) disable iff (!rst_n)
+  discard_idle_context: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ((discard_release & end_emit) == 4'd0));
 
 endmodule

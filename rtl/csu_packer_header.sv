@@ -39,6 +39,16 @@ module csu_packer_header (
   output logic [3:0]   discard_wave
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [2:0] {
     ENGINE_IDLE,
     ENGINE_ADDRESS,
@@ -319,13 +329,13 @@ module csu_packer_header (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  descriptor_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  descriptor_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     hd_valid |-> !desc_valid[desc_tail]);
 
-  scalar_last_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  scalar_last_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     scalar_claim |-> (scalar_last == (beats_left == 4'd1)));
 
-  release_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  release_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (release_count != 2'd0) |-> desc_release[desc_head]);
 
 endmodule

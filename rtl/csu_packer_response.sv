@@ -32,6 +32,16 @@ module csu_packer_response (
   output logic       dn_error
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Bursts still to close from lines already granted
   localparam logic [5:0] TRACK_LIMIT = 6'd24;
 
@@ -189,7 +199,7 @@ module csu_packer_response (
         end
       end
 
-      held_after_release: assert property (@(posedge clk) disable iff (!rst_n)
+      held_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         (discard_done && (discard_simd == 2'(s))) |-> !held[s]);
     end
   endgenerate
@@ -238,7 +248,7 @@ module csu_packer_response (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     b_fire |-> (track_count != 6'd0));
 
 endmodule

@@ -23,6 +23,16 @@ module csu_packer_staging (
   output logic         axw_wlast
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Room kept for the lines granted but not yet emitted
   localparam logic [7:0] STAGING_LIMIT = 8'd120;
 
@@ -103,7 +113,7 @@ module csu_packer_staging (
         );
       end
 
-      hold_written_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+      hold_written_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         bank_emit[b] |-> (!hold_valid[b] || bank_write[b]));
     end
   endgenerate
@@ -265,7 +275,7 @@ module csu_packer_staging (
         end
       end
 
-      read_register_free: assert property (@(posedge clk) disable iff (!rst_n)
+      read_register_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         rd_land |-> (!rd_valid[b] || (rd_move && (rd_next == 1'(b)))));
     end
   endgenerate
@@ -377,13 +387,13 @@ module csu_packer_staging (
   // closed for three cycles, W is valid in every cycle in which the slave is
   // ready. ready_ptr is the end of the readable lines, sent_ptr that of the
   // lines already handed over.
-  closed_line_sent: assert property (@(posedge clk) disable iff (!rst_n)
+  closed_line_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (($past(ready_ptr, 3) != sent_ptr) && axw_wready) |-> axw_wvalid);
 
-  burst_info_present: assert property (@(posedge clk) disable iff (!rst_n)
+  burst_info_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     read_go |-> (burst_count != 6'd0));
 
-  output_slots_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  output_slots_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     out_count <= OUTPUT_SLOTS);
 
 endmodule

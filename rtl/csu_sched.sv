@@ -29,6 +29,16 @@ module csu_sched
   output logic         req_error
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -263,15 +273,15 @@ module csu_sched
   // ==========================================================================
 
   credits_bounded: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(SLICE_CREDITS)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credits <= 4'(SLICE_CREDITS)
   );
 
   load_only_when_waiting: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) (load_cache || load_fill) |-> state == S_WAIT
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (load_cache || load_fill) |-> state == S_WAIT
   );
 
   start_only_when_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) start |-> state == S_IDLE
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) start |-> state == S_IDLE
   );
 
 endmodule

@@ -28,6 +28,16 @@ module csu_slice_builder
   input  logic                   line_busy
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A full chunk on top of 15 waiting words can leave more than a line
   // behind. That line is sent alone in the next cycle (flush), and no chunk is
   // taken in that cycle.
@@ -166,7 +176,7 @@ module csu_slice_builder
   // Assertions
   // ==========================================================================
   // The end record always fits in the open line
-  close_fits : assert property (@(posedge clk) disable iff (!rst_n)
+  close_fits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     accept && chunk_close |-> total <= 6'd16);
 
 endmodule

@@ -31,6 +31,16 @@ module csu_slice_compact
   input  logic                   chunk_take
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int PASSES     = 16 / LANES;
   localparam int SHIFT_BITS = $clog2(LANES);
   localparam int PASS_BITS  = (PASSES > 1) ? $clog2(PASSES) : 1;
@@ -327,7 +337,7 @@ module csu_slice_compact
   // Assertions
   // ==========================================================================
   // Half 1 of the same register must follow half 0
-  upper_follows : assert property (@(posedge clk) disable iff (!rst_n)
+  upper_follows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     step && head |-> half_upper && !half_end && half_index == hold_index);
 
 endmodule

@@ -28,6 +28,16 @@ module csu_slice_input
   input  logic         half_take
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every credited read, plus end tags of waves closing behind them
   localparam int TAG_DEPTH = 16;
   localparam int SLOT_BITS = $clog2(SLICE_CREDITS + 1);
@@ -236,10 +246,10 @@ module csu_slice_input
   // Assertions
   // ==========================================================================
   // More beats than credits would overwrite the oldest slot
-  slot_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     beat_valid && !take_beat |-> slot_count < SLOT_BITS'(SLICE_CREDITS));
 
-  tag_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  tag_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     tag_valid && !take |-> tag_count < 5'(TAG_DEPTH));
 
 endmodule

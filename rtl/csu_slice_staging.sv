@@ -21,6 +21,16 @@ module csu_slice_staging (
   input  logic         ln_ready
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 64;
 
   logic [6:0]   staged;
@@ -283,14 +293,14 @@ module csu_slice_staging (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  fetch_room : assert property (@(posedge clk) disable iff (!rst_n)
+  fetch_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     read_pending |-> !fetch_valid[fetch_write_sel]);
 
   // A push onto a full write register needs its write in the same cycle
-  push_room : assert property (@(posedge clk) disable iff (!rst_n)
+  push_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     line_push && wait_valid |-> spill);
 
-  staged_range : assert property (@(posedge clk) disable iff (!rst_n)
+  staged_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     staged <= 7'(DEPTH));
 
 endmodule

@@ -21,6 +21,16 @@ module csu_status_cross (
   output logic [3:0] ring_busy
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic       request;
   logic       ack_seen;
   logic       start;
@@ -107,7 +117,7 @@ module csu_status_cross (
   // ==========================================================================
 
   count_no_wrap: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(done_event && !start && done_count == 8'hff)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(done_event && !start && done_count == 8'hff)
   );
 
 endmodule

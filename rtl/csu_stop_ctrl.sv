@@ -52,6 +52,16 @@ module csu_stop_ctrl (
   output logic        wave_error_event
 );
 
+  // Assertions are armed by the first reset, because the state before it is
+  // arbitrary. Synthesis drops this register, which only they read.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Stop capture
   // ==========================================================================
@@ -198,16 +208,16 @@ module csu_stop_ctrl (
   // ==========================================================================
 
   ack_single_cycle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) seq_stop_ack |=> !seq_stop_ack
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) seq_stop_ack |=> !seq_stop_ack
   );
 
   ack_not_ready: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) seq_stop_ack |-> !seq_stop_ready[hd_simd]
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) seq_stop_ack |-> !seq_stop_ready[hd_simd]
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_count_check
     wave_count_no_wrap: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(seq_done_valid && seq_done_simd == 2'(s) && wave_count[s] == 8'd0)
     );
   end
