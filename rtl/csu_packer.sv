@@ -79,6 +79,54 @@ module csu_packer (
   assign scan_out = 4'b0000;
 
   // ==========================================================================
+  // Boundary registers: reset and wave descriptor
+  // ==========================================================================
+  // One reset register for each unit, placed near its loads, since one net
+  // cannot reach the whole packer within a cycle.
+  logic [9:0] unit_reset_n;
+
+  always_ff @(posedge clk) begin
+    unit_reset_n <= {10{rst_n}};
+  end
+
+  logic         descriptor_valid;
+  logic [1:0]   descriptor_simd;
+  logic [3:0]   descriptor_wave;
+  logic [7:0]   descriptor_mask_index;
+  logic [7:0]   descriptor_sgpr_count;
+  logic [47:0]  descriptor_pc;
+  logic [31:0]  descriptor_exec;
+  logic [23:0]  descriptor_save_base;
+  logic         descriptor_disabled;
+  logic         descriptor_clk;
+
+  always_ff @(posedge clk) begin
+    if (!unit_reset_n[4]) begin
+      descriptor_valid <= 1'b0;
+    end else begin
+      descriptor_valid <= hd_valid;
+    end
+  end
+
+  csu_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (hd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_simd       <= hd_simd;
+    descriptor_wave       <= hd_wave;
+    descriptor_mask_index <= hd_mask_index;
+    descriptor_sgpr_count <= hd_sgpr_count;
+    descriptor_pc         <= hd_pc;
+    descriptor_exec       <= hd_exec;
+    descriptor_save_base  <= hd_save_base;
+    descriptor_disabled   <= hd_disabled;
+  end
+
+  // ==========================================================================
   // Slice entries and the two collection chains
   // ==========================================================================
   // Slices 0 and 1 feed a chain running east, slices 3 and 2 one running
@@ -99,7 +147,7 @@ module csu_packer (
     .TAG_BITS (7)
   ) u_entry_0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset_n[0]),
     .scan_en    (scan_en),
     .in_valid   (sl0_valid),
     .in_data    (sl0_data),
@@ -117,7 +165,7 @@ module csu_packer (
     .TAG_BITS (7)
   ) u_entry_1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset_n[1]),
     .scan_en    (scan_en),
     .in_valid   (sl1_valid),
     .in_data    (sl1_data),
@@ -135,7 +183,7 @@ module csu_packer (
     .TAG_BITS (7)
   ) u_entry_2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset_n[2]),
     .scan_en    (scan_en),
     .in_valid   (sl2_valid),
     .in_data    (sl2_data),
@@ -153,7 +201,7 @@ module csu_packer (
     .TAG_BITS (7)
   ) u_entry_3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset_n[3]),
     .scan_en    (scan_en),
     .in_valid   (sl3_valid),
     .in_data    (sl3_data),
@@ -195,17 +243,17 @@ module csu_packer (
 
   csu_packer_header u_header (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n[4]),
     .scan_en         (scan_en),
-    .hd_valid        (hd_valid),
-    .hd_simd         (hd_simd),
-    .hd_wave         (hd_wave),
-    .hd_mask_index   (hd_mask_index),
-    .hd_sgpr_count   (hd_sgpr_count),
-    .hd_pc           (hd_pc),
-    .hd_exec         (hd_exec),
-    .hd_save_base    (hd_save_base),
-    .hd_disabled     (hd_disabled),
+    .hd_valid        (descriptor_valid),
+    .hd_simd         (descriptor_simd),
+    .hd_wave         (descriptor_wave),
+    .hd_mask_index   (descriptor_mask_index),
+    .hd_sgpr_count   (descriptor_sgpr_count),
+    .hd_pc           (descriptor_pc),
+    .hd_exec         (descriptor_exec),
+    .hd_save_base    (descriptor_save_base),
+    .hd_disabled     (descriptor_disabled),
     .sg_valid        (sg_valid),
     .sg_data         (sg_data),
     .sg_last         (sg_last),
@@ -240,7 +288,7 @@ module csu_packer (
 
   csu_packer_grant u_grant (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n[5]),
     .slice_available (slice_available),
     .slice_words     (slice_words),
     .slice_last      (slice_last),
@@ -278,7 +326,7 @@ module csu_packer (
 
   csu_packer_aligner u_aligner (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_reset_n[6]),
     .scan_en       (scan_en),
     .token_valid   (token_valid),
     .token_ctx     (token_ctx),
@@ -314,7 +362,7 @@ module csu_packer (
 
   csu_packer_burst u_burst (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[7]),
     .scan_en      (scan_en),
     .emit_valid   (emit_valid),
     .emit_ctx     (emit_ctx),
@@ -339,7 +387,7 @@ module csu_packer (
 
   csu_packer_staging u_staging (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[8]),
     .scan_en      (scan_en),
     .emit_valid   (emit_valid),
     .emit_data    (emit_data),
@@ -357,7 +405,7 @@ module csu_packer (
 
   csu_packer_response u_response (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n[9]),
     .scan_en         (scan_en),
     .close_valid     (close_valid),
     .close_simd      (close_simd),

@@ -37,6 +37,13 @@ module csu_slice
   // Chains are stitched after placement
   assign scan_out = 4'b0000;
 
+  // One boundary reset register for each unit, placed near its loads
+  logic [3:0] unit_reset_n;
+
+  always_ff @(posedge clk) begin
+    unit_reset_n <= {4{rst_n}};
+  end
+
   // ==========================================================================
   // Input and analysis
   // ==========================================================================
@@ -52,7 +59,7 @@ module csu_slice
 
   csu_slice_input u_input (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[0]),
     .scan_en      (scan_en),
     .rf_rd_valid  (rf_rd_valid),
     .rf_rd_data   (rf_rd_data),
@@ -90,7 +97,7 @@ module csu_slice
     .LANES (LANES)
   ) u_compact (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[1]),
     .scan_en      (scan_en),
     .half_valid   (half_valid),
     .half_data    (half_data),
@@ -126,7 +133,7 @@ module csu_slice
     .LANES (LANES)
   ) u_builder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[2]),
     .scan_en      (scan_en),
     .chunk_valid  (chunk_valid),
     .chunk_prefix (chunk_prefix),
@@ -150,7 +157,7 @@ module csu_slice
   // ==========================================================================
   csu_slice_staging u_staging (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset_n[3]),
     .scan_en    (scan_en),
     .line_push  (line_push),
     .line_data  (line_data),

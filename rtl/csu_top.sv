@@ -144,13 +144,14 @@ module csu_top (
     .rst_out_n (ring_reset_n)
   );
 
-  // One retiming stage for each partition and for the top's own logic, each
-  // placed near its loads, so that all of them leave reset in the same cycle.
+  // The hub retimes the reset once here, and each partition once at its
+  // boundary, so that all of them leave reset in the same cycle.
   always_ff @(posedge clk) begin
-    hub_reset_n    <= core_reset_n;
-    slice_reset_n  <= {4{core_reset_n}};
-    packer_reset_n <= core_reset_n;
+    hub_reset_n <= core_reset_n;
   end
+
+  assign slice_reset_n  = {4{core_reset_n}};
+  assign packer_reset_n = core_reset_n;
 
   // ==========================================================================
   // Hub

@@ -77,3 +77,21 @@ reason = "flops are swapped for scan flops and stitched after placement, and the
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "declared with the partition's other test ports; the partition has no reset synchronizer for it to bypass"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axw_awaddr[0]", "axw_awaddr[1]", "axw_awaddr[2]", "axw_awaddr[3]", "axw_awaddr[4]", "axw_awaddr[5]"]
+reason = "bursts start on a 64-byte line, so the low six address bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axw_bresp[0]", "sg_last"]
+reason = "BRESP bit 0 only tells OKAY from EXOKAY, both passes; the header engine counts ceil(S/16) beats, so the last flag is only checked by an assertion"

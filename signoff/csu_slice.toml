@@ -70,3 +70,11 @@ reason = "flops are swapped for scan flops and stitched after placement, and the
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "declared with the partition's other test ports; the partition has no reset synchronizer for it to bypass"
