@@ -10,47 +10,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Input buffers and scan enable tree
+# Input buffers and test nets
 # ----------------------------------------------------------------------------
 # Every switching port needs a buffer at the boundary; the top has had its
-# own since global placement. scan_en and test_mode are held by case
-# analysis in the functional SDC, which repair leaves unbuffered unless told.
+# own since global placement
 if {$level ne "csu_top"} {
-    buffer_ports -inputs
+    buffer_ports -inputs -buffer_cell $input_buffer
 }
 estimate_parasitics -placement
-repair_design -case_ports
-
-# Repair leaves the drivers of the constant scan_en tree as they are, and
-# some drive 50 scan enables, so every driver there with many loads is sized up
-set queue [list [[$block findBTerm scan_en] getNet]]
-set resized 0
-while {[llength $queue]} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {$driver ne "" && [llength $loads] > $scan_enable_fanout} {
-        set kind [expr {[string match INV* [[$driver getMaster] getName]] ? "INV" : "BUF"}]
-        $driver swapMaster [[ord::get_db] findMaster [dict get $scan_enable_drivers $kind]]
-        incr resized
-    }
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            lappend queue [[$inst findITerm Y] getNet]
-        }
-    }
-}
+repair_test_nets
 detailed_placement
-puts "scan enable drivers sized up: $resized"
 
 # ----------------------------------------------------------------------------
 # Clock gate drive
@@ -326,7 +295,7 @@ proc tree_nets {root} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
                 continue
             }
             set output [$inst findITerm Y]
@@ -380,7 +349,7 @@ foreach entry $sram_pins {
     set buffer_input [$buffer findITerm A]
     incr index
 
-    # Candidate tree nets within reach, nearest first
+    # The nearest tree nets are tried
     set candidates {}
     foreach net [tree_nets $root] {
         set driver [driver_of $net]
@@ -395,11 +364,9 @@ foreach entry $sram_pins {
             set from [pin_center $driver]
         }
         set distance [expr {(abs([lindex $from 0] - $pin_x) + abs([lindex $from 1] - $pin_y)) / double($dbu)}]
-        if {$distance <= $sram_clock_reach || $net eq $root} {
-            lappend candidates [list $net $distance]
-        }
+        lappend candidates [list $net $distance]
     }
-    set candidates [lrange [lsort -real -index 1 $candidates] 0 11]
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 $sram_clock_tries-1]
 
     set best ""
     set best_error 1e9
@@ -443,7 +410,7 @@ estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/7_cts_hold_before.rpt
 puts [format "before repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -27,9 +27,9 @@ set before [timing_figures]
 # Repair on the routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design -case_ports
+repair_test_nets
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion.rpt
 check_placement -verbose

@@ -10,6 +10,7 @@ PDK_DIR         := $(FLOW_HOME)/platforms/asap7
 PDK_LIB_DIR     := $(PDK_DIR)/lib/NLDM
 CLOCK_SLEW_PS   ?= 60
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_DIR     := $(BUILD)/handoff
 
 BACKEND_SOURCES := $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/common.tcl \
                    $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl
@@ -81,6 +82,7 @@ $(call layout_dir,$(1))/stamps/10_finish.sha256: FORCE $(call layout_dir,$(1))/9
 	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
 $(call layout_dir,$(1))/10_finish.odb: $(call layout_dir,$(1))/stamps/10_finish.sha256
 	$$(call backend_stage,$(1),10_finish)
+$(addprefix $(call layout_dir,$(1))/10_finish.,def lef v spef): $(call layout_dir,$(1))/10_finish.odb
 
 $(call layout_dir,$(1))/10_finish.gds: $(call layout_dir,$(1))/10_finish.odb $(FLOW_DIR)/10_gds.py $(call backend_gds,$(1))
 	$(PYTHON) $(FLOW_DIR)/10_gds.py --def $(call layout_dir,$(1))/10_finish.def --top $(1) \
@@ -100,8 +102,16 @@ cts-$(1): $(call layout_dir,$(1))/7_cts.odb
 global-route-$(1): $(call layout_dir,$(1))/8_global_route.odb
 route-$(1): $(call layout_dir,$(1))/9_route.odb
 finish-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds
-handoff-$(1): finish-$(1) $(if $(filter csu_top,$(1)),,$(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/10_finish.$(corner).lib))
 check-clock-slew-$(1): $(call layout_dir,$(1))/clock_slew/summary.tsv
+
+handoff-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/10_finish.$(corner).lib) \
+    constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	for kind in gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)); do \
+	    cp $(call layout_dir,$(1))/10_finish.$$$$kind $(HANDOFF_DIR)/$(1)/$(1).$$$$kind || exit 1; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS
 endef
 
 # Timing views: level, corner
@@ -111,7 +121,7 @@ $(call layout_dir,$(1))/10_finish.$(2).lib: $(call layout_dir,$(1))/10_finish.od
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call backend_rules,$(level))))
-$(foreach level,csu_slice csu_packer,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Entry points

@@ -58,6 +58,28 @@ proc load_routed_step {step} {
     set_propagated_clock [all_clocks]
 }
 
+# Case analysis hides the slew of the scan enable and test mode trees from
+# repair, so their constants are lifted for one repair and then read again
+proc repair_test_nets {} {
+    set ports [get_ports -quiet $::test_ports]
+    if {[llength $ports]} {
+        unset_case_analysis $ports
+    }
+    repair_design -slew_margin $::test_slew_margin
+    read_constraints $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# The delay cells are free for hold repair alone, since other repairs take
+# them as the smallest buffers
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    set_dont_use [get_lib_cells $::hold_cells]
+}
+
 proc write_summary {step values} {
     set stream [open $::out_dir/$step.summary w]
     puts $stream [format "%-14s %s" level $::level]

@@ -19,3 +19,8 @@ synth-t1,csu_top,synthesis,RTL 5d2fde4,2,0.0,-,-,-,4245.0,"10,199 cells (7,450 l
 route_csu_slice_1,csu_slice,10_finish,synthesis LANES 8,32.5,0.0,4.6,75 tracks over adjusted capacity; none over tracks,0,6045.8,"signoff timing,layout: port_buffers fails (ln_ready, rf_rd_valid); slack +34.5/+7.1 ps"
 route_csu_slice_2,csu_slice,10_finish,synthesis LANES 8,20.7,0.0,9.9,78 tracks over adjusted capacity; none over tracks,0,-,"inputs buffered, ICGx4, tree aim 40 ps; 20 scan enable pins still over 320 ps at SS; not signed off"
 place_csu_top_5,csu_top,6_place,make synth-csu_top (c48b257),66.1,0.0,12.9,routable (no peak reported),not routed,2550.0,"scan ports in func checked for hold only (524857a); 26,931 cells placed"
+route_csu_slice_3,csu_slice,10_finish,synthesis LANES 8,36.5,0.0,7.1,228 tracks over adjusted capacity; none over tracks,0,5985.7,"test nets repaired without case analysis; HB cells for hold; signoff timing,layout: 14 of 14 pass; slack +35.6/+7.8 ps"
+route_csu_packer_1,csu_packer,8_global_route,make synth-csu_packer (dd3c125),-84.1,-14290.1,2.8,first route 16724 tracks over adjusted capacity; none over tracks,not routed,-,"11,674 hold buffers; SRAM clocks on the root; stopped before detailed routing"
+route_csu_packer_2,csu_packer,8_global_route,make synth-csu_packer (dd3c125),-87.9,-10939.3,4.0,first route 23237 tracks over adjusted capacity; none over tracks,not routed,-,"HB cells for hold; port paths miss on the routes (rst_n and hd_* to u_header); stopped before detailed routing"
+route_csu_packer_3,csu_packer,8_global_route,make synth-csu_packer (dd3c125),-43.8,-4012.8,7.0,first route 727 tracks over adjusted capacity; none over tracks,not routed,-,"layer adjustments 0.30/0.15/0.10; 273 ends miss, nearly all rst_n port paths; stopped before detailed routing"
+route_csu_top_1,csu_top,8_global_route,make synth-csu_top (c48b257),11.3,0.0,9.5,4 tracks over adjusted capacity,not routed,-,"trial on the packer's clock tree views, not its routed ones; not a hand-off"

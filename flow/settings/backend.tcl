@@ -20,18 +20,28 @@ set cts_buffers       {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew      20
 set cts_max_slew      40
 set clock_gate_weak   {ICGx2_ASAP7_75t_R}
-set scan_enable_fanout  16
-set scan_enable_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
 set clock_gate_master ICGx4_ASAP7_75t_R
 set cts_apply_ndr     none
 
 # SRAM clock pins are taken off the register tree and fed, each through its
-# own buffer, from the tree net that reaches them this much before the
-# registers' mean arrival at SS. The inputs have setup slack to spare, and
-# this covers most of the SRAMs' 50 ps hold.
+# own buffer, from the one of the nearest tree nets that reaches them closest
+# to this much before the registers' mean arrival at SS. The inputs have
+# setup slack to spare, and this covers most of the SRAMs' 50 ps hold.
 set sram_clock_lead   25
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set sram_clock_reach  45.0
+set sram_clock_tries  16
+
+# ----------------------------------------------------------------------------
+# Ports and test nets
+# ----------------------------------------------------------------------------
+# Named, since buffer_ports takes the smallest usable buffer, and the scan
+# reorder traces chains through buffers and inverters only
+set input_buffer      BUFx2_ASAP7_75t_L
+
+# Both modes hold these ports constant, yet sign-off reads slew on their
+# nets. The margin covers the step from estimated to extracted wires.
+set test_ports        {scan_en test_mode}
+set test_slew_margin  15
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
@@ -41,6 +51,11 @@ set sram_clock_reach  45.0
 set setup_margin      10
 set hold_margin       6
 
+# The platform bars the *xp* cells, the delay cells among them. Hold repair
+# alone takes them back, so that a partition input that needs 40 ps at SS
+# gets one cell rather than three buffers.
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Every partition input needs about 55 ps at SS against the mean arrival,
 # and each scan hop between leaf clusters about 10, so hold buffers reach
 # a fifth of the cells
@@ -49,17 +64,23 @@ set hold_buffer_percent 30
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# M2 carries the rails and most pin access, so it gives up the most
-set layer_adjustments {
-    M2 0.40
-    M3 0.25
-    M4 0.20
-    M5 0.20
-    M6 0.20
-    M7 0.20
+# M2 carries the rails and most pin access, so it gives up the most. A
+# level may set its own.
+if {![info exists layer_adjustments]} {
+    set layer_adjustments {
+        M2 0.40
+        M3 0.25
+        M4 0.20
+        M5 0.20
+        M6 0.20
+        M7 0.20
+    }
 }
 set route_setup_margin 5
-set max_route_wns      -20
+# Setup reads worse on global routes than after extraction (the slice gained
+# 5 to 20 ps, route_csu_slice_3). The packer starts detailed routing from
+# -40 ps and closes the rest after routing.
+set max_route_wns      [expr {$::env(LEVEL) eq "csu_packer" ? -40 : -20}]
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill

@@ -56,6 +56,17 @@ set signal_min_layer  M2
 set grid_layers       {M1 M2 M5 M6}
 set grid_pin_layer    M6
 
+# About 2,000 nets cross the SRAM block's east edge. At the slice's
+# adjustments the global router detours them, and setup on the routes
+# misses twice as far.
+set layer_adjustments {
+    M2 0.30
+    M3 0.15
+    M4 0.10
+    M5 0.10
+    M6 0.10
+}
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
