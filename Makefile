@@ -86,3 +86,13 @@ signoff-csu_packer: handoff-csu_packer
 
 signoff-csu_top: handoff-csu_top
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml --out build/signoff/csu_top
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------------
+doc/images/%_routed.png: build/%/10_finish.def flow/image_routed.tcl
+	cd build/$* && QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD=$(abspath build) OUT=$(abspath build/$*) \
+	    IMAGE=$(abspath $@) $(IMAGE_TOOL) $(abspath flow/image_routed.tcl) > logs/image_routed.log 2>&1 || \
+	    { tail -20 logs/image_routed.log; exit 1; }
+
+routed-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
