@@ -17,8 +17,9 @@ SRAM_MODELS    := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv
 
 # Netlist and placed DEF of each level, the placed ones until routing names
 # its own
-check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/6_place.v)
-check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/6_place.def)
+# The final layout where it exists, else the placed one
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.v),$(BUILD)/$(1)/6_place.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.def),$(BUILD)/$(1)/6_place.def)
 
 # Layout files are never prerequisites, so that a check does not start the
 # flow. A check whose file is missing fails here.
@@ -169,13 +170,14 @@ check-channels-bad:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# Each level's SPEF is estimated from its placed database until routing
-# writes extracted ones: then set FLAT_SPEF_<level> and FLAT_PARASITICS.
+# Each level's SPEF is the extracted one of its final layout where that
+# exists, else estimated from its placed database.
 FLAT_DIR        := $(CHECK_DIR)/flat
 FLAT_CORNERS    := SS FF
 FLAT_MODES      := func shift
-FLAT_PARASITICS ?= estimated from placement
-flat_spef        = $(or $(FLAT_SPEF_$(1)),$(FLAT_DIR)/$(1).estimated.spef)
+FLAT_FINAL      := $(and $(foreach level,$(CHECK_LEVELS),$(wildcard $(BUILD)/$(level)/10_finish.spef)),yes)
+FLAT_PARASITICS ?= $(if $(FLAT_FINAL),extracted from the final layouts,estimated from placement)
+flat_spef        = $(or $(FLAT_SPEF_$(1)),$(if $(FLAT_FINAL),$(BUILD)/$(1)/10_finish.spef,$(FLAT_DIR)/$(1).estimated.spef))
 flat_runs        = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(corner)-$(mode)))
 
 .PHONY: $(addprefix flat-parasitics-,$(CHECK_LEVELS)) $(flat_runs)
@@ -184,7 +186,7 @@ define flat_spef_rule
 flat-parasitics-$(1):
 	$$(call require,$(BUILD)/$(1)/6_place.odb)
 	@mkdir -p $(FLAT_DIR)/logs
-	$$(if $(FLAT_SPEF_$(1)),@echo "flat timing: $(1) takes $(FLAT_SPEF_$(1))",\
+	$$(if $(or $(FLAT_SPEF_$(1)),$(FLAT_FINAL)),@echo "flat timing: $(1) takes $(call flat_spef,$(1))",\
 	STEP=parasitics FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=A \
 	THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) DATABASE=$(abspath $(BUILD)/$(1)/6_place.odb) \
 	SPEF=$(abspath $(FLAT_DIR)/$(1).estimated.spef) $(PNR) scripts/flat_timing.tcl \
