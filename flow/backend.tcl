@@ -73,11 +73,18 @@ proc repair_test_nets {} {
 }
 
 # The delay cells are free for hold repair alone, since other repairs take
-# them as the smallest buffers
+# them as the smallest buffers. A delay cell can be left driving more than
+# its slew and capacitance limits allow, so the design rules are repaired
+# after it, and hold once more for what that resizing took.
 proc repair_hold {} {
-    unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
-    set_dont_use [get_lib_cells $::hold_cells]
+    foreach round {1 2} {
+        unset_dont_use [get_lib_cells $::hold_cells]
+        repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+        set_dont_use [get_lib_cells $::hold_cells]
+        if {$round == 1} {
+            repair_design
+        }
+    }
 }
 
 proc write_summary {step values} {

@@ -26,3 +26,4 @@ route_csu_packer_3,csu_packer,8_global_route,make synth-csu_packer (dd3c125),-43
 route_csu_top_1,csu_top,8_global_route,make synth-csu_top (c48b257),11.3,0.0,9.5,4 tracks over adjusted capacity,not routed,-,"trial on the packer's clock tree views, not its routed ones; not a hand-off"
 route_csu_packer_4,csu_packer,10_finish,make synth-csu_packer (boundary registers),7.0,0.0,4.5,"406 tracks over adjusted capacity; none short",0,-,"reset and descriptor registered at the boundary; detailed routing from -34.3 ps on global routes"
 signoff_csu_slice_1,csu_slice,signoff,6adadcd,29.7,0.0,7.7,-,0,5985.8,"SIGNOFF PASS; 27 passed; IR 0.42%; 27.1 mW"
+signoff_csu_packer_1,csu_packer,signoff,6adadcd,3.8,0.0,4.7,-,0,8051.7,"SIGNOFF FAIL: electrical (6 hold delay cells over slew and capacitance)"
