@@ -78,9 +78,10 @@ if {![info exists layer_adjustments]} {
 }
 set route_setup_margin 5
 # Setup reads worse on global routes than after extraction (the slice gained
-# 5 to 20 ps, route_csu_slice_3). The packer starts detailed routing from
-# -40 ps and closes the rest after routing.
-set max_route_wns      [expr {$::env(LEVEL) eq "csu_packer" ? -40 : -20}]
+# 5 to 20 ps, route_csu_slice_3; the packer went from -34.3 ps to +7.0 ps,
+# route_csu_packer_4). The packer starts detailed routing from within 5% of
+# the period.
+set max_route_wns      [expr {$::env(LEVEL) eq "csu_packer" ? -47 : -20}]
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
