@@ -73,16 +73,19 @@ proc repair_test_nets {} {
 }
 
 # The delay cells are free for hold repair alone, since other repairs take
-# them as the smallest buffers. A delay cell can be left driving more than
-# its slew and capacitance limits allow, so the design rules are repaired
-# after it, and hold once more for what that resizing took.
+# them as the smallest buffers. In a partition a delay cell can be left
+# driving more than its slew and capacitance limits allow, so the design
+# rules are repaired after it, with a margin for the rise from global routes
+# to extraction, and hold once more for what that resizing took. The top's
+# long port nets would only gain slew buffers there, so it keeps one round.
 proc repair_hold {} {
-    foreach round {1 2} {
+    set rounds [expr {$::level eq "csu_top" ? 1 : 2}]
+    for {set round 1} {$round <= $rounds} {incr round} {
         unset_dont_use [get_lib_cells $::hold_cells]
         repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
         set_dont_use [get_lib_cells $::hold_cells]
-        if {$round == 1} {
-            repair_design
+        if {$round < $rounds} {
+            repair_design -slew_margin $::hold_slew_margin -cap_margin $::hold_slew_margin
         }
     }
 }

@@ -60,6 +60,7 @@ set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # and each scan hop between leaf clusters about 10, so hold buffers reach
 # a fifth of the cells
 set hold_buffer_percent 30
+set hold_slew_margin  15
 
 # ----------------------------------------------------------------------------
 # Global route
