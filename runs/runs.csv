@@ -28,3 +28,4 @@ route_csu_packer_4,csu_packer,10_finish,make synth-csu_packer (boundary register
 signoff_csu_slice_1,csu_slice,signoff,6adadcd,29.7,0.0,7.7,-,0,5985.8,"SIGNOFF PASS; 27 passed; IR 0.42%; 27.1 mW"
 signoff_csu_packer_1,csu_packer,signoff,6adadcd,3.8,0.0,4.7,-,0,8051.7,"SIGNOFF FAIL: electrical (6 hold delay cells over slew and capacitance)"
 signoff_csu_slice_2,csu_slice,signoff,6adadcd,19.3,0.0,7.3,-,0,5998.5,"SIGNOFF PASS after the hold repair change; IR 0.42%; 27.1 mW"
+signoff_csu_slice_3,csu_slice,signoff,6adadcd,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF PASS with the final back half; IR 0.42%; 27.1 mW"

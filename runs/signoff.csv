@@ -19,15 +19,15 @@ csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
 csu_slice,bench_stop_to_read_cycles,5
-csu_slice,cell_area_um2,5998.49
+csu_slice,cell_area_um2,5998.36
 csu_slice,core_area_um2,12313.7
 csu_slice,die_area_um2,12556.1
 csu_slice,excepted_endpoints,0
 csu_slice,exceptions,4
-csu_slice,hold_slack_ns,0.007263
+csu_slice,hold_slack_ns,0.007256
 csu_slice,period_ns,0.9434
-csu_slice,power_mw,27.1339
-csu_slice,setup_slack_ns,0.019286
+csu_slice,power_mw,27.1306
+csu_slice,setup_slack_ns,0.019302
 csu_slice,synth_cells,25291
 csu_slice,timed_endpoints,46010
-csu_slice,wire_length_um,335614
+csu_slice,wire_length_um,335642

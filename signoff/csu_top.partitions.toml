@@ -4,12 +4,12 @@
 
 [[macro]]
 name = "csu_slice"
-lef  = "build/csu_slice/10_finish.lef"
-gds  = "build/csu_slice/10_finish.gds"
-lib  = { slow = "build/csu_slice/10_finish.SS.lib", typical = "build/csu_slice/10_finish.TT.lib", fast = "build/csu_slice/10_finish.FF.lib" }
+lef  = "build/handoff/csu_slice/csu_slice.lef"
+gds  = "build/handoff/csu_slice/csu_slice.gds"
+lib  = { slow = "build/handoff/csu_slice/csu_slice.SS.lib", typical = "build/handoff/csu_slice/csu_slice.TT.lib", fast = "build/handoff/csu_slice/csu_slice.FF.lib" }
 
 [[macro]]
 name = "csu_packer"
-lef  = "build/csu_packer/10_finish.lef"
-gds  = "build/csu_packer/10_finish.gds"
-lib  = { slow = "build/csu_packer/10_finish.SS.lib", typical = "build/csu_packer/10_finish.TT.lib", fast = "build/csu_packer/10_finish.FF.lib" }
+lef  = "build/handoff/csu_packer/csu_packer.lef"
+gds  = "build/handoff/csu_packer/csu_packer.gds"
+lib  = { slow = "build/handoff/csu_packer/csu_packer.SS.lib", typical = "build/handoff/csu_packer/csu_packer.TT.lib", fast = "build/handoff/csu_packer/csu_packer.FF.lib" }

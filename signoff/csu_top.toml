@@ -150,3 +150,19 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axr_arid", "axr_arlen", "axr_arsize", "axr_arburst", "axr_arcache", "axr_arprot",
+          "axr_araddr[0]", "axr_araddr[1]", "axr_araddr[2]", "axr_araddr[3]", "axr_araddr[4]",
+          "axw_awid", "axw_awsize", "axw_awburst", "axw_awcache", "axw_awprot",
+          "axw_awlen[4]", "axw_awlen[5]", "axw_awlen[6]", "axw_awlen[7]"]
+reason = "fixed AXI attributes (ID 0, INCR, normal non-cacheable), 32-byte aligned mask reads and bursts of at most 16 beats, as the interface specification gives them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axr_rid", "axw_bid", "axr_rresp[0]"]
+reason = "every transfer uses ID 0 and responses return in order; RRESP bit 0 only tells OKAY from EXOKAY, both passes"
