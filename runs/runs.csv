@@ -29,3 +29,6 @@ signoff_csu_slice_1,csu_slice,signoff,6adadcd,29.7,0.0,7.7,-,0,5985.8,"SIGNOFF P
 signoff_csu_packer_1,csu_packer,signoff,6adadcd,3.8,0.0,4.7,-,0,8051.7,"SIGNOFF FAIL: electrical (6 hold delay cells over slew and capacitance)"
 signoff_csu_slice_2,csu_slice,signoff,6adadcd,19.3,0.0,7.3,-,0,5998.5,"SIGNOFF PASS after the hold repair change; IR 0.42%; 27.1 mW"
 signoff_csu_slice_3,csu_slice,signoff,6adadcd,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF PASS with the final back half; IR 0.42%; 27.1 mW"
+route_csu_slice_4,csu_slice,10_finish,6adadcd,14.8,0.0,8.7,"none short of tracks",0,-,"final back half: design-rule repair with a 15% margin between two hold repairs"
+route_csu_packer_5,csu_packer,10_finish,6adadcd,7.3,0.0,7.4,"none short of tracks",0,-,"final back half; -46.0 ps on global routes; see signoff_csu_packer_2"
+route_csu_top_2,csu_top,10_finish,6adadcd,10.3,0.0,7.3,"2 tracks over adjusted capacity",0,-,"partitions from route_csu_slice_4 and route_csu_packer_5; one hold repair round"
