@@ -32,3 +32,4 @@ signoff_csu_slice_3,csu_slice,signoff,6adadcd,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF P
 route_csu_slice_4,csu_slice,10_finish,6adadcd,14.8,0.0,8.7,"none short of tracks",0,-,"final back half: design-rule repair with a 15% margin between two hold repairs"
 route_csu_packer_5,csu_packer,10_finish,6adadcd,7.3,0.0,7.4,"none short of tracks",0,-,"final back half; -46.0 ps on global routes; see signoff_csu_packer_2"
 route_csu_top_2,csu_top,10_finish,6adadcd,10.3,0.0,7.3,"2 tracks over adjusted capacity",0,-,"partitions from route_csu_slice_4 and route_csu_packer_5; one hold repair round"
+flat_timing_1,all,flat,6adadcd,22.4,0.0,6.9,-,-,-,"final netlists and extracted SPEF of every level, propagated clocks, SS and FF, func and shift"

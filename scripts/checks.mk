@@ -198,7 +198,7 @@ define flat_run_rule
 flat-run-$(1)-$(2): $(addprefix flat-parasitics-,$(CHECK_LEVELS))
 	$$(call require,$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) $(call flat_spef,$(level))))
 	@rm -f $(FLAT_DIR)/$(1).$(2).summary
-	STEP=timing CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) \
+	STEP=timing CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) ROUTED=$(if $(FLAT_FINAL),1,0) \
 	NETLISTS="$(foreach level,$(CHECK_LEVELS),$(abspath $(call check_netlist,$(level))))" \
 	SDC=$(abspath constraints/csu_top.$(2).sdc) PARASITICS="$(FLAT_PARASITICS)" \
 	$(foreach level,$(CHECK_LEVELS),SPEF_$(level)=$(abspath $(call flat_spef,$(level)))) \

@@ -83,7 +83,16 @@ if {[llength $partitions] != 10} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# A routed layout has its clock trees: the port delays then count from the
+# mean arrival at the registers, and every clock is propagated
+set routed [expr {[info exists env(ROUTED)] && $env(ROUTED)}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $env(SDC)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 
 # The partitions' SRAMs have a typical view only, as the top's do, and take
 # the same doubled derate as in the partitions' own constraints
