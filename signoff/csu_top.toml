@@ -112,6 +112,12 @@ scheme = "synchroniser"
 from   = ["u_status.request", "u_status.acknowledge"]
 reason = "handshake levels, each held until the other side answers"
 
+# Configuration handshake, the core side's out-of-reset level to ring_clk
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg.core_alive"]
+reason = "a level that is low while the core side is in reset and high after; the ring side abandons an open transfer while it reads low"
+
 # Busy bits, one level per SIMD
 [[crossing]]
 scheme = "synchroniser"
@@ -124,6 +130,22 @@ scheme = "qualified"
 from   = ["u_status.update_count", "u_status.update_wave_error", "u_status.update_mask_error"]
 reason = "held data, read on the ring side only in the cycle after the synchronized request"
 
+# Scan data in the functional mode
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_packer.scan_in", "u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data are read only in the shift mode, where they are timed; in func they have no setup check and nothing reads them"
+
+# Address bits that the packer ties low
+[[crossing]]
+scheme = "static"
+from   = ["u_packer.axw_awaddr"]
+to     = ["axw_awaddr"]
+modes  = ["func"]
+reason = "bits 5:0 are tied to 0 inside the packer, since bursts start on a 64-byte line; the block's view has no arc for them"
+
 # Reset synchronizers, functional mode
 [[crossing]]
 scheme = "reset"
@@ -134,7 +156,7 @@ reason = "each reset enters its own two-flop synchronizer"
 # Reset synchronizers bypassed in test
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses both synchronizers, and the tester holds the resets steady while it shifts"
 
