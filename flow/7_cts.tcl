@@ -16,6 +16,34 @@ set dbu   [$block getDbUnitsPerMicron]
 # own since global placement
 if {$level ne "csu_top"} {
     buffer_ports -inputs -buffer_cell $input_buffer
+} else {
+    # An input whose port buffer a repair has removed gets a new one
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set first [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] == 1 && [string match "BUF*" [$first getName]]} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        insert_buffer -buffer_cell $input_buffer -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net
+        puts "port buffer added on [$bterm getName]"
+    }
 }
 estimate_parasitics -placement
 repair_test_nets
