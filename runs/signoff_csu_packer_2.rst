@@ -33,3 +33,18 @@ global routes, whose slew rose by about 6% after extraction. The two items
 stand in signoff/pending with these figures. The fix that remains is an
 ECO stage on the routed database that resizes the two drivers against the
 extracted parasitics and reroutes their nets; it is not written yet.
+
+The run's verdict was SIGNOFF FAIL on electrical alone, with 26 checks
+passed; the two items were listed in signoff/pending after the run had
+started, so a repeat would read OPEN. Its main figures are listed below.
+
+=============================== ===============
+figure                          run 2
+=============================== ===============
+setup slack, SS                 +5.8 ps
+hold slack, FF                  +8.1 ps
+clock skew, port skew           40.5, 20.5 ps
+power (workload)                68.2 mW
+static IR drop (limit 1%)       0.70%
+cells in the synthesized netlist 29,262
+=============================== ===============
