@@ -34,3 +34,4 @@ route_csu_packer_5,csu_packer,10_finish,6adadcd,7.3,0.0,7.4,"none short of track
 route_csu_top_2,csu_top,10_finish,6adadcd,10.3,0.0,7.3,"2 tracks over adjusted capacity",0,-,"partitions from route_csu_slice_4 and route_csu_packer_5; one hold repair round"
 flat_timing_1,all,flat,6adadcd,22.4,0.0,6.9,-,-,-,"final netlists and extracted SPEF of every level, propagated clocks, SS and FF, func and shift"
 signoff_csu_packer_2,csu_packer,signoff,6adadcd,5.8,0.0,8.1,-,0,8120.2,"SIGNOFF FAIL: electrical only (2 pins at 0.3385 and 0.323 ns slew, limit 0.32); listed in pending"
+signoff_csu_top_1,csu_top,signoff,6adadcd,-,0.0,-,-,-,-,"SIGNOFF FAIL: electrical (1 port buffer), crossings (3 unlisted), ir 4.28% (limit 2%), constrained (6 tied ends); slack, clocks, equiv, gatesim, routing pass"
