@@ -405,9 +405,23 @@ outline (2.47:1 against about 3:1), the slice's starting utilization (51.2%
 against 46%), the cell counts of the slice and the packer against their
 estimates, and the one-SIMD dense line rate at ``LANES`` = 8 (51%).
 
-Only the slice has been taken through the clock tree and routing
-(route_csu_slice_1 and route_csu_slice_2), and it is not signed off. The
-packer and the top stop at placement with ideal clocks, so R9, R12, B1 and
-the top's side of D6 are covered by placement estimates only. Flat timing, IR
-drop, DRC and LVS have not been run at any level, and every figure that
-rests on the SRAMs' typical-only views is an estimate.
+Every level has since been routed to GDS and run through the whole sign-off
+command (runs/signoff_csu_slice_3.rst, signoff_csu_packer_2.rst,
+signoff_csu_top_1.rst), and flat timing across the levels meets at SS and FF
+in both modes (runs/flat_timing_1.rst). B9 is closed by the test-net repair
+(route_csu_slice_3). The slice passes. The builds found four more faults,
+listed below and on the pending list with their figures.
+
+- Hold delay cells, and later two setup repair buffers, in the packer drive
+  more than the 0.32 ns slew limit after extraction (0.3385 ns at worst).
+  A design-rule repair with a margin between two hold repairs cleared the
+  delay cells; the two buffers remain, and an ECO on the routed database is
+  the fix that is left.
+- The top's static drop is 4.3% against its 2% share, where the spine meets
+  the packer. It is not yet diagnosed.
+- Six address bits that the packer ties low are unconstrained ends at the
+  top. Tying them in the top, as the other fixed AXI fields are, is the fix.
+- One top input lost its port buffer in repair; the flow now restores it,
+  and the top has not been rebuilt since.
+
+Every figure that rests on the SRAMs' typical-only views is an estimate.
