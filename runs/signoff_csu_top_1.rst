@@ -45,6 +45,12 @@ Diagnosis and next steps
   partitions' M6 pins through the narrow M7 straps between the reserved
   stripes is the first suspect; it was not investigated further in this run.
 
-Every item stands in signoff/pending with its figure. The run's remaining
-checks (drc, lvs and levels) had not reported when this record was
-written; its log is build/signoff/csu_top.
+Every item stands in signoff/pending with its figure. LVS passed (7 of 7
+items, after 1,794 s). DRC and the levels check had not reported when this
+record was written, so the run's verdict line is not quoted; with the items
+above it cannot be better than SIGNOFF FAIL.
+
+The project's clock-slew check passed on the slice at every corner and
+mode, failed on the packer at SS (64.9 ps at an SRAM clock buffer against
+the 60 ps that the check holds at every corner), and could not run on the
+top; both misses are on the pending list.
