@@ -31,3 +31,20 @@ csu_slice,setup_slack_ns,0.019302
 csu_slice,synth_cells,25291
 csu_slice,timed_endpoints,46010
 csu_slice,wire_length_um,335642
+csu_top,bench_cycles,4718
+csu_top,bench_line_rate_pct,97
+csu_top,bench_one_simd_line_rate_pct,50
+csu_top,bench_stop_to_read_cycles,5
+csu_top,cell_area_um2,2659.83
+csu_top,core_area_um2,135054
+csu_top,die_area_um2,135978
+csu_top,excepted_endpoints,642
+csu_top,exceptions,18
+csu_top,hold_slack_ns,0.007791
+csu_top,max_delays_ns,2
+csu_top,period_ns,0.9434
+csu_top,power_mw,130.372
+csu_top,setup_slack_ns,0.040175
+csu_top,synth_cells,10539
+csu_top,timed_endpoints,23174
+csu_top,wire_length_um,307841
