@@ -45,10 +45,15 @@ Diagnosis and next steps
   partitions' M6 pins through the narrow M7 straps between the reserved
   stripes is the first suspect; it was not investigated further in this run.
 
-Every item stands in signoff/pending with its figure. LVS passed (7 of 7
-items, after 1,794 s). DRC and the levels check had not reported when this
-record was written, so the run's verdict line is not quoted; with the items
-above it cannot be better than SIGNOFF FAIL.
+LVS passed (7 of 7 items) and DRC passed (3 of 3 items), and the goals
+check passed with the bench's line rate (97%) and stop-to-read latency (5
+cycles). The levels check failed on the packer, whose own run had failed
+and whose GDS the top's make had rewritten after that run::
+
+    fail csu_packer: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL csu_top (not signed off): 24 passed; failed: crossings, ir, electrical, constrained, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item stands in signoff/pending with its figure.
 
 The project's clock-slew check passed on the slice at every corner and
 mode, failed on the packer at SS (64.9 ps at an SRAM clock buffer against
