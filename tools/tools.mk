@@ -5,6 +5,8 @@
 GATESYN       ?= gatesyn
 EQCHECK       ?= eqcheck
 PNR           ?= laypnr -no_init -exit
+# laypnr's own commands that some layout stages call, behind procedures
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 PYTHON        ?= python3
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_LEVELS  := csu_slice csu_packer csu_top
