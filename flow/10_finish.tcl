@@ -3,9 +3,9 @@
 # ============================================================================
 
 source $env(FLOW_DIR)/backend.tcl
-load_routed_step 9_route
+load_routed_step 9_eco
 
-# Extraction drops the router's patches, so the database and the DEF are
+# The repaired database of the ECO stage is the final one. Extraction drops the router's patches, so the database and the DEF are
 # written first
 save_step 10_finish
 write_abstract_lef -bloat_occupied_layers $out_dir/10_finish.lef

@@ -30,7 +30,10 @@ detailed_route -check_only -output_drc $report_dir/9_route_check.rpt -verbose 0
 set stream [open $report_dir/9_route_check.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
-set wiring_faults [check_wiring]
+if {[info commands wiring_faults] eq ""} {
+    flow_fail "wiring_faults is not defined for this router: see LAYOUT_HOOKS"
+}
+set wiring_faults [wiring_faults]
 check_supplies
 
 estimate_parasitics -global_routing

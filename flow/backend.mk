@@ -13,7 +13,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_DIR     := $(BUILD)/handoff
 
 BACKEND_SOURCES := $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/common.tcl \
-                   $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl
+                   $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl \
+                   $(LAYOUT_HOOKS)
 
 # Stamp: target, files whose content counts
 define write_stamp
@@ -55,6 +56,13 @@ backend_libs = $(foreach group,AO_LVT_{corner}_nldm_211120.lib.gz INVBUF_LVT_{co
                $(PDK_LIB_DIR)/fakeram7_64x256.lib $(PDK_LIB_DIR)/fakeram_256x128.lib \
                $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.{corner}.lib $(BUILD)/csu_packer/10_finish.{corner}.lib)
 
+# The clock slew check reads the partitions' hand-off copies, whose file
+# names differ: OpenROAD takes two LEF files of one name as one library
+check_lefs = $(filter-out %/10_finish.lef,$(call backend_lefs,$(1))) \
+             $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,$(HANDOFF_DIR)/$(part)/$(part).lef))
+check_libs = $(filter-out %/10_finish.{corner}.lib,$(call backend_libs,$(1))) \
+             $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,$(HANDOFF_DIR)/$(part)/$(part).{corner}.lib))
+
 # ----------------------------------------------------------------------------
 # Stages of each level
 # ----------------------------------------------------------------------------
@@ -77,8 +85,14 @@ $(call layout_dir,$(1))/stamps/9_route.sha256: FORCE $(call layout_dir,$(1))/8_g
 $(call layout_dir,$(1))/9_route.odb: $(call layout_dir,$(1))/stamps/9_route.sha256
 	$$(call backend_stage,$(1),9_route)
 
-$(call layout_dir,$(1))/stamps/10_finish.sha256: FORCE $(call layout_dir,$(1))/9_route.odb
-	$$(call write_stamp,$$@,$(call layout_dir,$(1))/9_route.odb $(FLOW_DIR)/10_finish.tcl \
+$(call layout_dir,$(1))/stamps/9_eco.sha256: FORCE $(call layout_dir,$(1))/9_route.odb
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/9_route.odb $(FLOW_DIR)/9_eco.tcl \
+	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
+$(call layout_dir,$(1))/9_eco.odb: $(call layout_dir,$(1))/stamps/9_eco.sha256
+	$$(call backend_stage,$(1),9_eco)
+
+$(call layout_dir,$(1))/stamps/10_finish.sha256: FORCE $(call layout_dir,$(1))/9_eco.odb
+	$$(call write_stamp,$$@,$(call layout_dir,$(1))/9_eco.odb $(FLOW_DIR)/10_finish.tcl \
 	    $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl $(call sdc_of,$(1)))
 $(call layout_dir,$(1))/10_finish.odb: $(call layout_dir,$(1))/stamps/10_finish.sha256
 	$$(call backend_stage,$(1),10_finish)
@@ -89,18 +103,20 @@ $(call layout_dir,$(1))/10_finish.gds: $(call layout_dir,$(1))/10_finish.odb $(F
 	    --tech $(PDK_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(call backend_lefs,$(1))) \
 	    $(addprefix --gds ,$(call backend_gds,$(1))) --allow-empty 'fakeram.*' --out $$@
 
-$(call layout_dir,$(1))/clock_slew/summary.tsv: $(call layout_dir,$(1))/10_finish.odb scripts/check_clock_slew.py scripts/check_clock_slew.tcl
+$(call layout_dir,$(1))/clock_slew/summary.tsv: $(call layout_dir,$(1))/10_finish.odb scripts/check_clock_slew.py scripts/check_clock_slew.tcl \
+    $(if $(filter csu_top,$(1)),handoff-csu_slice handoff-csu_packer)
 	$(PYTHON) scripts/check_clock_slew.py --def $(call layout_dir,$(1))/10_finish.def \
-	    --spef $(call layout_dir,$(1))/10_finish.spef $(addprefix --lef ,$(call backend_lefs,$(1))) \
-	    $(addprefix --lib ,$(call backend_libs,$(1))) \
+	    --spef $(call layout_dir,$(1))/10_finish.spef $(addprefix --lef ,$(call check_lefs,$(1))) \
+	    $(addprefix --lib ,$(call check_libs,$(1))) \
 	    $(foreach mode,func shift,--mode $(mode)=constraints/$(1).$(mode).sdc) \
 	    $(addprefix --corner ,$(HANDOFF_CORNERS)) --limit $(CLOCK_SLEW_PS) \
 	    --out $(call layout_dir,$(1))/clock_slew
 
-.PHONY: cts-$(1) global-route-$(1) route-$(1) finish-$(1) handoff-$(1) check-clock-slew-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) handoff-$(1) check-clock-slew-$(1)
 cts-$(1): $(call layout_dir,$(1))/7_cts.odb
 global-route-$(1): $(call layout_dir,$(1))/8_global_route.odb
 route-$(1): $(call layout_dir,$(1))/9_route.odb
+eco-$(1): $(call layout_dir,$(1))/9_eco.odb
 finish-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds
 check-clock-slew-$(1): $(call layout_dir,$(1))/clock_slew/summary.tsv
 
@@ -130,3 +146,33 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(ca
 route: $(addprefix route-,$(LAYOUT_LEVELS))
 handoff: $(addprefix handoff-,$(LAYOUT_LEVELS))
 check-clock-slew: $(addprefix check-clock-slew-,$(LAYOUT_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the clock slew check
+# ----------------------------------------------------------------------------
+# On the slice's final layout the check must fail three times: at a limit
+# of 20 ps, under the tree's slowest pins; with the SRAMs' LEF left out,
+# where the design cannot be read whole; and with a LEF read twice, whose
+# second library the reader refuses with an error, as it did when both
+# partitions' abstracts had one file name.
+.PHONY: check-clock-slew-bad
+check-clock-slew-bad: $(BUILD)/csu_slice/10_finish.odb
+	rm -rf $(BUILD)/checks/clock_slew_bad
+	if $(PYTHON) scripts/check_clock_slew.py --def $(BUILD)/csu_slice/10_finish.def \
+	    --spef $(BUILD)/csu_slice/10_finish.spef $(addprefix --lef ,$(call check_lefs,csu_slice)) \
+	    $(addprefix --lib ,$(call check_libs,csu_slice)) --mode func=constraints/csu_slice.func.sdc \
+	    --corner SS --limit 20 --out $(BUILD)/checks/clock_slew_bad/limit; then \
+	    echo "clock slew check: passed at a 20 ps limit"; exit 1; fi
+	if $(PYTHON) scripts/check_clock_slew.py --def $(BUILD)/csu_slice/10_finish.def \
+	    --spef $(BUILD)/csu_slice/10_finish.spef \
+	    $(addprefix --lef ,$(filter-out %/fakeram7_64x256.lef,$(call check_lefs,csu_slice))) \
+	    $(addprefix --lib ,$(call check_libs,csu_slice)) --mode func=constraints/csu_slice.func.sdc \
+	    --corner SS --limit 60 --out $(BUILD)/checks/clock_slew_bad/lef; then \
+	    echo "clock slew check: passed without the SRAMs' LEF"; exit 1; fi
+	if $(PYTHON) scripts/check_clock_slew.py --def $(BUILD)/csu_slice/10_finish.def \
+	    --spef $(BUILD)/csu_slice/10_finish.spef $(addprefix --lef ,$(call check_lefs,csu_slice)) \
+	    --lef $(PDK_DIR)/lef/fakeram7_64x256.lef \
+	    $(addprefix --lib ,$(call check_libs,csu_slice)) --mode func=constraints/csu_slice.func.sdc \
+	    --corner SS --limit 60 --out $(BUILD)/checks/clock_slew_bad/twice; then \
+	    echo "clock slew check: passed with a LEF read twice"; exit 1; fi
+	@echo "clock slew check: failed on all three bad inputs, as it must"

@@ -41,6 +41,12 @@ rename read_lef_one read_lef
 
 source $flow_dir/settings/backend.tcl
 
+# The router's own commands that some stages need stand behind procedures
+# defined with the tools; a stage that needs one fails without them
+if {[info exists env(LAYOUT_HOOKS)] && $env(LAYOUT_HOOKS) ne ""} {
+    source $env(LAYOUT_HOOKS)
+}
+
 set report_dir $out_dir/reports
 file mkdir $report_dir
 

@@ -5,11 +5,16 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
 
 SCRIPT = Path(__file__).with_suffix(".tcl")
+
+# A design that is read only in part is timed without the missing cells, so
+# errors of the database reader fail the pair as surely as a crash does
+READ_ERROR = re.compile(r"^\[(ERROR|WARNING) ODB-\d+\].*\berror\b|^\[ERROR ", re.IGNORECASE)
 
 
 def parse_mode(text):
@@ -58,6 +63,11 @@ def main():
                                         env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
             if status != 0 or not report.exists():
                 print(f"FAIL  {mode:6} {corner:3} the timer did not finish (exit {status}), see {log}")
+                failures += 1
+                continue
+            errors = [line for line in log.read_text(errors="replace").splitlines() if READ_ERROR.search(line)]
+            if errors:
+                print(f"FAIL  {mode:6} {corner:3} {len(errors)} read errors, first: {errors[0]}")
                 failures += 1
                 continue
 

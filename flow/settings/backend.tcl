@@ -107,3 +107,31 @@ set fill_cells {
 set layer_map         $platform/KLayout/asap7.lyt
 set cell_gds          [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
                             $platform/gds/asap7sc7p5t_28_R_220121a.gds]
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# Slew rose by about 6% from global routes to extraction in the packer
+# (signoff_csu_packer_2), and the flow's extraction reads higher than
+# sign-off's (371 against 338.5 ps at the worst pin), so a margin of 5% on
+# the flow's extraction covers sign-off's limit.
+set eco_slew_margin   5
+set eco_rounds        3
+
+# The project's clock slew check holds 60 ps at every corner; the tree is
+# mended where a pin reads over 56 ps at the slow corner, one buffer size a
+# round, and with a repeater where the strongest buffer is not enough
+set eco_clock_slew    56
+set eco_clock_rounds  5
+set eco_clock_repeater BUFx12f_ASAP7_75t_L
+set eco_buffer_ladder {
+    f     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    plain {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L
+           BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+}
+
+# Fillers without M1 shapes beyond the rails, for the gaps that the repair
+# leaves after detailed routing
+set eco_fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
