@@ -444,7 +444,7 @@ dn_wave        out   4
 dn_error       out   1
 axw_awvalid    out   1      AXI4 write address, as in 2.4
 axw_awready    in    1
-axw_awaddr     out   40
+axw_awaddr     out   40     bits 5:0 constant 0, left unread by the top
 axw_awlen      out   4      beats minus one; the top drives bits 7:4 at 0
 axw_wvalid     out   1      AXI4 write data, as in 2.4
 axw_wready     in    1
@@ -458,6 +458,9 @@ axw_bresp      in    2
 
 The constant write attributes (``AWID``, ``AWSIZE``, ``AWBURST``,
 ``AWCACHE``, ``AWPROT``) are driven by the top, which also ignores ``BID``.
+The top drives ``AWADDR[5:0]`` at 0 as well, and leaves the packer's
+constant low bits unread, since the packer's timing view has no arc for a
+constant output and the top would see six untimed ends.
 Like ``ln_ready`` at the slice, ``axw_awready`` and ``axw_wready`` steer the
 packer's AXI registers in the cycle in which they arrive, because a
 registered ready cannot sustain one beat per cycle.

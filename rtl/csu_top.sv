@@ -265,6 +265,12 @@ module csu_top (
   assign axw_awcache       = 4'b0011;
   assign axw_awprot        = 3'b000;
 
+  // Bursts start on a 64-byte line. The packer's low six address bits are
+  // constant and are left unread, so that the top drives them from its own
+  // constant and the packer's boundary has no untimed outputs in use.
+  logic [39:0] packer_awaddr;
+  assign axw_awaddr        = {packer_awaddr[39:6], 6'd0};
+
   // ==========================================================================
   // Slices, with their request stages above them
   // ==========================================================================
@@ -535,7 +541,7 @@ module csu_top (
     .dn_error      (dn_error),
     .axw_awvalid   (axw_awvalid),
     .axw_awready   (axw_awready),
-    .axw_awaddr    (axw_awaddr),
+    .axw_awaddr    (packer_awaddr),
     .axw_awlen     (axw_awlen[3:0]),
     .axw_wvalid    (axw_wvalid),
     .axw_wready    (axw_wready),

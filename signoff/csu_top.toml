@@ -138,14 +138,6 @@ to     = ["u_packer.scan_in", "u_slice*.scan_in"]
 modes  = ["func"]
 reason = "scan data are read only in the shift mode, where they are timed; in func they have no setup check and nothing reads them"
 
-# Address bits that the packer ties low
-[[crossing]]
-scheme = "static"
-from   = ["u_packer.axw_awaddr"]
-to     = ["axw_awaddr"]
-modes  = ["func"]
-reason = "bits 5:0 are tied to 0 inside the packer, since bursts start on a 64-byte line; the block's view has no arc for them"
-
 # Reset synchronizers, functional mode
 [[crossing]]
 scheme = "reset"
@@ -181,8 +173,9 @@ what   = "constant_output"
 names  = ["axr_arid", "axr_arlen", "axr_arsize", "axr_arburst", "axr_arcache", "axr_arprot",
           "axr_araddr[0]", "axr_araddr[1]", "axr_araddr[2]", "axr_araddr[3]", "axr_araddr[4]",
           "axw_awid", "axw_awsize", "axw_awburst", "axw_awcache", "axw_awprot",
-          "axw_awlen[4]", "axw_awlen[5]", "axw_awlen[6]", "axw_awlen[7]"]
-reason = "fixed AXI attributes (ID 0, INCR, normal non-cacheable), 32-byte aligned mask reads and bursts of at most 16 beats, as the interface specification gives them"
+          "axw_awlen[4]", "axw_awlen[5]", "axw_awlen[6]", "axw_awlen[7]",
+          "axw_awaddr[0]", "axw_awaddr[1]", "axw_awaddr[2]", "axw_awaddr[3]", "axw_awaddr[4]", "axw_awaddr[5]"]
+reason = "fixed AXI attributes (ID 0, INCR, normal non-cacheable), 32-byte aligned mask reads, 64-byte aligned bursts of at most 16 beats, as the interface specification gives them"
 
 [[allow]]
 what   = "unread_input"
