@@ -38,6 +38,21 @@ if {$level eq "csu_top"} {
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # The spine under the line buses has no M5 straps, so its rails would
+    # be fed only from the buses' edges, 25 um away (4.3% of drop in
+    # signoff_csu_top_1). M3 straps cross the rails, and an M4 pair along
+    # the spine carries their current to the M5 straps beside the buses.
+    # The M3 straps run over the whole core: kept to the spine, they left
+    # the rails elsewhere without the layer above, which the grid builder
+    # refuses (PDN-0179).
+    add_pdn_stripe -grid core -layer M3 -width $spine_m3_width -spacing $spine_m3_spacing \
+        -pitch $spine_m3_pitch -offset $spine_m3_offset
+    add_pdn_stripe -grid core -layer M4 -width $spine_m4_width -spacing $spine_m4_spacing \
+        -pitch $spine_m4_pitch -offset $spine_m4_offset
+    add_pdn_connect -grid core -layers {M2 M3}
+    add_pdn_connect -grid core -layers {M3 M4}
+    add_pdn_connect -grid core -layers {M4 M5}
 }
 
 # ----------------------------------------------------------------------------
@@ -57,19 +72,34 @@ if {$level eq "csu_top"} {
 # The line buses cross the spine on M5, their pin layer. Temporary
 # obstructions over their ranges keep the spine's M5 straps out of the way,
 # and are removed once the grid is built so that the router can use them.
+# Others keep the M4 straps inside the spine, between the outer slices'
+# edges.
 set bus_keepouts {}
 if {$level eq "csu_top"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set m5    [[ord::get_db_tech] findLayer $bus_layer]
+    set die   [$block getDieArea]
+    set die_x [expr {[$die xMax] / double($dbu)}]
+    set die_y [expr {[$die yMax] / double($dbu)}]
+    proc keepout {layer x0 y0 x1 y1} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lappend ::bus_keepouts [odb::dbObstruction_create [ord::get_db_block] \
+            [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
     set spine_bottom [expr {$slice_y + $slice_height}]
     foreach west $slice_x {
         set first [expr {$west + $line_bus_offset - 0.5}]
         set last  [expr {$west + $line_bus_offset + 521 * $bus_pitch + 0.5}]
-        lappend bus_keepouts [odb::dbObstruction_create $block $m5 \
-            [expr {round($first * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-            [expr {round($last * $dbu)}] [expr {round($packer_y * $dbu)}]]
+        keepout $bus_layer $first $spine_bottom $last $packer_y
     }
+    set m4_west [expr {[lindex $slice_x 0] - $spine_m4_overhang}]
+    set m4_east [expr {[lindex $slice_x end] + $slice_width + $spine_m4_overhang}]
+    keepout M4 0 0 $die_x $spine_bottom
+    keepout M4 0 $packer_y $die_x $die_y
+    keepout M4 0 $spine_bottom $m4_west $packer_y
+    keepout M4 $m4_east $spine_bottom $die_x $packer_y
 }
 
 pdngen
