@@ -33,16 +33,17 @@ if {$level ne "csu_top"} {
         if {[llength $loads] == 0} {
             continue
         }
-        set first [[[lindex $loads 0] getInst] getMaster]
-        if {[llength $loads] == 1 && [string match "BUF*" [$first getName]]} {
-            continue
-        }
         if {[$bterm getName] in $clock_ports} {
             continue
         }
-        insert_buffer -buffer_cell $input_buffer -net [$net getName] \
-            -buffer_name port_buffer -net_name port_net
-        puts "port buffer added on [$bterm getName]"
+        set first [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match "BUF*" [[$first getMaster] getName]]} {
+            set first [$block findInst [get_full_name [insert_buffer -buffer_cell $input_buffer \
+                -net [$net getName] -buffer_name port_buffer -net_name port_net]]]
+            puts "port buffer added on [$bterm getName]"
+        }
+        # Later repairs would take a port buffer out as a buffer of no use
+        $first setDoNotTouch 1
     }
 }
 estimate_parasitics -placement
@@ -433,6 +434,38 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The tree builder reaches a partition's clock pin ahead of the top's
+# registers by the largest insertion of its view, so the partition's
+# registers come early against the top's mean arrival. A partition whose
+# ports meet top ports on both sides can take a later clock: buffers are
+# put in front of its clock pin, one at a time, until its arrival at SS has
+# grown by the given amount.
+if {![info exists partition_clock_delay]} {
+    set partition_clock_delay {}
+}
+foreach {name target} $partition_clock_delay {
+    set pin   [get_pins $name/clk]
+    set start [clock_arrival $pin SS]
+    set added 0
+    while {[clock_arrival $pin SS] < $start + $target - $partition_clock_step / 2.0} {
+        if {$added >= $partition_clock_most} {
+            flow_fail "$name/clk: $partition_clock_most buffers did not add $target ps"
+        }
+        set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+        set_dont_touch $buffer
+        incr added
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "partition clock %s: %d buffers, arrival %.1f ps, was %.1f ps at SS" \
+        $name $added [clock_arrival $pin SS] $start]
+}
 
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/7_cts_hold_before.rpt

@@ -197,6 +197,28 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Every switching input keeps one buffer (or hold delay cell) at the
+# boundary, which sign-off asks of each port
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" ||
+        [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set loads [$net getITerms]
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [$first getName]]} {
+        lappend bare_ports [$bterm getName]
+    }
+}
+
 detailed_route -check_only -output_drc $report_dir/9_eco_check.rpt -verbose 0
 set stream [open $report_dir/9_eco_check.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
@@ -211,6 +233,7 @@ foreach {name value} $before {
     lappend values ${name}_before $value
 }
 write_summary 9_eco [concat $values $after [list clock_cells_changed $clock_changes \
+    bare_ports [llength $bare_ports] \
     route_violations $violations wiring_faults $wiring_faults cells [cell_count]]]
 
 save_step 9_eco
@@ -219,4 +242,7 @@ if {$violations > 0} {
 }
 if {$wiring_faults > 0} {
     flow_fail "$wiring_faults wiring faults after the repair"
+}
+if {[llength $bare_ports]} {
+    flow_fail "[llength $bare_ports] inputs without a port buffer: [lrange $bare_ports 0 9]"
 }

@@ -101,5 +101,14 @@ set constant_ports    {axw_awid* axw_awsize* axw_awburst* axw_awcache* axw_awpro
                        axr_arid* axr_arlen* axr_arsize* axr_arburst* axr_arcache* axr_arprot*}
 set scan_chains       {{clk 20 21} {ring_clk 22}}
 
+# The packer's clock pin is reached later than the tree builder puts it.
+# On global routes the AXI inputs into the packer missed by 23.8 ps, while
+# its AXI outputs had 22.9 ps and a chain of six small buffers that repair
+# can shorten (route_csu_top_3). Each BUFx6f adds about 20 ps at SS.
+set partition_clock_delay  {u_packer 40}
+set partition_clock_buffer BUFx6f_ASAP7_75t_L
+set partition_clock_step   20
+set partition_clock_most   4
+
 # First stages of synchronizers never end a chain
 set sync_first_stage  {*stage1*}
