@@ -181,7 +181,9 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Slew, capacitance and timing
 # ----------------------------------------------------------------------------
-if {[limit_violations] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# Hold is repaired up to the level's margin, since extraction takes a few
+# picoseconds from what the repairs on global routes left
+if {[limit_violations] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
     routed_repair $rules $eco_slew_margin 0 $hold_margin $eco_rounds
     extract_for_timing
 }

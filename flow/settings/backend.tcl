@@ -47,9 +47,12 @@ set test_slew_margin  15
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-# block alone, so hold is repaired to a margin.
+# block alone, so hold is repaired to a margin. The top times its ports into
+# the partitions through their views, and flat timing read those paths up
+# to 8.7 ps worse (seq_sgpr_data into the packer at FF, -1.1 ps against
+# +7.6 ps by the views), so the top keeps a wider margin.
 set setup_margin      10
-set hold_margin       6
+set hold_margin       [expr {$::env(LEVEL) eq "csu_top" ? 12 : 6}]
 
 # The platform bars the *xp* cells, the delay cells among them. Hold repair
 # alone takes them back, so that a partition input that needs 40 ps at SS

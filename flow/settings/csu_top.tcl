@@ -103,9 +103,12 @@ set scan_chains       {{clk 20 21} {ring_clk 22}}
 
 # The packer's clock pin is reached later than the tree builder puts it.
 # On global routes the AXI inputs into the packer missed by 23.8 ps, while
-# its AXI outputs had 22.9 ps and a chain of six small buffers that repair
-# can shorten (route_csu_top_3). Each BUFx6f adds about 20 ps at SS.
-set partition_clock_delay  {u_packer 40}
+# its AXI outputs had 22.9 ps (route_csu_top_3). The top's own timing
+# counts port budgets from its own registers' mean arrival, and flat timing
+# from that of all registers, which the partitions' make 137 ps earlier:
+# with 31 ps added, flat timing missed the AXI outputs by 14.8 ps, so one
+# BUFx6f of about 20 ps at SS is the most that both readings allow.
+set partition_clock_delay  {u_packer 20}
 set partition_clock_buffer BUFx6f_ASAP7_75t_L
 set partition_clock_step   20
 set partition_clock_most   4
