@@ -183,8 +183,8 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Hold is repaired up to the level's margin, since extraction takes a few
 # picoseconds from what the repairs on global routes left
-if {[limit_violations] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
-    routed_repair $rules $eco_slew_margin 0 $hold_margin $eco_rounds
+if {[limit_violations] > 0 || [worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $hold_margin} {
+    routed_repair $rules $eco_slew_margin $eco_setup_margin $hold_margin $eco_rounds
     extract_for_timing
 }
 

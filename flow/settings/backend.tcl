@@ -121,6 +121,12 @@ set cell_gds          [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
 set eco_slew_margin   5
 set eco_rounds        3
 
+# Setup slack that the repair on extracted wires aims for. The top's AXI
+# outputs leave the packer through a weak driver and a chain of small
+# buffers: +5.7 ps by the top's own timing after extraction, and -22.1 ps
+# by flat timing, which counts from the mean arrival of all registers.
+set eco_setup_margin  [expr {$::env(LEVEL) eq "csu_top" ? 35 : 0}]
+
 # The project's clock slew check holds 60 ps at every corner; the tree is
 # mended where a pin reads over 56 ps at the slow corner, one buffer size a
 # round, and with a repeater where the strongest buffer is not enough
