@@ -200,8 +200,12 @@ check_placement -verbose
 check_supplies
 
 # Every switching input keeps one buffer (or hold delay cell) at the
-# boundary, which sign-off asks of each port
+# boundary, which sign-off asks of each port. The test ports are held
+# constant in both modes, and a partition's take a repair tree of their own.
 set clock_ports {}
+foreach port [get_ports -quiet $test_ports] {
+    lappend clock_ports [get_full_name $port]
+}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
