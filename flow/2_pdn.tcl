@@ -38,21 +38,6 @@ if {$level eq "csu_top"} {
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-    # The spine under the line buses has no M5 straps, so its rails would
-    # be fed only from the buses' edges, 25 um away (4.3% of drop in
-    # signoff_csu_top_1). M3 straps cross the rails, and an M4 pair along
-    # the spine carries their current to the M5 straps beside the buses.
-    # The M3 straps run over the whole core: kept to the spine, they left
-    # the rails elsewhere without the layer above, which the grid builder
-    # refuses (PDN-0179).
-    add_pdn_stripe -grid core -layer M3 -width $spine_m3_width -spacing $spine_m3_spacing \
-        -pitch $spine_m3_pitch -offset $spine_m3_offset
-    add_pdn_stripe -grid core -layer M4 -width $spine_m4_width -spacing $spine_m4_spacing \
-        -pitch $spine_m4_pitch -offset $spine_m4_offset
-    add_pdn_connect -grid core -layers {M2 M3}
-    add_pdn_connect -grid core -layers {M3 M4}
-    add_pdn_connect -grid core -layers {M4 M5}
 }
 
 # ----------------------------------------------------------------------------
@@ -72,34 +57,19 @@ if {$level eq "csu_top"} {
 # The line buses cross the spine on M5, their pin layer. Temporary
 # obstructions over their ranges keep the spine's M5 straps out of the way,
 # and are removed once the grid is built so that the router can use them.
-# Others keep the M4 straps inside the spine, between the outer slices'
-# edges.
 set bus_keepouts {}
 if {$level eq "csu_top"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set die   [$block getDieArea]
-    set die_x [expr {[$die xMax] / double($dbu)}]
-    set die_y [expr {[$die yMax] / double($dbu)}]
-    proc keepout {layer x0 y0 x1 y1} {
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        lappend ::bus_keepouts [odb::dbObstruction_create [ord::get_db_block] \
-            [[ord::get_db_tech] findLayer $layer] \
-            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    }
+    set m5    [[ord::get_db_tech] findLayer $bus_layer]
     set spine_bottom [expr {$slice_y + $slice_height}]
     foreach west $slice_x {
         set first [expr {$west + $line_bus_offset - 0.5}]
         set last  [expr {$west + $line_bus_offset + 521 * $bus_pitch + 0.5}]
-        keepout $bus_layer $first $spine_bottom $last $packer_y
+        lappend bus_keepouts [odb::dbObstruction_create $block $m5 \
+            [expr {round($first * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+            [expr {round($last * $dbu)}] [expr {round($packer_y * $dbu)}]]
     }
-    set m4_west [expr {[lindex $slice_x 0] - $spine_m4_overhang}]
-    set m4_east [expr {[lindex $slice_x end] + $slice_width + $spine_m4_overhang}]
-    keepout M4 0 0 $die_x $spine_bottom
-    keepout M4 0 $packer_y $die_x $die_y
-    keepout M4 0 $spine_bottom $m4_west $packer_y
-    keepout M4 $m4_east $spine_bottom $die_x $packer_y
 }
 
 pdngen
@@ -107,6 +77,127 @@ foreach keepout $bus_keepouts {
     odb::dbObstruction_destroy $keepout
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spine straps under the line buses
+# ----------------------------------------------------------------------------
+# Over each line bus the spine has no M5 straps, so its rails would be fed
+# from the buses' edges, 25 um away (4.3% of drop in signoff_csu_top_1).
+# The grid builder cannot lay straps of a lower layer over one area alone
+# (M3 straps over the whole core cut every M2 to M5 stack), so they are
+# drawn here: M3 straps across the rails under each bus, and one M4 strap
+# of each net along the spine, centred on a rail of its own net so that it
+# clears the other net's stacks, joining them to the M5 straps beside the
+# buses. The vias are the kit's single-cut ones, spaced well apart.
+proc box_center_y {box} {
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+proc spine_straps {} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set m3    [$tech findLayer M3]
+    set m4    [$tech findLayer M4]
+    set via23 [$tech findVia VIA23]
+    set via34 [$tech findVia VIA34]
+    set via45 [$tech findVia VIA45]
+    set bottom [expr {round(($::slice_y + $::slice_height) * $dbu)}]
+    set top    [expr {round($::packer_y * $dbu)}]
+    set middle [expr {($bottom + $top) / 2}]
+    set west   [expr {round(([lindex $::slice_x 0] - $::spine_m4_overhang) * $dbu)}]
+    set east   [expr {round(([lindex $::slice_x end] + $::slice_width + $::spine_m4_overhang) * $dbu)}]
+    set m3_half [expr {round($::spine_m3_width * $dbu / 2)}]
+    set m4_half [expr {round($::spine_m4_width * $dbu / 2)}]
+    set inset   [expr {round($::spine_m3_inset * $dbu)}]
+    set pitch   [expr {round($::spine_m3_pitch * $dbu)}]
+    set windows {}
+    foreach slice_west $::slice_x {
+        lappend windows [list [expr {round(($slice_west + $::line_bus_offset) * $dbu)}] \
+            [expr {round(($slice_west + $::line_bus_offset + 521 * $::bus_pitch) * $dbu)}]]
+    }
+
+    set counts {}
+    foreach {name side offset} {VDD -1 0 VSS 1 2700} {
+        set net   [$block findNet $name]
+        set swire [lindex [$net getSWires] 0]
+        set rails {}
+        set m5    {}
+        set boxes {}
+        foreach wire [$net getSWires] {
+            lappend boxes {*}[$wire getWires]
+        }
+        foreach box $boxes {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M2" && [box_center_y $box] > $bottom && [box_center_y $box] < $top} {
+                lappend rails $box
+            } elseif {$layer eq "M5" && [$box yMin] <= $middle && [$box yMax] >= $middle} {
+                lappend m5 $box
+            }
+        }
+        # The M4 strap sits on the net's rail nearest a quarter of the spine
+        # from its middle, below it for VDD and above it for VSS
+        set goal [expr {$middle + $side * ($top - $bottom) / 5}]
+        set rail_y ""
+        foreach rail $rails {
+            set y [box_center_y $rail]
+            if {$rail_y eq "" || abs($y - $goal) < abs($rail_y - $goal)} {
+                set rail_y $y
+            }
+        }
+        if {$rail_y eq ""} {
+            flow_fail "no $name rail in the spine"
+        }
+        odb::dbSBox_create $swire $m4 $west [expr {$rail_y - $m4_half}] $east [expr {$rail_y + $m4_half}] STRIPE
+        set vias 0
+        set straps 0
+
+        # M3 straps under each bus, a via on every rail of the net, and
+        # three vias to the M4 strap
+        foreach window $windows {
+            lassign $window first last
+            for {set x [expr {$first + $pitch / 4 + $offset}]} {$x < $last - $pitch / 4} {incr x $pitch} {
+                odb::dbSBox_create $swire $m3 [expr {$x - $m3_half}] [expr {$bottom + $inset}] \
+                    [expr {$x + $m3_half}] [expr {$top - $inset}] STRIPE
+                incr straps
+                foreach rail $rails {
+                    if {[$rail xMin] < $x - 100 && [$rail xMax] > $x + 100} {
+                        odb::dbSBox_create $swire $via23 $x [box_center_y $rail] STRIPE
+                        incr vias
+                    }
+                }
+                foreach dy {-108 0 108} {
+                    odb::dbSBox_create $swire $via34 $x [expr {$rail_y + $dy}] STRIPE
+                    incr vias
+                }
+            }
+        }
+
+        # Two vias from the M4 strap to each M5 strap that it crosses, beside
+        # the rail's own stack at the crossing
+        foreach box $m5 {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$x < $west + 100 || $x > $east - 100} {
+                continue
+            }
+            foreach dy {-144 144} {
+                odb::dbSBox_create $swire $via45 $x [expr {$rail_y + $dy}] STRIPE
+                incr vias
+            }
+        }
+        lappend counts "$name: $straps M3 straps, M4 at [expr {$rail_y / double($dbu)}] um, $vias vias"
+    }
+    return $counts
+}
+
+if {$level eq "csu_top"} {
+    foreach line [spine_straps] {
+        puts "spine straps $line"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Checks

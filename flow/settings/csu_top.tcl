@@ -69,20 +69,13 @@ set signal_min_layer  M2
 set grid_layers       {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
 # Straps for the spine under the line buses, where M5 cannot serve: M3
-# pairs across the rails, and one M4 pair along the spine that joins them
-# to the M5 straps beside the buses, reaching a little past the outer
-# slices. Offsets count from the core's lower left corner, so the M4 pair
-# sits in the middle of the spine; M4 straps of the same pitch elsewhere
-# fall on the keep-outs and are dropped.
+# straps across the rails in each bus range, and one M4 strap of each net
+# along the spine, centred on one of its rails, that joins them to the M5
+# straps beside the buses and reaches a little past the outer slices
 set spine_m3_width    0.090
-set spine_m3_spacing  0.216
 set spine_m3_pitch    5.4
-set spine_m3_offset   1.0
-set spine_m4_width    0.432
-set spine_m4_spacing  0.48
-set spine_m4_pitch    $die_height
-set spine_m4_offset   [expr {($slice_y + $slice_height + $packer_y) / 2.0 \
-                           - $spine_m4_width - $spine_m4_spacing / 2.0 - $core_margin}]
+set spine_m3_inset    0.3
+set spine_m4_width    0.360
 set spine_m4_overhang 2.0
 set grid_pin_layer    M9
 
