@@ -199,9 +199,10 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Every switching input keeps one buffer (or hold delay cell) at the
-# boundary, which sign-off asks of each port. The test ports are held
-# constant in both modes, and a partition's take a repair tree of their own.
+# Every switching input keeps one buffer at the boundary (a hold delay cell
+# or an inverter serves too), which sign-off asks of each port. The test
+# ports are held constant in both modes, and a partition's take a repair
+# tree of their own.
 set clock_ports {}
 foreach port [get_ports -quiet $test_ports] {
     lappend clock_ports [get_full_name $port]
@@ -220,7 +221,7 @@ foreach bterm [$block getBTerms] {
     }
     set loads [$net getITerms]
     set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [$first getName]]} {
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB|INV)} [$first getName]]} {
         lappend bare_ports [$bterm getName]
     }
 }
