@@ -74,8 +74,8 @@ check-floorplan-ci: check-floorplan-csu_packer
 # command on each level, partitions first, then the project's own checks on
 # the final layouts. Each sign-off run takes most of the memory, so run this
 # without -j, as make -k signoff, so that every miss is reported.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS)) check-clock-slew checks \
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew checks \
          $(addprefix check-floorplan-,$(LEVELS))
 
 signoff-csu_slice: handoff-csu_slice
@@ -86,6 +86,12 @@ signoff-csu_packer: handoff-csu_packer
 
 signoff-csu_top: handoff-csu_top
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml --out build/signoff/csu_top
+
+# Revision B: the top refitted to an outline 8% narrower, on the same
+# partitions
+signoff-csu_top-B: handoff-csu_slice handoff-csu_packer
+	$(MAKE) REV=B handoff-csu_top
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml -D rev=B --out build/signoff/csu_top-B
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels

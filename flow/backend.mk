@@ -12,6 +12,9 @@ CLOCK_SLEW_PS   ?= 60
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DIR     := $(BUILD)/handoff
 
+# Hand-off folder of a level; the top's revision B has its own
+handoff_dir = $(HANDOFF_DIR)/$(1)$(if $(filter csu_top,$(1)),$(if $(filter-out A,$(REV)),_rev$(REV)))
+
 BACKEND_SOURCES := $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/common.tcl \
                    $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl \
                    $(LAYOUT_HOOKS)
@@ -123,11 +126,11 @@ check-clock-slew-$(1): $(call layout_dir,$(1))/clock_slew/summary.tsv
 handoff-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds \
     $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/10_finish.$(corner).lib) \
     constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	rm -rf $(call handoff_dir,$(1)) && mkdir -p $(call handoff_dir,$(1))
 	for kind in gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)); do \
-	    cp $(call layout_dir,$(1))/10_finish.$$$$kind $(HANDOFF_DIR)/$(1)/$(1).$$$$kind || exit 1; done
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
-	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS
+	    cp $(call layout_dir,$(1))/10_finish.$$$$kind $(call handoff_dir,$(1))/$(1).$$$$kind || exit 1; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(call handoff_dir,$(1))/
+	cd $(call handoff_dir,$(1)) && sha256sum * > SHA256SUMS
 endef
 
 # Timing views: level, corner

@@ -2,21 +2,16 @@
 # csu_top.toml: sign-off configuration of the CSU top level
 # ============================================================================
 
-include = ["signoff/csu_top.limits.toml", "signoff/csu_top.$views.toml"]
+include = ["signoff/csu_top.limits.toml", "signoff/csu_top.$views.toml", "signoff/csu_top.rev$rev.toml"]
 design  = "design.json"
+name    = "csu_top-$rev"
 
 # The partitions as routed blocks, or as boxes with their RTL's ports for an
-# early run before they are laid out (-D views=boxes)
+# early run before they are laid out (-D views=boxes). Revision A, or the
+# narrower revision B (-D rev=B), whose layout files stand in its own file.
 [vars]
 views = "partitions"
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-[files]
-synth = "build/csu_top/synth/csu_top.v"
-def   = "build/csu_top/10_finish.def"
-gds   = "build/csu_top/10_finish.gds"
+rev   = "A"
 
 # ----------------------------------------------------------------------------
 # Modes
