@@ -179,3 +179,33 @@ check-clock-slew-bad: $(BUILD)/csu_slice/10_finish.odb
 	    --corner SS --limit 60 --out $(BUILD)/checks/clock_slew_bad/twice; then \
 	    echo "clock slew check: passed with a LEF read twice"; exit 1; fi
 	@echo "clock slew check: failed on all three bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Revision B against revision A
+# ----------------------------------------------------------------------------
+# The kept edges' pins, the east pins moved with the edge, the partitions'
+# places and the partition views that each top read. The bad input is a copy
+# of revision B's DEF with one west pin moved by 5 nm, which must fail.
+REV_A_DIR := $(BUILD)/csu_top
+REV_B_DIR := $(BUILD)/csu_top/revB
+
+.PHONY: check-revision check-revision-bad
+check-revision: $(REV_A_DIR)/10_finish.odb
+	@test -f $(REV_B_DIR)/10_finish.def || { echo "check-revision: no revision B layout, run make REV=B handoff-csu_top"; exit 1; }
+	$(PYTHON) scripts/check_revision.py --a $(REV_A_DIR)/10_finish.def --b $(REV_B_DIR)/10_finish.def \
+	    --stamp-a $(REV_A_DIR)/stamps/7_cts.sha256 --stamp-b $(REV_B_DIR)/stamps/7_cts.sha256
+
+check-revision-bad: $(REV_A_DIR)/10_finish.odb
+	@test -f $(REV_B_DIR)/10_finish.def || { echo "check-revision-bad: no revision B layout"; exit 1; }
+	mkdir -p $(BUILD)/checks/revision_bad
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pin = re.search(r"(- axr_araddr\[0\] .*?\( )(\d+) (\d+)( \) N ;)", text, re.S); \
+	    sys.exit("no pin axr_araddr[0]") if not pin else None; \
+	    edit = pin.group(1) + pin.group(2) + " " + str(int(pin.group(3)) + 5) + pin.group(4); \
+	    open(sys.argv[2], "w").write(text[:pin.start()] + edit + text[pin.end():])' \
+	    $(REV_B_DIR)/10_finish.def $(BUILD)/checks/revision_bad/10_finish.def
+	if $(PYTHON) scripts/check_revision.py --a $(REV_A_DIR)/10_finish.def \
+	    --b $(BUILD)/checks/revision_bad/10_finish.def \
+	    --stamp-a $(REV_A_DIR)/stamps/7_cts.sha256 --stamp-b $(REV_B_DIR)/stamps/7_cts.sha256; then \
+	    echo "revision check: passed with a moved west pin"; exit 1; fi
+	@echo "revision check: failed on the moved pin, as it must"
