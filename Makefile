@@ -76,7 +76,8 @@ check-floorplan-ci: check-floorplan-csu_packer
 # without -j, as make -k signoff, so that every miss is reported.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B
 signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew checks \
-         $(addprefix check-floorplan-,$(LEVELS))
+         $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
+         check-clock-slew-bad check-revision-bad
 
 signoff-csu_slice: handoff-csu_slice
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice.toml --out build/signoff/csu_slice
@@ -92,6 +93,10 @@ signoff-csu_top: handoff-csu_top
 signoff-csu_top-B: handoff-csu_slice handoff-csu_packer
 	$(MAKE) REV=B handoff-csu_top
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml -D rev=B --out build/signoff/csu_top-B
+
+.PHONY: check-floorplan-csu_top-B
+check-floorplan-csu_top-B:
+	$(MAKE) REV=B check-floorplan-csu_top
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels
