@@ -106,4 +106,9 @@ doc/images/%_routed.png: build/%/10_finish.def flow/image_routed.tcl
 	    IMAGE=$(abspath $@) $(IMAGE_TOOL) $(abspath flow/image_routed.tcl) > logs/image_routed.log 2>&1 || \
 	    { tail -20 logs/image_routed.log; exit 1; }
 
-routed-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
+doc/images/csu_top_revB_routed.png: build/csu_top/revB/10_finish.def flow/image_routed.tcl
+	cd build/csu_top/revB && QT_QPA_PLATFORM=offscreen LEVEL=csu_top BUILD=$(abspath build) \
+	    OUT=$(abspath build/csu_top/revB) IMAGE=$(abspath $@) $(IMAGE_TOOL) $(abspath flow/image_routed.tcl) \
+	    > logs/image_routed.log 2>&1 || { tail -20 logs/image_routed.log; exit 1; }
+
+routed-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png) doc/images/csu_top_revB_routed.png
