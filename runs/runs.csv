@@ -35,3 +35,9 @@ route_csu_top_2,csu_top,10_finish,6adadcd,10.3,0.0,7.3,"2 tracks over adjusted c
 flat_timing_1,all,flat,6adadcd,22.4,0.0,6.9,-,-,-,"final netlists and extracted SPEF of every level, propagated clocks, SS and FF, func and shift"
 signoff_csu_packer_2,csu_packer,signoff,6adadcd,5.8,0.0,8.1,-,0,8120.2,"SIGNOFF FAIL: electrical only (2 pins at 0.3385 and 0.323 ns slew, limit 0.32); listed in pending"
 signoff_csu_top_1,csu_top,signoff,6adadcd,-,0.0,-,-,-,-,"SIGNOFF FAIL: electrical (1 port buffer), crossings (3 unlisted), ir 4.28% (limit 2%), constrained (6 tied ends); slack, clocks, equiv, gatesim, routing pass"
+route_csu_packer_6,csu_packer,10_finish,make synth-csu_packer (6adadcd RTL),12.4,0.0,6.7,"none short of tracks",0,-,"ECO stage on the routed database: 14 limit pins to 0, slowest clock pin 65.0 to 54.1 ps"
+route_csu_top_3,csu_top,10_finish,make synth-csu_top (04cbd78),22.9,0.0,11.7,"1 track over adjusted capacity",0,-,"top drives awaddr[5:0]; spine straps drawn; packer clock +15.5 ps; ECO to 35 ps of setup"
+route_csu_top_revB_1,csu_top,10_finish,make synth-csu_top (04cbd78),22.8,0.0,12.0,"none over adjusted capacity",0,-,"revision B, 533.376 um wide, same partitions; check-revision passes"
+flat_timing_2,all,flat,04cbd78,13.4,0.0,6.7,-,-,-,"route_csu_top_3 with the partitions of route_csu_slice_4 and route_csu_packer_6"
+signoff_csu_packer_3,csu_packer,signoff,27b6522,5.8,0.0,5.1,-,0,8122.2,"SIGNOFF FAIL only on two pending rows with nothing under them"
+signoff_csu_packer_4,csu_packer,signoff,58b0aa6,5.8,0.0,5.1,-,0,8122.2,"SIGNOFF PASS; IR 0.70%; 68.2 mW"

@@ -3,18 +3,18 @@ csu_packer,bench_cycles,4718
 csu_packer,bench_line_rate_pct,97
 csu_packer,bench_one_simd_line_rate_pct,50
 csu_packer,bench_stop_to_read_cycles,5
-csu_packer,cell_area_um2,8120.2
+csu_packer,cell_area_um2,8122.18
 csu_packer,core_area_um2,34392.2
 csu_packer,die_area_um2,34906.2
 csu_packer,excepted_endpoints,0
 csu_packer,exceptions,4
-csu_packer,hold_slack_ns,0.008098
+csu_packer,hold_slack_ns,0.005089
 csu_packer,period_ns,0.9434
-csu_packer,power_mw,68.1614
+csu_packer,power_mw,68.1775
 csu_packer,setup_slack_ns,0.005757
 csu_packer,synth_cells,29262
 csu_packer,timed_endpoints,56016
-csu_packer,wire_length_um,1.06453e+06
+csu_packer,wire_length_um,1.06464e+06
 csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
