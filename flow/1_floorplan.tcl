@@ -89,10 +89,14 @@ if {[info exists reserve_layer]} {
     set layer [$tech findLayer $reserve_layer]
     set dbu   [$block getDbUnitsPerMicron]
     set stripes 0
-    for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserve_period}]} {
+    for {set x [expr {$reserve_offset - $reserve_period}]} {$x < $die_width} {set x [expr {$x + $reserve_period}]} {
+        set left  [expr {max($x, 0.0)}]
         set right [expr {min($x + $reserve_width, $die_width)}]
+        if {$right <= $left} {
+            continue
+        }
         odb::dbObstruction_create $block $layer \
-            [expr {round($x * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($die_height * $dbu)}]
+            [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($die_height * $dbu)}]
         incr stripes
     }
     puts "reserved $stripes stripes of $reserve_width um on $reserve_layer every $reserve_period um"

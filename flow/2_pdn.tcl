@@ -28,11 +28,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "csu_top"} {
-    # M7 straps sit in the free two thirds of each reservation period
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch $reserve_period \
-        -offset [expr {$reserve_width + 2.0}]
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+    # M7 straps sit in the free two thirds of each reservation period, in
+    # pairs spread over it, so that no supply pin of a partition is far
+    # from an M7 strap of its net; M8 and M9 cross them densely
+    foreach offset $m7_pair_offsets {
+        add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $reserve_period \
+            -offset $offset
+    }
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $m89_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $m89_pitch -offset 2.0
 
     # Vias at the kit's default cut pitch break V6 and V8 spacing
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -62,6 +66,19 @@ if {$level eq "csu_top"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set m5    [[ord::get_db_tech] findLayer $bus_layer]
+    # M7 straps keep off the partitions' east and west edges: a strap just
+    # outside one leaves the top's M6 strap ending 0.04 um from the
+    # partition's M6 pin, under the spacing rule
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $partitions} {
+            set box [$inst getBBox]
+            set margin [expr {round($m7_edge_clearance * $dbu)}]
+            foreach edge [list [$box xMin] [$box xMax]] {
+                lappend bus_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+                    [expr {$edge - $margin}] [$box yMin] [expr {$edge + $margin}] [$box yMax]]
+            }
+        }
+    }
     set spine_bottom [expr {$slice_y + $slice_height}]
     foreach west $slice_x {
         set first [expr {$west + $line_bus_offset - 0.5}]

@@ -448,9 +448,12 @@ def check_layers(result, tcl, design, level, rev):
     x0, y0, x1, y1 = design["die"]
     period = float(tcl.eval("set reserve_period"))
     width = float(tcl.eval("set reserve_width"))
+    offset = float(tcl.eval("set reserve_offset"))
     stripes = sorted(b for b in design["blockages"] if b[0] == "M7")
     covered = sum(min(b[3], x1) - max(b[1], x0) for b in stripes if b[2] <= y0 + 0.001 and b[4] >= y1 - 0.001)
-    regular = all(abs(b[1] - k * period) < 0.001 for k, b in enumerate(stripes))
+    first = offset - period * int(offset // period)
+    first = first - period if first - period + width > x0 else first
+    regular = all(abs(max(first + k * period, x0) - b[1]) < 0.001 for k, b in enumerate(stripes))
     result.check("M7 reservation", stripes and regular and covered >= (x1 - x0) / 3.0 - width,
                  f"{len(stripes)} stripes, {covered:.1f} of {x1 - x0:.1f} um kept free")
 

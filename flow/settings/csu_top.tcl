@@ -28,8 +28,26 @@ set macro_pin_channel 20.0
 
 # M7 tracks kept free for the shader core: one third, in vertical stripes
 set reserve_layer     M7
+# The stripes are 66 tracks wide: with the phase below, 64 left 33.2% of
+# revision A's M7 tracks free, under a third
 set reserve_period    12.288
-set reserve_width     4.096
+set reserve_width     4.224
+# Phase of the stripes: in sign-off's IR analysis a partition's current
+# enters its M6 supply pins at the partition's centre (its current report
+# of signoff_csu_top_2 shows it), and with the stripes at 0 the
+# packer's centre (x 296.631 um) lay under one, 4.8 um of M6 from the
+# nearest VDD strap: 5.6% of drop there. At 7.488 um, a whole number of M7
+# tracks, the centres of the packer and of every slice lie in the free two
+# thirds.
+set reserve_offset    7.488
+
+# Three VDD and VSS pairs of M7 straps in each free span of 8.064 um, and
+# M8 and M9 straps every 10.8 um
+set m7_width          0.544
+set m7_spacing        0.8
+set m7_pair_offsets   {11.676 1.908 4.428}
+set m89_pitch         10.8
+set m7_edge_clearance 0.8
 
 # ----------------------------------------------------------------------------
 # Pins
