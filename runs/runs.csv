@@ -41,3 +41,8 @@ route_csu_top_revB_1,csu_top,10_finish,make synth-csu_top (04cbd78),22.8,0.0,12.
 flat_timing_2,all,flat,04cbd78,13.4,0.0,6.7,-,-,-,"route_csu_top_3 with the partitions of route_csu_slice_4 and route_csu_packer_6"
 signoff_csu_packer_3,csu_packer,signoff,27b6522,5.8,0.0,5.1,-,0,8122.2,"SIGNOFF FAIL only on two pending rows with nothing under them"
 signoff_csu_packer_4,csu_packer,signoff,58b0aa6,5.8,0.0,5.1,-,0,8122.2,"SIGNOFF PASS; IR 0.70%; 68.2 mW"
+signoff_csu_top_2,csu_top,signoff,59276e5,41.2,0.0,12.6,-,0,2863.2,"SIGNOFF FAIL: ir 5.64% at the packer's centre (limit 2%), levels (slice run older than the top RTL); 27 passed"
+route_csu_top_4,csu_top,10_finish,make synth-csu_top (04cbd78),23.8,0.0,14.6,"2 tracks over adjusted capacity",0,-,"M7 stripes at 7.488 um, 66 tracks; three strap pairs a span; M8 and M9 every 10.8 um"
+route_csu_top_revB_2,csu_top,10_finish,make synth-csu_top (04cbd78),30.5,0.0,14.0,"none over adjusted capacity",0,-,"revision B on the reworked grid; check-revision passes"
+flat_timing_3,all,flat,b357270,40.4,0.0,3.6,-,-,-,"route_csu_top_4 with the partitions of route_csu_slice_4 and route_csu_packer_6"
+signoff_csu_slice_4,csu_slice,signoff,b357270,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF PASS; rerun after the top RTL change, layout unchanged"
