@@ -406,22 +406,25 @@ against 46%), the cell counts of the slice and the packer against their
 estimates, and the one-SIMD dense line rate at ``LANES`` = 8 (51%).
 
 Every level has since been routed to GDS and run through the whole sign-off
-command (runs/signoff_csu_slice_3.rst, signoff_csu_packer_2.rst,
-signoff_csu_top_1.rst), and flat timing across the levels meets at SS and FF
-in both modes (runs/flat_timing_1.rst). B9 is closed by the test-net repair
-(route_csu_slice_3). The slice passes. The builds found four more faults,
-listed below and on the pending list with their figures.
+command. The first runs (runs/signoff_csu_slice_3.rst,
+signoff_csu_packer_2.rst, signoff_csu_top_1.rst) found four more faults,
+each since mended and judged again:
 
-- Hold delay cells, and later two setup repair buffers, in the packer drive
-  more than the 0.32 ns slew limit after extraction (0.3385 ns at worst).
-  A design-rule repair with a margin between two hold repairs cleared the
-  delay cells; the two buffers remain, and an ECO on the routed database is
-  the fix that is left.
-- The top's static drop is 4.3% against its 2% share, where the spine meets
-  the packer. It is not yet diagnosed.
-- Six address bits that the packer ties low are unconstrained ends at the
-  top. Tying them in the top, as the other fixed AXI fields are, is the fix.
-- One top input lost its port buffer in repair; the flow now restores it,
-  and the top has not been rebuilt since.
+- Two setup repair buffers in the packer drove more than the 0.32 ns slew
+  limit after extraction (0.3385 ns at worst). The ECO stage on the routed
+  database mends slew, capacitance and the clock tree's slow pins against
+  extracted parasitics; the packer's fourth run passed
+  (signoff_csu_packer_3).
+- The top's static drop was 4.3% against its 2% share, in the spine under
+  the line buses, whose rails were fed from 25 um away. The grid stage now
+  draws M3 and M4 straps there. The next run read 5.64% at the packer's
+  centre, which lay under a reserved M7 stripe; the stripes now start at
+  7.488 um, and the M7, M8 and M9 straps are denser (route_csu_top_4).
+- Six address bits that the packer tied low were unconstrained ends at the
+  top. The top now drives them itself (commit 04cbd78).
+- One top input lost its port buffer in repair. Port buffers are kept from
+  later repairs, and the ECO stage fails on an input without one.
+
+The verdicts of the last runs stand in the README's status table.
 
 Every figure that rests on the SRAMs' typical-only views is an estimate.

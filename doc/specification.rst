@@ -770,8 +770,11 @@ height is 4.032 + 125.28 + 9.504 + 90.72 + 4.896 = 234.432 um.
 
 Partitions route on M1 to M6. The top routes on M1 to M7 and has only M7, which
 is vertical, over a partition. A third of the M7 tracks is left free over the
-whole outline for the shader core, as 48 routing blockages 4.096 um wide every
-12.288 um, which hold 33.6% of the M7 tracks. The layer directions and pitches
+whole outline for the shader core, as routing blockages 4.224 um (66 tracks)
+wide every 12.288 um from x 7.488 um: 47 in revision A, holding 34.2% of the
+M7 tracks, and 43 in revision B, holding 34.1%. The phase keeps the centres
+of the packer and of the slices under the free spans, for the power grid
+(9). The layer directions and pitches
 of the PDK are listed below.
 
 ===== ========== ========= ==============================================
@@ -888,13 +891,12 @@ line per cycle rests on several SIMDs saving at once.
 Each partition has M1 and M2 rails along its rows, M5 straps across the rails
 and over its SRAMs (whose supply pins are M4 straps), and M6 straps on top.
 Its supply pins are the M6 straps. The top has M1 and M2 rails in its own
-regions, strapped on M5 and M6 in the hub and the east strip and on M5 alone in
-the spine and port strips, so that M4 and M6 stay free for routing there. In
-the spine the M5 straps stand outside the line bus ranges. M8 and M9 straps
-cover the whole die. M8 and M6 are both horizontal, so each partition sets its
-M6 strap offsets to lie under the top's M8 straps, and the two are joined by
-V6 and V7 stacks through M7. The stacks stand only on the block's M7 tracks,
-never in a reserved stripe.
+regions, strapped on M5 and M6 (0.12 and 0.288 um every 5.4 um). In the
+spine the M5 straps stand outside the line bus ranges. The top's M7 straps,
+between the reserved stripes, meet the partitions' M6 supply pins and the
+top's own M6 straps, and M8 and M9 straps cover the whole die; the top's
+supply pins are its M9 straps. The layout's figures are those of
+flow/2_pdn.tcl and flow/settings/csu_top.tcl.
 
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared out
 between the levels, because their drops add. The shares are listed below.
@@ -909,10 +911,21 @@ packer       1%       6.3 mV  about 85 mA (4 SRAMs at 6 mW, logic 30 mW)
 
 The SRAMs are taken at the specification's figures (6 mW per fakeram7_64x256
 and 4 mW per fakeram_256x128), 80 mW in all. The logic power is an estimate
-of about 150 mW until the workload run gives its activity. The top's grid is
-fed at points on its M9 straps on a 50 um grid, which stands in for the
-shader core's connection from above. The grids are built in every placement
-run, and no IR drop analysis has been run yet.
+of about 150 mW until the workload run gives its activity.
+
+At the top, the line buses keep M5 out of the spine over half its length,
+so the grid stage draws, for each net, M3 straps across the rails under
+each bus and one M4 strap along the spine on a rail of its own net, with
+single-cut vias to the rails and to the M5 straps beside the buses. Over the
+partitions the top's M7 straps stand in three VDD and VSS pairs in each free
+span between the reserved stripes, at least 0.8 um from a partition's east
+and west edges, and its M8 and M9 straps every 10.8 um.
+
+Sign-off feeds a grid over its top-level supply pins (the M9 straps) and
+takes each partition's whole power into its supply pins at the partition's
+centre. With the stripes at x 0 the packer's centre lay under a stripe, and
+the top read 5.64% (signoff_csu_top_2); the present grid and phase are the
+answer. The measured drops are listed in each sign-off record.
 
 10  Clock distribution
 ======================
