@@ -52,16 +52,16 @@ csu_top-A,bench_cycles,4718
 csu_top-A,bench_line_rate_pct,97
 csu_top-A,bench_one_simd_line_rate_pct,50
 csu_top-A,bench_stop_to_read_cycles,5
-csu_top-A,cell_area_um2,2863.25
+csu_top-A,cell_area_um2,2730.31
 csu_top-A,core_area_um2,135054
 csu_top-A,die_area_um2,135978
 csu_top-A,excepted_endpoints,642
 csu_top-A,exceptions,18
-csu_top-A,hold_slack_ns,0.012575
+csu_top-A,hold_slack_ns,0.012403
 csu_top-A,max_delays_ns,2
 csu_top-A,period_ns,0.9434
-csu_top-A,power_mw,199.495
-csu_top-A,setup_slack_ns,0.04119
+csu_top-A,power_mw,198.821
+csu_top-A,setup_slack_ns,0.044203
 csu_top-A,synth_cells,10545
 csu_top-A,timed_endpoints,23174
-csu_top-A,wire_length_um,315827
+csu_top-A,wire_length_um,313810
