@@ -47,3 +47,4 @@ route_csu_top_revB_2,csu_top,10_finish,make synth-csu_top (04cbd78),30.5,0.0,14.
 flat_timing_3,all,flat,b357270,40.4,0.0,3.6,-,-,-,"route_csu_top_4 with the partitions of route_csu_slice_4 and route_csu_packer_6"
 signoff_csu_slice_4,csu_slice,signoff,b357270,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF PASS; rerun after the top RTL change, layout unchanged"
 signoff_csu_top_3,csu_top,signoff,44e19d6,44.2,0.0,12.4,-,0,2730.3,"SIGNOFF PASS (revision A); IR 1.02% and 1.44%; 198.8 mW"
+signoff_csu_top_b_1,csu_top,signoff,44e19d6,24.3,0.0,14.0,-,0,2803.1,"SIGNOFF PASS (revision B); IR 1.02% and 1.44%; 199.2 mW"

@@ -65,3 +65,20 @@ csu_top-A,setup_slack_ns,0.044203
 csu_top-A,synth_cells,10545
 csu_top-A,timed_endpoints,23174
 csu_top-A,wire_length_um,313810
+csu_top-B,bench_cycles,4718
+csu_top-B,bench_line_rate_pct,97
+csu_top-B,bench_one_simd_line_rate_pct,50
+csu_top-B,bench_stop_to_read_cycles,5
+csu_top-B,cell_area_um2,2803.08
+csu_top-B,core_area_um2,124170
+csu_top-B,die_area_um2,125040
+csu_top-B,excepted_endpoints,642
+csu_top-B,exceptions,18
+csu_top-B,hold_slack_ns,0.013979
+csu_top-B,max_delays_ns,2
+csu_top-B,period_ns,0.9434
+csu_top-B,power_mw,199.155
+csu_top-B,setup_slack_ns,0.024338
+csu_top-B,synth_cells,10545
+csu_top-B,timed_endpoints,23174
+csu_top-B,wire_length_um,300692
