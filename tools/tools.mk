@@ -90,3 +90,10 @@ SIM           ?= poppy
 SIM_THREADS   ?= 2
 sim_rtl        = $(SIM) sim --threads $(SIM_THREADS) --seed 1 --top $(1) -f $(2)
 sim_gate       = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify --top $(1) -f $(2)
+
+# ----------------------------------------------------------------------------
+# Hand-off view check
+# ----------------------------------------------------------------------------
+# laypnr's reader warns on an output pin without timing groups. The view
+# check accepts the warning only where every such output is proven tied off.
+VIEW_UNTIMED_WARNING := STA-9716
