@@ -225,3 +225,82 @@ flat-timing: $(flat_runs)
 	            if (bad) { print "FAIL  flat timing has negative slack"; exit 1 } \
 	            print "pass  flat timing met" }' $(FLAT_SUMMARIES) > $(FLAT_DIR)/flat_timing.txt; \
 	status=$$?; cat $(FLAT_DIR)/flat_timing.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each hand-off folder is read back beside the kit, as an integrator would
+# load it, and held against its level's final DEF. Nothing is built here,
+# so a missing view or DEF fails.
+VIEW_NAMES   := csu_slice csu_packer csu_top csu_top_revB
+VIEW_BAD_DIR  = $(CHECK_DIR)/views_bad
+view_def      = $(BUILD)/$(if $(filter csu_top_revB,$(1)),csu_top/revB,$(1))/10_finish.def
+view_check    = $(CHECK_PYTHON) scripts/check_views.py check --platform $(PDK_DIR) --pnr "$(PNR)" \
+                $(addprefix --untimed-warning ,$(VIEW_UNTIMED_WARNING))
+
+.PHONY: check-views check-views-bad
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	$(view_check) --work $(CHECK_DIR)/views \
+	    $(foreach name,$(VIEW_NAMES),--handoff $(HANDOFF_DIR)/$(name) --def $(call view_def,$(name))) \
+	    > $(CHECK_DIR)/views.txt; status=$$?; cat $(CHECK_DIR)/views.txt; exit $$status
+
+# Copies of the slice's folder with a pin moved 5 nm, a pin removed and the
+# FF Liberty deleted must each fail, and for that reason
+check-views-bad:
+	rm -rf $(VIEW_BAD_DIR)
+	$(CHECK_PYTHON) scripts/check_views.py damage --handoff $(HANDOFF_DIR)/csu_slice --out $(VIEW_BAD_DIR)/moved \
+	    --move-pin 'ln_data[0]' --by 5
+	$(CHECK_PYTHON) scripts/check_views.py damage --handoff $(HANDOFF_DIR)/csu_slice --out $(VIEW_BAD_DIR)/removed \
+	    --remove-pin tg_valid
+	$(CHECK_PYTHON) scripts/check_views.py damage --handoff $(HANDOFF_DIR)/csu_slice --out $(VIEW_BAD_DIR)/missing \
+	    --remove-view FF.lib
+	for case in moved removed missing; do \
+	    $(view_check) --work $(VIEW_BAD_DIR)/work --handoff $(VIEW_BAD_DIR)/$$case/csu_slice \
+	        --def $(call view_def,csu_slice) > $(VIEW_BAD_DIR)/$$case.txt; status=$$?; \
+	    cat $(VIEW_BAD_DIR)/$$case.txt; \
+	    if [ $$status -eq 0 ]; then echo "view check: passed the $$case copy"; exit 1; fi; \
+	done
+	@grep -q '^FAIL  csu_slice  *1 pin moved against the DEF: ln_data\[0\] (5 nm)$$' $(VIEW_BAD_DIR)/moved.txt && \
+	 grep -q '^FAIL  csu_slice  *1 DEF pin missing from the LEF: tg_valid$$' $(VIEW_BAD_DIR)/removed.txt && \
+	 grep -q '^FAIL  csu_slice  *missing views: csu_slice.FF.lib$$' $(VIEW_BAD_DIR)/missing.txt || \
+	 { echo "view check: a fault was not caught for its own reason"; exit 1; }
+	@echo "view check: moved pin, removed pin and missing view caught"
+
+# ----------------------------------------------------------------------------
+# Clock latency at the ports
+# ----------------------------------------------------------------------------
+# One corner a session, because a forwarded clock's latency mixes the
+# corners when several are loaded. Reads the final layouts and builds
+# nothing.
+CLOCK_REPORT_DIR      = $(CHECK_DIR)/clock_report_$(REV)
+CLOCK_REPORT_CORNERS := SS FF
+clock_report_top      = $(call layout_dir,csu_top)/10_finish
+clock_report_env      = THREADS=$(CHECK_THREADS) LABEL="csu_top $(REV)" \
+                        SDC=$(abspath constraints/csu_top.func.sdc) \
+                        SPEF_csu_top=$(abspath $(clock_report_top).spef) \
+                        SPEF_csu_slice=$(abspath $(BUILD)/csu_slice/10_finish.spef) \
+                        SPEF_csu_packer=$(abspath $(BUILD)/csu_packer/10_finish.spef)
+clock_report_netlists = $(abspath $(clock_report_top).v $(BUILD)/csu_slice/10_finish.v $(BUILD)/csu_packer/10_finish.v)
+
+.PHONY: clock-report clock-report-bad
+clock-report:
+	$(call require,$(clock_report_netlists) $(clock_report_top).spef $(BUILD)/csu_slice/10_finish.spef $(BUILD)/csu_packer/10_finish.spef)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for corner in $(CLOCK_REPORT_CORNERS); do \
+	    $(clock_report_env) CORNER=$$corner OUT=$(abspath $(CLOCK_REPORT_DIR)) NETLISTS="$(clock_report_netlists)" \
+	    $(PNR) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || \
+	    { tail -20 $(CLOCK_REPORT_DIR)/$$corner.log; exit 1; }; \
+	    sed -n '/^clock /,/^clock report/p' $(CLOCK_REPORT_DIR)/$$corner.log; \
+	done
+
+# The top without the packer's netlist must fail on the empty partition
+clock-report-bad:
+	$(call require,$(clock_report_netlists) $(clock_report_top).spef)
+	@mkdir -p $(CHECK_DIR)/bad/clock_report
+	! $(clock_report_env) CORNER=SS OUT=$(abspath $(CHECK_DIR)/bad/clock_report) \
+	    NETLISTS="$(filter-out %/csu_packer/10_finish.v,$(clock_report_netlists))" \
+	    $(PNR) scripts/clock_report.tcl > $(CHECK_DIR)/bad/clock_report.log 2>&1
+	@grep -q '^CLOCK REPORT FAIL: partition u_packer (csu_packer) has no netlist' $(CHECK_DIR)/bad/clock_report.log || \
+	 { tail -5 $(CHECK_DIR)/bad/clock_report.log; echo "clock report: the missing packer was not caught"; exit 1; }
+	@echo "clock report: missing packer netlist caught"
