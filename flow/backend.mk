@@ -209,3 +209,44 @@ check-revision-bad: $(REV_A_DIR)/10_finish.odb
 	    --stamp-a $(REV_A_DIR)/stamps/7_cts.sha256 --stamp-b $(REV_B_DIR)/stamps/7_cts.sha256; then \
 	    echo "revision check: passed with a moved west pin"; exit 1; fi
 	@echo "revision check: failed on the moved pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Static drop estimate of the top grid
+# ----------------------------------------------------------------------------
+# The flow's own analysis of the finished top, with the powers of the last
+# sign-off runs: each partition's current spread evenly along its own M6
+# straps, and as a second case fed at the middle of each strap as sign-off
+# feeds it. IR_FEED=farthest feeds it under the worst reservation stripe.
+IR_DIR     = $(call layout_dir,csu_top)
+IR_SIGNOFF = $(BUILD)/signoff/csu_top$(if $(filter-out A,$(REV)),-$(REV))
+IR_PARTS   = $(HANDOFF_DIR)/csu_slice/csu_slice.TT.lib:$(BUILD)/signoff/csu_slice/report.json \
+             $(HANDOFF_DIR)/csu_packer/csu_packer.TT.lib:$(BUILD)/signoff/csu_packer/report.json
+IR_FEEDS  ?= spread centre
+
+$(IR_DIR)/ir/views/partitions.tsv: $(IR_SIGNOFF)/power/instances.tsv signoff/csu_top.limits.toml \
+        $(subst :, ,$(IR_PARTS)) scripts/ir_liberty.py
+	$(PYTHON) scripts/ir_liberty.py --instances $< --limits signoff/csu_top.limits.toml \
+	    $(addprefix --partition ,$(IR_PARTS)) --out $(@D)
+
+.PHONY: ir-estimate
+ir-estimate: $(IR_DIR)/10_finish.odb $(IR_DIR)/ir/views/partitions.tsv
+	@mkdir -p $(IR_DIR)/logs
+	for feed in $(IR_FEEDS); do \
+	  OUT=$(abspath $(IR_DIR)) REV=$(REV) THREADS=4 IR_VIEWS=$(abspath $(IR_DIR)/ir/views) IR_FEED=$$feed \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(PNR) $(abspath flow/ir_estimate.tcl) \
+	    > $(IR_DIR)/logs/ir_estimate_$$feed.log 2>&1; status=$$?; \
+	  grep -h "^ir estimate\|^FLOW" $(IR_DIR)/logs/ir_estimate_$$feed.log; \
+	  test $$status -eq 0 || exit 1; done
+
+# The packer's power ten times over, fed as sign-off feeds it, must fail
+.PHONY: ir-estimate-bad
+ir-estimate-bad: $(IR_DIR)/10_finish.odb $(IR_DIR)/ir/views/partitions.tsv
+	rm -rf $(IR_DIR)/ir_bad && mkdir -p $(IR_DIR)/ir_bad && cp -r $(IR_DIR)/ir/views $(IR_DIR)/ir_bad/views
+	awk -F'\t' -v OFS='\t' '$$1 == "csu_packer" { $$2 = $$2 * 10 } { print }' \
+	    $(IR_DIR)/ir/views/partitions.tsv > $(IR_DIR)/ir_bad/views/partitions.tsv
+	if OUT=$(abspath $(IR_DIR)/ir_bad) REV=$(REV) THREADS=4 IR_VIEWS=$(abspath $(IR_DIR)/ir_bad/views) \
+	    IR_DB=$(abspath $(IR_DIR)/10_finish.odb) IR_FEED=centre $(PNR) $(abspath flow/ir_estimate.tcl) \
+	    > $(IR_DIR)/ir_bad/estimate.log 2>&1; then \
+	    echo "ir estimate: passed with ten times the packer's power"; exit 1; fi
+	@grep -h "^ir estimate\|^FLOW" $(IR_DIR)/ir_bad/estimate.log
+	@echo "ir estimate: failed on ten times the packer's power, as it must"
