@@ -5,6 +5,7 @@
 LEVELS        := csu_slice csu_packer csu_top
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 PYTHON        ?= python3
 
 .PHONY: all test
@@ -77,26 +78,42 @@ check-floorplan-ci: check-floorplan-csu_packer
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B
 signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew checks \
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
-         check-clock-slew-bad check-revision-bad
+         check-views clock-report clock-report-B ir-estimate ir-estimate-B \
+         check-clock-slew-bad check-revision-bad check-views-bad clock-report-bad ir-estimate-bad
+
+# Each run holds the locks of the levels that it reads, and fails at once
+# if a layout rule is writing one of them
+signoff_lock = $(foreach dir,$(1),flock --exclusive --nonblock $(dir)/.signoff.lock)
+PARTITION_DIRS := $(BUILD)/csu_slice $(BUILD)/csu_packer
 
 signoff-csu_slice: handoff-csu_slice
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice.toml --out build/signoff/csu_slice
+	$(call signoff_lock,$(BUILD)/csu_slice) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_slice.toml --out build/signoff/csu_slice
 
 signoff-csu_packer: handoff-csu_packer
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer.toml --out build/signoff/csu_packer
+	$(call signoff_lock,$(BUILD)/csu_packer) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_packer.toml --out build/signoff/csu_packer
 
 signoff-csu_top: handoff-csu_top
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml --out build/signoff/csu_top
+	$(call signoff_lock,$(BUILD)/csu_top $(PARTITION_DIRS)) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_top.toml --out build/signoff/csu_top
 
 # Revision B: the top refitted to an outline 8% narrower, on the same
 # partitions
 signoff-csu_top-B: handoff-csu_slice handoff-csu_packer
 	$(MAKE) REV=B handoff-csu_top
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml -D rev=B --out build/signoff/csu_top-B
+	$(call signoff_lock,$(BUILD)/csu_top/revB $(PARTITION_DIRS)) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_top.toml -D rev=B --out build/signoff/csu_top-B
 
-.PHONY: check-floorplan-csu_top-B
+.PHONY: check-floorplan-csu_top-B clock-report-B ir-estimate-B
 check-floorplan-csu_top-B:
 	$(MAKE) REV=B check-floorplan-csu_top
+
+clock-report-B:
+	$(MAKE) REV=B clock-report
+
+ir-estimate-B:
+	$(MAKE) REV=B ir-estimate
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels

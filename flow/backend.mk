@@ -19,52 +19,52 @@ BACKEND_SOURCES := $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/common.tcl \
                    $(FLOW_DIR)/settings/backend.tcl $(FLOW_DIR)/settings/floorplan.tcl \
                    $(LAYOUT_HOOKS)
 
-# Stamp: target, files whose content counts
+# Stamp: target, files whose content counts. Only the top's stamps hold the
+# revision: with it in a partition's, each revision's run rebuilt the
+# partitions, which the other revision's sign-off was reading.
 define write_stamp
 	@mkdir -p $(dir $(1))
-	@{ $(PNR) -version; echo "threads $(BACKEND_THREADS) rev $(REV)"; sha256sum $(2); } > $(1).new
+	@{ $(PNR) -version; echo "threads $(BACKEND_THREADS)$(if $(findstring csu_top,$(1)), rev $(REV))"; sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
 # Stage runner: level, script, extra environment, log suffix
 define backend_stage
+	$(call lock_check,$(call layout_dir,$(1)))
 	@mkdir -p $(call layout_dir,$(1))/logs
 	cd $(call layout_dir,$(1)) && \
 	FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=$(REV) \
 	THREADS=$(BACKEND_THREADS) OUT=$(abspath $(call layout_dir,$(1))) \
 	SDC=$(abspath $(call sdc_of,$(1))) $(3) \
-	/usr/bin/time -f "elapsed %e s, peak %M kB" \
+	$(call level_lock,.) /usr/bin/time -f "elapsed %e s, peak %M kB" \
 	$(PNR) $(abspath $(FLOW_DIR))/$(2).tcl > logs/$(2)$(4).log 2>&1 || \
 	{ tail -20 logs/$(2)$(4).log; exit 1; }
 	@tail -1 $(call layout_dir,$(1))/logs/$(2)$(4).log
 endef
 
-# The top reads the routed views of the partitions
+# The top reads the partitions' hand-off views, each named by its level
+part_view     = $(HANDOFF_DIR)/$(1)/$(1).$(2)
 backend_views = $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,\
-    $(BUILD)/$(part)/10_finish.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(part)/10_finish.$(corner).lib)))
+    $(call part_view,$(part),lef) $(foreach corner,$(HANDOFF_CORNERS),$(call part_view,$(part),$(corner).lib))))
 
 backend_lefs = $(PDK_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PDK_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PDK_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                $(PDK_DIR)/lef/fakeram7_64x256.lef $(PDK_DIR)/lef/fakeram_256x128.lef \
-               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.lef $(BUILD)/csu_packer/10_finish.lef)
+               $(if $(filter csu_top,$(1)),$(call part_view,csu_slice,lef) $(call part_view,csu_packer,lef))
 
 backend_gds  = $(PDK_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PDK_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.gds $(BUILD)/csu_packer/10_finish.gds)
+               $(if $(filter csu_top,$(1)),$(call part_view,csu_slice,gds) $(call part_view,csu_packer,gds))
 
 backend_libs = $(foreach group,AO_LVT_{corner}_nldm_211120.lib.gz INVBUF_LVT_{corner}_nldm_220122.lib.gz \
                    OA_LVT_{corner}_nldm_211120.lib.gz SIMPLE_LVT_{corner}_nldm_211120.lib.gz \
                    SEQ_LVT_{corner}_nldm_220123.lib SEQ_RVT_{corner}_nldm_220123.lib,\
                    $(PDK_LIB_DIR)/asap7sc7p5t_$(group)) \
                $(PDK_LIB_DIR)/fakeram7_64x256.lib $(PDK_LIB_DIR)/fakeram_256x128.lib \
-               $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/10_finish.{corner}.lib $(BUILD)/csu_packer/10_finish.{corner}.lib)
+               $(if $(filter csu_top,$(1)),$(call part_view,csu_slice,{corner}.lib) $(call part_view,csu_packer,{corner}.lib))
 
-# The clock slew check reads the partitions' hand-off copies, whose file
-# names differ: OpenROAD takes two LEF files of one name as one library
-check_lefs = $(filter-out %/10_finish.lef,$(call backend_lefs,$(1))) \
-             $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,$(HANDOFF_DIR)/$(part)/$(part).lef))
-check_libs = $(filter-out %/10_finish.{corner}.lib,$(call backend_libs,$(1))) \
-             $(if $(filter csu_top,$(1)),$(foreach part,csu_slice csu_packer,$(HANDOFF_DIR)/$(part)/$(part).{corner}.lib))
+check_lefs = $(call backend_lefs,$(1))
+check_libs = $(call backend_libs,$(1))
 
 # ----------------------------------------------------------------------------
 # Stages of each level
@@ -102,12 +102,13 @@ $(call layout_dir,$(1))/10_finish.odb: $(call layout_dir,$(1))/stamps/10_finish.
 $(addprefix $(call layout_dir,$(1))/10_finish.,def lef v spef): $(call layout_dir,$(1))/10_finish.odb
 
 $(call layout_dir,$(1))/10_finish.gds: $(call layout_dir,$(1))/10_finish.odb $(FLOW_DIR)/10_gds.py $(call backend_gds,$(1))
-	$(PYTHON) $(FLOW_DIR)/10_gds.py --def $(call layout_dir,$(1))/10_finish.def --top $(1) \
+	$$(call lock_check,$(call layout_dir,$(1)))
+	$(call level_lock,$(call layout_dir,$(1))) $(PYTHON) $(FLOW_DIR)/10_gds.py --def $(call layout_dir,$(1))/10_finish.def --top $(1) \
 	    --tech $(PDK_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(call backend_lefs,$(1))) \
 	    $(addprefix --gds ,$(call backend_gds,$(1))) --allow-empty 'fakeram.*' --out $$@
 
 $(call layout_dir,$(1))/clock_slew/summary.tsv: $(call layout_dir,$(1))/10_finish.odb scripts/check_clock_slew.py scripts/check_clock_slew.tcl \
-    $(if $(filter csu_top,$(1)),handoff-csu_slice handoff-csu_packer)
+    $(call backend_views,$(1))
 	$(PYTHON) scripts/check_clock_slew.py --def $(call layout_dir,$(1))/10_finish.def \
 	    --spef $(call layout_dir,$(1))/10_finish.spef $(addprefix --lef ,$(call check_lefs,$(1))) \
 	    $(addprefix --lib ,$(call check_libs,$(1))) \
@@ -123,14 +124,23 @@ eco-$(1): $(call layout_dir,$(1))/9_eco.odb
 finish-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds
 check-clock-slew-$(1): $(call layout_dir,$(1))/clock_slew/summary.tsv
 
-handoff-$(1): $(call layout_dir,$(1))/10_finish.odb $(call layout_dir,$(1))/10_finish.gds \
-    $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/10_finish.$(corner).lib) \
-    constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	rm -rf $(call handoff_dir,$(1)) && mkdir -p $(call handoff_dir,$(1))
-	for kind in gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)); do \
-	    cp $(call layout_dir,$(1))/10_finish.$$$$kind $(call handoff_dir,$(1))/$(1).$$$$kind || exit 1; done
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(call handoff_dir,$(1))/
-	cd $(call handoff_dir,$(1)) && sha256sum * > SHA256SUMS
+# Hand-off views, each named by its level, and their checksums
+$(foreach kind,gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)),
+$(call handoff_dir,$(1))/$(1).$(kind): $(call layout_dir,$(1))/10_finish.$(kind)
+	$$(call lock_check,$(call layout_dir,$(1)))
+	@mkdir -p $$(@D)
+	$(call level_lock,$(call layout_dir,$(1))) cp $$< $$@)
+$(foreach mode,func shift,
+$(call handoff_dir,$(1))/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc
+	$$(call lock_check,$(call layout_dir,$(1)))
+	@mkdir -p $$(@D)
+	$(call level_lock,$(call layout_dir,$(1))) cp $$< $$@)
+$(call handoff_dir,$(1))/SHA256SUMS: $(foreach kind,gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)) func.sdc shift.sdc,\
+    $(call handoff_dir,$(1))/$(1).$(kind))
+	$$(call lock_check,$(call layout_dir,$(1)))
+	cd $$(@D) && $(call level_lock,$(abspath $(call layout_dir,$(1)))) sh -c 'sha256sum $$(notdir $$^) > SHA256SUMS'
+
+handoff-$(1): $(call handoff_dir,$(1))/SHA256SUMS
 endef
 
 # Timing views: level, corner

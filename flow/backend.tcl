@@ -15,29 +15,14 @@ define_corners {*}$session_corners
 rename read_liberty read_liberty_one
 proc read_liberty {file} {
     foreach corner $::session_corners {
-        set file [routed_view $file]
         read_liberty_one -corner $corner [string map [list _SS_ _${corner}_ .SS. .${corner}.] $file]
     }
-}
-
-# The top takes the partitions' routed views in place of the placed ones
-rename read_lef read_lef_one
-proc read_lef {file} {
-    read_lef_one [routed_view $file]
-}
-proc routed_view {file} {
-    if {[regexp {^(.*)/view/([a-z_]+)\.(lef|SS\.lib)$} $file -> folder part kind]} {
-        return $folder/10_finish.$kind
-    }
-    return $file
 }
 
 set env(CORNER) SS
 source $env(FLOW_DIR)/common.tcl
 rename read_liberty {}
 rename read_liberty_one read_liberty
-rename read_lef {}
-rename read_lef_one read_lef
 
 source $flow_dir/settings/backend.tcl
 

@@ -58,11 +58,12 @@ foreach master $sram_masters {
     read_liberty $lib_dir/$master.lib
 }
 
-# Hardened partitions come in as the abstracts of their placed databases
+# Hardened partitions come in as their routed hand-off views, each file
+# named by its level
 if {$level eq "csu_top"} {
     foreach part $partitions {
-        read_lef $env(BUILD)/$part/view/$part.lef
-        read_liberty $env(BUILD)/$part/view/$part.$corner.lib
+        read_lef $env(BUILD)/handoff/$part/$part.lef
+        read_liberty $env(BUILD)/handoff/$part/$part.$corner.lib
     }
 }
 

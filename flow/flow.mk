@@ -17,9 +17,10 @@ layout_dir    = $(BUILD)/$(1)$(if $(filter csu_top,$(1)),$(if $(filter-out A,$(R
 netlist_of    = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 sdc_of        = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 
-# The top reads the partitions' abstracts and timing views at every stage
+# The top reads the partitions' routed hand-off views at every stage
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),\
-    $(BUILD)/$(part)/view/$(part).lef $(BUILD)/$(part)/view/$(part).SS.lib $(BUILD)/$(part)/view/$(part).FF.lib)
+    $(BUILD)/handoff/$(part)/$(part).lef $(BUILD)/handoff/$(part)/$(part).SS.lib \
+    $(BUILD)/handoff/$(part)/$(part).FF.lib)
 
 # Files that every stage of a level reads
 level_inputs  = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/settings/$(1).tcl \
@@ -44,14 +45,24 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
+# A sign-off run holds the lock of each level that it reads, and every rule
+# that writes a level's files takes that level's lock shared, so that no
+# input is rebuilt under a running check. Level folder as the argument.
+level_lock = flock --shared --nonblock $(1)/.signoff.lock
+define lock_check
+	@mkdir -p $(1)
+	@$(call level_lock,$(1)) true || { echo "layout: a sign-off run is reading $(1), which is not rebuilt under it"; exit 1; }
+endef
+
 # Stage runner: level, stage script, corner of a timing view
 define run_stage
+	$(call lock_check,$(call layout_dir,$(1)))
 	@mkdir -p $(call layout_dir,$(1))/logs
 	cd $(call layout_dir,$(1)) && \
 	FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=$(REV) THREADS=$(LAYOUT_THREADS) \
 	OUT=$(abspath $(call layout_dir,$(1))) NETLIST=$(abspath $(call netlist_of,$(1))) \
 	SDC=$(abspath $(call sdc_of,$(1))) $(if $(3),CORNER=$(3)) \
-	/usr/bin/time -f "elapsed %e s, peak %M kB" \
+	$(call level_lock,.) /usr/bin/time -f "elapsed %e s, peak %M kB" \
 	$(PNR) $(abspath $(FLOW_DIR))/$(2).tcl > logs/$(2)$(if $(3),_$(3)).log 2>&1 || \
 	{ tail -20 logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 	@grep -h "^FLOW\|^floorplan \|^power grid \|^scan \|^worst slack\|^wns_ps\|^abstract \|^timing view " \
@@ -106,29 +117,13 @@ $(eval $(call level_rules,csu_top,$(if $(filter-out A,$(REV)),$(BUILD)/csu_top/p
 $(BUILD)/csu_top/pins.tsv: $(BUILD)/csu_top/1_floorplan.odb
 
 # ----------------------------------------------------------------------------
-# Partition views: abstract LEF, then one timing view per corner and session
-# ----------------------------------------------------------------------------
-define view_rules
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/view.sha256,\
-    $(BUILD)/$(1)/6_place.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_view.tcl $(call level_inputs,$(1))))
-
-$(BUILD)/$(1)/view/$(1).lef: $(BUILD)/$(1)/stamps/view.sha256
-	$$(call run_stage,$(1),abstract)
-$(BUILD)/$(1)/view/$(1).SS.lib: $(BUILD)/$(1)/view/$(1).lef
-	$$(call run_stage,$(1),timing_view,SS)
-$(BUILD)/$(1)/view/$(1).FF.lib: $(BUILD)/$(1)/view/$(1).lef
-	$$(call run_stage,$(1),timing_view,FF)
-endef
-$(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part))))
-
-# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 LAYOUT_IMAGES := $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level)_placed.png)
 
 define image_rule
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/image.sha256,\
-    $(BUILD)/$(1)/6_place.def $(FLOW_DIR)/image.tcl $(if $(filter csu_top,$(1)),$(BUILD)/csu_slice/view/csu_slice.lef $(BUILD)/csu_packer/view/csu_packer.lef)))
+    $(BUILD)/$(1)/6_place.def $(FLOW_DIR)/image.tcl $(if $(filter csu_top,$(1)),$(BUILD)/handoff/csu_slice/csu_slice.lef $(BUILD)/handoff/csu_packer/csu_packer.lef)))
 
 doc/images/$(1)_placed.png: $(BUILD)/$(1)/stamps/image.sha256
 	cd $(BUILD)/$(1) && LEVEL=$(1) BUILD=$(abspath $(BUILD)) OUT=$(abspath $(BUILD)/$(1)) IMAGE=$(abspath $$@) \

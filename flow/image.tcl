@@ -11,8 +11,8 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 if {$level eq "csu_top"} {
-    read_lef $env(BUILD)/csu_slice/view/csu_slice.lef
-    read_lef $env(BUILD)/csu_packer/view/csu_packer.lef
+    read_lef $env(BUILD)/handoff/csu_slice/csu_slice.lef
+    read_lef $env(BUILD)/handoff/csu_packer/csu_packer.lef
 }
 read_def $env(OUT)/6_place.def
 

@@ -514,7 +514,7 @@ def main():
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = [os.path.join(platform, name) for name in PLATFORM_LEFS]
         if args.level == "csu_top":
-            lefs += [os.path.join(args.build, part, "view", part + ".lef") for part in ("csu_slice", "csu_packer")]
+            lefs += [os.path.join(args.build, "handoff", part, part + ".lef") for part in ("csu_slice", "csu_packer")]
         sizes = read_lef_sizes(lefs)
         design = read_def(args.def_file)
         start = read_def(args.floorplan_def)
