@@ -10,7 +10,22 @@ set_routing_layers -signal $signal_min_layer-$max_layer -clock M4-$max_layer
 # Port buffers go into the top's port strips; partition ports are
 # registered and driven from the top
 if {$level eq "csu_top"} {
-    buffer_ports -inputs -outputs
+    buffer_ports -inputs -buffer_cell $port_buffer
+    buffer_ports -outputs -buffer_cell $port_buffer
+
+    # The placement repairs would size the output buffers down, and those of
+    # the inputs are kept from the clock tree stage on
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ if {$level ne "csu_top"} {
         }
         set first [[lindex $loads 0] getInst]
         if {[llength $loads] != 1 || ![string match "BUF*" [[$first getMaster] getName]]} {
-            set first [$block findInst [get_full_name [insert_buffer -buffer_cell $input_buffer \
+            set first [$block findInst [get_full_name [insert_buffer -buffer_cell $port_buffer \
                 -net [$net getName] -buffer_name port_buffer -net_name port_net]]]
             puts "port buffer added on [$bterm getName]"
         }
@@ -470,6 +470,83 @@ foreach {name target} $partition_clock_delay {
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/7_cts_hold_before.rpt
 puts [format "before repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Output port drivers
+# ----------------------------------------------------------------------------
+# Each output of a partition leaves through a buffer of the class that the
+# port budgets assume outside, put in once hold is repaired, since hold
+# repair had left delay cells driving the packer's AXI outputs. The top
+# puts its own in at global placement.
+if {$level ne "csu_top"} {
+    buffer_ports -outputs -buffer_cell $port_buffer
+    detailed_placement
+}
+
+# Port drivers stay as placed: a repair may neither resize them nor put
+# delay cells between them and the port. Outputs that the RTL ties are left
+# as synthesis drove them.
+proc strong_buffer {master} {
+    regexp {^BUFx(\d+)} $::port_buffer -> least
+    return [expr {[regexp {^BUFx(\d+)} $master -> strength] && $strength >= $least}]
+}
+
+proc constant_driver {inst} {
+    if {[string match "TIE*" [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach source [$net getITerms] {
+            if {[$source isOutputSignal] && [string match "TIE*" [[[$source getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set driven 0
+set others {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [constant_driver $driver]} {
+        continue
+    }
+    # The top's scan outputs are stitched after its port buffers went in,
+    # onto the buffer that synthesis put behind the tied RTL output
+    set master [[$driver getMaster] getName]
+    if {[string match "BUF*" $master] && ![strong_buffer $master]} {
+        $driver swapMaster [[ord::get_db] findMaster $port_buffer]
+    } elseif {![strong_buffer $master]} {
+        lappend others [$bterm getName]
+        continue
+    }
+    $driver setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr driven
+}
+if {[llength $others]} {
+    flow_fail "outputs not driven by $port_buffer: [lrange $others 0 9]"
+}
+puts "output port buffers: $driven"
+
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

@@ -47,12 +47,14 @@ set test_slew_margin  15
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-# block alone, so hold is repaired to a margin. The top times its ports into
-# the partitions through their views, and flat timing read those paths up
-# to 8.7 ps worse (seq_sgpr_data into the packer at FF, -1.1 ps against
-# +7.6 ps by the views), so the top keeps a wider margin.
+# block alone, so hold is repaired to a margin. The top counts its port
+# budgets from the mean clock arrival of its own registers, and flat timing
+# from that of all registers, which the slices set about 20 ps earlier at SS
+# and 9 ps at FF (flat_timing_2, flat_timing_3: seq_sgpr_data into the
+# packer +3.6 ps flat against +12.4 ps at the top). The top's margin is the
+# partitions' 6 ps plus that difference and a step of a delay cell.
 set setup_margin      10
-set hold_margin       [expr {$::env(LEVEL) eq "csu_top" ? 12 : 6}]
+set hold_margin       [expr {$::env(LEVEL) eq "csu_top" ? 18 : 6}]
 
 # The platform bars the *xp* cells, the delay cells among them. Hold repair
 # alone takes them back, so that a partition input that needs 40 ps at SS
@@ -83,9 +85,10 @@ if {![info exists layer_adjustments]} {
 set route_setup_margin 5
 # Setup reads worse on global routes than after extraction (the slice gained
 # 5 to 20 ps, route_csu_slice_3; the packer went from -34.3 ps to +7.0 ps,
-# route_csu_packer_4). The packer starts detailed routing from within 5% of
-# the period.
-set max_route_wns      [expr {$::env(LEVEL) eq "csu_packer" ? -47 : -20}]
+# route_csu_packer_4; the top from +9.2 to +27.5 ps and from -11.4 to
+# +30.5 ps, route_csu_top_5). The packer starts detailed routing from within
+# 5% of the period, the top from within 3%.
+set max_route_wns      [dict get {csu_slice -20 csu_packer -47 csu_top -30} $::env(LEVEL)]
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
@@ -121,11 +124,10 @@ set cell_gds          [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
 set eco_slew_margin   5
 set eco_rounds        3
 
-# Setup slack that the repair on extracted wires aims for. The top's AXI
-# outputs leave the packer through a weak driver and a chain of small
-# buffers: +5.7 ps by the top's own timing after extraction, and -22.1 ps
-# by flat timing, which counts from the mean arrival of all registers.
-set eco_setup_margin  [expr {$::env(LEVEL) eq "csu_top" ? 35 : 0}]
+# Setup slack that the repair on extracted wires aims for. At the top it
+# covers the 20 ps by which flat timing's reference arrival at SS is
+# earlier than the top's own, on the outputs that leave the partitions.
+set eco_setup_margin  [expr {$::env(LEVEL) eq "csu_top" ? 25 : 0}]
 
 # The project's clock slew check holds 60 ps at every corner; the tree is
 # mended where a pin reads over 56 ps at the slow corner, one buffer size a

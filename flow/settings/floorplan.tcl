@@ -43,3 +43,13 @@ set bus_pitch         0.096
 set line_bus_offset   2.304
 set read_bus_offset   25.536
 set scalar_bus_offset 178.560
+
+# ----------------------------------------------------------------------------
+# Port drivers
+# ----------------------------------------------------------------------------
+# Every output port of every level, and every input port of the top, is
+# driven by one buffer of the class that the port budgets assume outside (a
+# BUFx4 into 4 fF). Hold repair had left delay cells driving the packer's
+# AXI outputs, and the top then strung small buffers across the hub behind
+# them.
+set port_buffer       BUFx4f_ASAP7_75t_L
