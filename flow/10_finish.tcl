@@ -10,6 +10,47 @@ load_routed_step 9_eco
 save_step 10_finish
 write_abstract_lef -bloat_occupied_layers $out_dir/10_finish.lef
 
+# The abstract covers each used layer whole. On the reserved layer it
+# covers only the spans between the reserved stripes, so that the chip's
+# router sees the stripes free.
+if {[info exists reserve_layer]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set stripes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $reserve_layer} {
+            lappend stripes [list [$box xMin] [$box xMax]]
+        }
+    }
+    set rects ""
+    set x [$die xMin]
+    foreach stripe [lsort -integer -index 0 $stripes] {
+        lassign $stripe left right
+        if {$left > $x} {
+            append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double($x) / $dbu}] \
+                [expr {double([$die yMin]) / $dbu}] [expr {double($left) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+        }
+        set x [expr {max($x, $right)}]
+    }
+    if {$x < [$die xMax]} {
+        append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double($x) / $dbu}] \
+            [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set stream [open $out_dir/10_finish.lef]
+    set text [read $stream]
+    close $stream
+    set pattern "(\n    LAYER $reserve_layer ;\n)     RECT \[^\n\]*;\n"
+    if {[llength $stripes] == 0 || ![regsub $pattern $text "\\1$rects" text]} {
+        flow_fail "abstract: no whole $reserve_layer obstruction to open for [llength $stripes] stripes"
+    }
+    set stream [open $out_dir/10_finish.lef w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "abstract: $reserve_layer open over [llength $stripes] reserved stripes"
+}
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
