@@ -128,6 +128,10 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# About 3:1, long side to the south, within a tenth
+OUTLINE_RATIO = (2.7, 3.3)
+
+
 class Result:
     def __init__(self):
         self.failures = []
@@ -185,6 +189,10 @@ def check_outline(result, tcl, design, level):
     x0, y0, x1, y1 = design["die"]
     result.check("die", abs(x1 - x0 - width) < 0.001 and abs(y1 - y0 - height) < 0.001,
                  f"{x1 - x0:.3f} x {y1 - y0:.3f} um against {width:.3f} x {height:.3f}")
+    if level == "csu_top":
+        ratio = (x1 - x0) / (y1 - y0)
+        result.check("outline ratio", OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1],
+                     f"{ratio:.2f}:1, about 3:1 taken as {OUTLINE_RATIO[0]} to {OUTLINE_RATIO[1]}")
 
 
 def cell_area(design, sizes, boxes, missing):

@@ -13,8 +13,8 @@ set target_util       46
 # SRAMs on the two sides, pins facing inwards, at mid height
 set macro_master      fakeram7_64x256
 set macro_slots {
-    {0.540   39.216  MY}
-    {66.434  39.216  R0}
+    {0.540   44.352  MY}
+    {66.434  44.352  R0}
 }
 set macro_halo        {1.08 1.08}
 set macro_pin_channel 12.0

@@ -11,7 +11,7 @@ set grid_pitch        0.576
 
 # South strip, slices, spine, packer and a north strip of 4.896 um, which
 # brings the height onto the grid
-set die_height        234.432
+set die_height        244.800
 set die_width_A       580.032
 set die_width_B       533.376
 set port_strip        4.032
@@ -20,7 +20,9 @@ set port_strip        4.032
 # Partitions
 # ----------------------------------------------------------------------------
 set slice_width       100.224
-set slice_height      125.280
+# 502 rows: 46% of the area less the SRAMs and their halos, for the slice's
+# 4,650 um2 of synthesized cells
+set slice_height      135.540
 set packer_width      384.768
 # The packer is taller than the specification's 57.24 um: at that height
 # its buses cannot cross the SRAM block, and placement does not route
@@ -30,7 +32,9 @@ set packer_height     90.720
 set slice_x           {104.256 212.544 320.832 429.120}
 set slice_y           4.032
 set packer_x          104.256
-set packer_y          138.816
+# The spine is 9.612 um, under revision B's channel limit of 10 um, with
+# the packer's origin on the grid
+set packer_y          149.184
 
 # ----------------------------------------------------------------------------
 # Buses between levels
