@@ -210,7 +210,7 @@ def main():
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = [os.path.join(platform, TECH_LEF)] + [os.path.join(platform, name) for name in MACRO_LEFS]
         lefs += sorted(os.path.join(platform, name) for name in os.listdir(platform) if name.startswith("asap7sc7p5t_28"))
-        lefs += args.lef or [os.path.join(args.build, part, "view", part + ".lef") for part in PARTITIONS]
+        lefs += args.lef or [os.path.join(args.build, "handoff", part, part + ".lef") for part in PARTITIONS]
         sizes, widths = read_lef(lefs)
         design = read_def(args.def_file)
         print(f"{args.def_file}: die {design['die'][2] - design['die'][0]:.3f} x "
