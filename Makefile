@@ -78,8 +78,9 @@ check-floorplan-ci: check-floorplan-csu_packer
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B
 signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew checks \
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
-         check-views clock-report clock-report-B ir-estimate ir-estimate-B \
-         check-clock-slew-bad check-revision-bad check-views-bad clock-report-bad ir-estimate-bad
+         check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B \
+         check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \
+         ir-estimate-bad
 
 # Each run holds the locks of the levels that it reads, and fails at once
 # if a layout rule is writing one of them

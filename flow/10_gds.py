@@ -36,12 +36,19 @@ def main():
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
     # Cells from the DEF hold only their LEF pins: empty them and take the
-    # drawn layouts
+    # drawn layouts. Each cell is filled by the first file that holds it; a
+    # partition's GDS holds the cells of the kit again, and reading into
+    # existing cells had drawn their shapes two and three times over.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+            cell.ghost_cell = True
+    reader = db.LoadLayoutOptions()
+    reader.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, reader)
+    for cell in layout.each_cell():
+        cell.ghost_cell = False
 
     # Only the design's own tree goes out
     merged = db.Layout()

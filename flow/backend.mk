@@ -221,6 +221,63 @@ check-revision-bad: $(REV_A_DIR)/10_finish.odb
 	@echo "revision check: failed on the moved pin, as it must"
 
 # ----------------------------------------------------------------------------
+# Partitions inside both tops' GDS
+# ----------------------------------------------------------------------------
+# The partition cells of each top, with everything below them, against the
+# partition GDS that the top read, and the places of the partitions in A and
+# B. The bad inputs are copies of revision B's GDS, one with a packer shape
+# moved by 1 nm and one without its first slice, and a cut-off packer GDS.
+REV_GDS_DIR   = $(CHECK_DIR)/revision_gds
+SLICE_GDS     = $(BUILD)/csu_slice/10_finish.gds
+PACKER_GDS    = $(BUILD)/csu_packer/10_finish.gds
+REV_GDS_FILES = $(REV_A_DIR)/10_finish.gds $(REV_B_DIR)/10_finish.gds $(SLICE_GDS) $(PACKER_GDS)
+REV_GDS_CHECK = $(PYTHON) scripts/check_partition_gds.py --jobs $(CHECK_THREADS) --a $(REV_A_DIR)/10_finish.gds \
+                --copies csu_slice=4 --copies csu_packer=1
+
+.PHONY: check-revision-gds check-revision-gds-bad
+check-revision-gds:
+	$(call require,$(REV_GDS_FILES))
+	@mkdir -p $(REV_GDS_DIR)
+	$(REV_GDS_CHECK) --b $(REV_B_DIR)/10_finish.gds --part csu_slice=$(SLICE_GDS) --part csu_packer=$(PACKER_GDS) \
+	    > $(REV_GDS_DIR)/result.txt; status=$$?; cat $(REV_GDS_DIR)/result.txt; exit $$status
+
+check-revision-gds-bad:
+	$(call require,$(REV_GDS_FILES))
+	@mkdir -p $(REV_GDS_DIR)/bad
+	$(PYTHON) -c 'import sys, klayout.db as db; \
+	    layout = db.Layout(); layout.read(sys.argv[1]); packer = layout.cell("csu_packer"); \
+	    kinds = db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths; \
+	    shape = next(shape for index in layout.layer_indexes() for shape in packer.shapes(index).each(kinds)); \
+	    print("moved by 1 nm:", shape, "on", layout.get_info(shape.layer)); \
+	    shape.transform(db.Trans(round(0.001 / layout.dbu), 0)); layout.write(sys.argv[2])' \
+	    $(REV_B_DIR)/10_finish.gds $(REV_GDS_DIR)/bad/moved_shape.gds
+	if $(REV_GDS_CHECK) --b $(REV_GDS_DIR)/bad/moved_shape.gds --part csu_packer=$(PACKER_GDS) \
+	    > $(REV_GDS_DIR)/bad/moved_shape.txt; then echo "GDS revision check: passed with a moved shape"; exit 1; fi
+	@grep -q '^FAIL  csu_packer B [0-9]*/[0-9]*: 1 polygons and 0 texts only in the partition GDS, 1 and 0 only in B' \
+	     $(REV_GDS_DIR)/bad/moved_shape.txt && \
+	 grep -q '^FAIL  csu_packer B cell shapes: 1 of [0-9]* cells differ: csu_packer (1 shapes only in the partition GDS, 1 only in B)$$' \
+	     $(REV_GDS_DIR)/bad/moved_shape.txt && \
+	 grep -q '^FAIL  csu_packer A and B cell shapes: 1 of [0-9]* cells differ: csu_packer (1 shapes only in A, 1 only in B)$$' \
+	     $(REV_GDS_DIR)/bad/moved_shape.txt && \
+	 ! grep -q '^FAIL  csu_packer A [0-9]*/' $(REV_GDS_DIR)/bad/moved_shape.txt || \
+	 { echo "GDS revision check: the moved shape was not caught"; exit 1; }
+	$(PYTHON) -c 'import sys, klayout.db as db; \
+	    layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("csu_top"); \
+	    slices = [instance for instance in top.each_inst() if instance.cell.name == "csu_slice"]; \
+	    print("removed: csu_slice at", slices[0].dcplx_trans); slices[0].delete(); layout.write(sys.argv[2])' \
+	    $(REV_B_DIR)/10_finish.gds $(REV_GDS_DIR)/bad/missing_slice.gds
+	if $(REV_GDS_CHECK) --b $(REV_GDS_DIR)/bad/missing_slice.gds --part csu_slice=$(SLICE_GDS) \
+	    > $(REV_GDS_DIR)/bad/missing_slice.txt; then echo "GDS revision check: passed without a slice"; exit 1; fi
+	@grep -q '^FAIL  csu_slice placements: 4 in A, 3 in B, 4 expected, different places' \
+	     $(REV_GDS_DIR)/bad/missing_slice.txt || { echo "GDS revision check: the missing slice was not caught"; exit 1; }
+	head -c 1000000 $(PACKER_GDS) > $(REV_GDS_DIR)/bad/cut_packer.gds
+	if $(REV_GDS_CHECK) --b $(REV_B_DIR)/10_finish.gds --part csu_packer=$(REV_GDS_DIR)/bad/cut_packer.gds \
+	    > $(REV_GDS_DIR)/bad/cut_packer.txt; then echo "GDS revision check: passed on a cut-off GDS"; exit 1; fi
+	@grep -q '^FAIL  read csu_packer: ' $(REV_GDS_DIR)/bad/cut_packer.txt || \
+	 { echo "GDS revision check: the cut-off GDS was not caught"; exit 1; }
+	@echo "GDS revision check: failed on the moved shape, the missing slice and the cut-off GDS, as it must"
+
+# ----------------------------------------------------------------------------
 # Static drop estimate of the top grid
 # ----------------------------------------------------------------------------
 # The flow's own analysis of the finished top, with the powers of the last
