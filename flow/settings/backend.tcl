@@ -131,8 +131,11 @@ set eco_setup_margin  [expr {$::env(LEVEL) eq "csu_top" ? 25 : 0}]
 
 # The project's clock slew check holds 60 ps at every corner; the tree is
 # mended where a pin reads over 56 ps at the slow corner, one buffer size a
-# round, and with a repeater where the strongest buffer is not enough
-set eco_clock_slew    56
+# round, and with a repeater where the strongest buffer is not enough. The
+# packer mends from 59 ps: at 56 a repeater on a gated branch delayed slice
+# 1's entry registers to 47.6 ps from the port registers' mean, over the
+# 47.2 ps port skew limit (signoff_csu_packer_5).
+set eco_clock_slew    [expr {$::env(LEVEL) eq "csu_packer" ? 59 : 56}]
 set eco_clock_rounds  5
 set eco_clock_repeater BUFx12f_ASAP7_75t_L
 set eco_buffer_ladder {
