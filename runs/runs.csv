@@ -48,3 +48,8 @@ flat_timing_3,all,flat,b357270,40.4,0.0,3.6,-,-,-,"route_csu_top_4 with the part
 signoff_csu_slice_4,csu_slice,signoff,b357270,19.3,0.0,7.3,-,0,5998.4,"SIGNOFF PASS; rerun after the top RTL change, layout unchanged"
 signoff_csu_top_3,csu_top,signoff,44e19d6,44.2,0.0,12.4,-,0,2730.3,"SIGNOFF PASS (revision A); IR 1.02% and 1.44%; 198.8 mW"
 signoff_csu_top_b_1,csu_top,signoff,44e19d6,24.3,0.0,14.0,-,0,2803.1,"SIGNOFF PASS (revision B); IR 1.02% and 1.44%; 199.2 mW"
+place_csu_packer_8,csu_packer,6_place,make synth-csu_packer (4600925 with runs/patches/place_csu_packer_8.patch),-102.7,-9622.5,-7.3,"1086% peak; 81% of die over",not routed,7229.1,"384.768 x 50.22 um at 43.6%: SRAM pairs between bus entries on every M5 track; stopped at placement"
+place_csu_packer_9,csu_packer,8_global_route,make synth-csu_packer (4600925 with runs/patches/place_csu_packer_9.patch),-28.7,-38.6,6.9,"143259 edges over; 309% peak; 75% of die over",not routed,6795.5,"270.72 x 70.2 um at 44.7% over slices 0 to 2; does not converge"
+place_csu_packer_10,csu_packer,8_global_route,make synth-csu_packer (4600925 with runs/patches/place_csu_packer_10.patch),-12.2,-21.3,7.1,"63815 edges over; 306% peak; 60% of die over",not routed,-,"197.568 x 99.09 um at 42.7% over slices 0 and 1, SRAMs stacked; does not converge"
+route_csu_slice_5,csu_slice,10_finish,make synth-csu_slice (4600925),32.1,0.0,8.7,"none over adjusted capacity",0,-,"135.54 um tall, 46.0% start; output port buffers"
+route_csu_packer_7,csu_packer,10_finish,make synth-csu_packer (4600925),5.5,0.0,6.6,"none short of tracks",0,-,"BUFx4f on every output after hold repair; clock ECO from 59 ps"
