@@ -13,15 +13,14 @@ if {$level eq "csu_top"} {
     buffer_ports -inputs -buffer_cell $port_buffer
     buffer_ports -outputs -buffer_cell $port_buffer
 
-    # The placement repairs would size the output buffers down, and those of
-    # the inputs are kept from the clock tree stage on
+    # The placement repairs would size the port buffers down
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        if {$net eq "NULL"} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
                 [$iterm getInst] setDoNotTouch 1
             }
         }
