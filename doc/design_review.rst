@@ -212,14 +212,19 @@ runs, all named as in runs/. The findings are listed below.
      - ``+test=mask_cache`` (disabled SIMDs with S = 0, 5 and 32)
    * - D1
      - medium
-     - The packer's outline is set by its reach (it must cover slice 3's bus
-       range) and by routing, not by its cells. At 384.768 x 90.72 um its
-       cells start at 19.3% (35.8% at the planned 57.24 um), against the
-       specification's starting utilization of 45%.
-     - None within the block. At 90.72 um a packer at 45% would be about
-       209 um wide and could not reach slice 3's bus. The figure stands as a
-       pending miss until the customer decides.
-     - Floorplan check in place_csu_packer_7 (fails on this item)
+     - A packer at its 45% start over the four bus ranges (384.768 um) is
+       50.22 um tall, so its SRAMs fill its height and only M6 (about 640
+       tracks) crosses an SRAM. One SRAM then carries a line bus (521 wires)
+       on its way to the aligner and 256 data bits to or from the W
+       register, 777 or more. A taller packer at 45% is narrower, and the
+       buses of the slices beyond it cross the top, which has only vertical
+       M7 over a partition.
+     - None within the present architecture. Three arrangements at 45% did
+       not route, and the packer keeps 384.768 x 90.72 um (19.3%). Staging
+       lines beside their entries would need an architecture change with
+       its own review.
+     - place_csu_packer_8 (runs 8 to 10); floorplan check and the sign-off
+       goal on ``die_area_um2`` fail on this item
    * - D2
      - high
      - With the packer's SRAMs at its west end and its west edge level with
@@ -384,9 +389,10 @@ runs, all named as in runs/. The findings are listed below.
        functional constraints, so repair does not time it. In the slice one
        INVx2 drove 49 scan enables (425 ps), and 73 pins were over the
        0.32 ns slew limit at SS.
-     - None complete. Drivers of more than 16 scan enables are sized up to
-       INVx8 or BUFx8, which leaves 20 pins higher in the tree at 377 ps.
-     - route_csu_slice_2 (20 pins over the limit). Open.
+     - The scan enable and test mode nets are repaired for slew with their
+       constants lifted for one repair (``repair_test_nets``), with a 15 ps
+       margin for extraction.
+     - signoff_csu_slice_5 (electrical, 13 of 13 items passed)
    * - B10
      - medium
      - Sign-off found two slice inputs (``ln_ready``, ``rf_rd_valid``)
@@ -398,12 +404,11 @@ runs, all named as in runs/. The findings are listed below.
 2  Open items
 =============
 
-D1 and B9 have no complete fix yet. D1 stays on the pending list with its
-measured figure until the customer decides. The other targets that the
-design misses today are listed in the block specification, section 8.7: the
-outline (2.47:1 against about 3:1), the slice's starting utilization (51.2%
-against 46%), the cell counts of the slice and the packer against their
-estimates, and the one-SIMD dense line rate at ``LANES`` = 8 (51%).
+D1 has no fix within the present architecture, and stays on the pending
+list with its measured figure. The other targets that the design misses
+today are listed in the block specification, section 8.7: the outline
+(2.37:1 against about 3:1), which follows from D1, and the one-SIMD dense
+line rate at ``LANES`` = 8 (51%).
 
 Every level has since been routed to GDS and run through the whole sign-off
 command. The first runs (runs/signoff_csu_slice_3.rst,

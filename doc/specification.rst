@@ -18,21 +18,27 @@ compresses each one into a variable-length record and writes a save slot over
 a 512-bit AXI4 write port. The GPU has 48 shader cores, each with one CSU.
 
 The block is built in the ASAP7 PDK at 1.06 GHz as three hardened levels,
-which are listed below with their planned cells and the cells of their first
-synthesis (runs synth-s8, synth-p1 and synth-t1 in runs/). The synthesized
-counts include each level's SRAMs, and the top's also its five partition
-instances.
+which are listed below with the customer's estimate of their cells, the
+planned cells at ``LANES`` = 8 and the cells of their first synthesis (runs
+synth-s8, synth-p1 and synth-t1 in runs/). The synthesized counts include
+each level's SRAMs, and the top's also its five partition instances.
 
-=========== ============== ====== ============== =============== ====================
-level       module         copies planned cells  first synthesis SRAMs
-=========== ============== ====== ============== =============== ====================
-slice       ``csu_slice``  4      21,000         25,205          2 x fakeram7_64x256
-packer      ``csu_packer`` 1      21,000         27,953          4 x fakeram7_64x256
-top         ``csu_top``    1      11,000 own     10,199 own      2 x fakeram_256x128
-=========== ============== ====== ============== =============== ====================
+=========== ============== ====== ========== ============== =============== ====================
+level       module         copies estimate   planned cells  first synthesis SRAMs
+=========== ============== ====== ========== ============== =============== ====================
+slice       ``csu_slice``  4      21,000     25,300         25,205          2 x fakeram7_64x256
+packer      ``csu_packer`` 1      21,000     29,000         27,953          4 x fakeram7_64x256
+top         ``csu_top``    1      11,000 own 11,000 own     10,199 own      2 x fakeram_256x128
+=========== ============== ====== ========== ============== =============== ====================
 
-The plan was about 116,000 cells and 14 SRAMs. As synthesized the block holds
-about 139,000 cells, and the reasons are given in 8.7. Each slice serves one
+The customer's estimate was about 116,000 cells and 14 SRAMs. The plan is
+about 141,000 cells, because the estimate left out two costs that the
+design has at every ``LANES`` setting. The slice holds twelve 512-bit input
+slots for its read credits, 6,144 of its 10,957 flip-flops. Synthesis also
+keeps every register at its RTL polarity, and the PDK's scan flip-flop has
+only an inverted output, so each flip-flop needs an inverter after it
+(about 6,300 in a slice and 5,000 in the packer). Nothing was added or cut
+to meet the estimate. Each slice serves one
 SIMD. It takes read data from its register file one 512-bit half register at
 a time, flags all-zero and uniform registers and zero lanes, compacts the
 nonzero lanes and builds records, which it packs densely into 512-bit lines.
@@ -568,7 +574,7 @@ margin on both (Emblica-CSU design review, D8).
 
 The block is a rectangle with its long side to the south. The four slices
 stand in a row on the south edge in SIMD order, each above its own
-register-file pins. The packer lies north of them across a 9.504 um spine, so
+register-file pins. The packer lies north of them across a 9.612 um spine, so
 that each slice's line bus runs straight north across the spine into the
 packer. The hub is the top's logic column west of slice 0 and of the packer,
 and the east strip holds the ring node, the ring side of both crossings and
@@ -578,30 +584,31 @@ carries ports, and these port strips hold the top's port buffers.
 Every partition origin lies on a 0.576 um grid, the common multiple of the M3
 to M7 pitches, so that every partition's pins land on the top's tracks.
 Partition heights are whole rows (0.27 um). The regions of revision A, as
-placed in the runs place_csu_slice_2, place_csu_packer_7 and place_csu_top_4,
-are listed below, with the die's lower-left corner at the origin.
+routed in route_csu_slice_5, route_csu_packer_7 and route_csu_top_5, are
+listed below, with the die's lower-left corner at the origin.
 
 =================== ===================== ================== =================
 region              x (um)                y (um)             size (um)
 =================== ===================== ================== =================
-die                 0 to 580.032          0 to 234.432       580.032 x 234.432
+die                 0 to 580.032          0 to 244.800       580.032 x 244.800
 south port strip    0 to 580.032          0 to 4.032         height 4.032
-slice 0             104.256 to 204.480    4.032 to 129.312   100.224 x 125.28
-slice 1             212.544 to 312.768    4.032 to 129.312   100.224 x 125.28
-slice 2             320.832 to 421.056    4.032 to 129.312   100.224 x 125.28
-slice 3             429.120 to 529.344    4.032 to 129.312   100.224 x 125.28
-slice gaps          8.064 each            4.032 to 129.312   8.064 x 125.28
-spine               104.256 to 580.032    129.312 to 138.816 height 9.504
-packer              104.256 to 489.024    138.816 to 229.536 384.768 x 90.72
-north port strip    0 to 580.032          229.536 to 234.432 height 4.896
-hub                 0 to 104.256          0 to 234.432       104.256 wide
-east strip          529.344 to 580.032    0 to 234.432       50.688 wide
+slice 0             104.256 to 204.480    4.032 to 139.572   100.224 x 135.54
+slice 1             212.544 to 312.768    4.032 to 139.572   100.224 x 135.54
+slice 2             320.832 to 421.056    4.032 to 139.572   100.224 x 135.54
+slice 3             429.120 to 529.344    4.032 to 139.572   100.224 x 135.54
+slice gaps          8.064 each            4.032 to 139.572   8.064 x 135.54
+spine               104.256 to 580.032    139.572 to 149.184 height 9.612
+packer              104.256 to 489.024    149.184 to 239.904 384.768 x 90.72
+north port strip    0 to 580.032          239.904 to 244.800 height 4.896
+hub                 0 to 104.256          0 to 244.800       104.256 wide
+east strip          529.344 to 580.032    0 to 244.800       50.688 wide
 =================== ===================== ================== =================
 
-The die is 0.1360 mm\ :sup:`2` and 2.47:1, against the specification's
-outline of about 3:1. The packer is 90.72 um tall instead of the planned
-57.24 um, because at that height it did not route (8.4). The slice pitch is
-108.288 um. The derivation of each size is given in 8.4.
+The die is 0.1420 mm\ :sup:`2` and 2.37:1, against the specification's
+outline of about 3:1. The packer is 90.72 um tall instead of the 50.22 um
+of its 45% start, because no arrangement of its data flow at that size
+routed (8.4). The slice pitch is 108.288 um. The derivation of each size is
+given in 8.4.
 
 8.2  Macro placement
 --------------------
@@ -649,20 +656,20 @@ would leave rows without taps.
 
 Buses between levels use bit-ordered M5 pins at a 0.096 um pitch (every second
 M5 track), at the same x in both levels, so each wire runs straight north.
-Die pins sit on M5 on the north and south edges and on M4 and M6 on the east
-and west edges. The pin groups of the die are listed below.
+Die pins sit on M3 and M5 on the north and south edges, the buses on M5
+alone, and on M4 and M6 on the east and west edges. The pin groups of the die are listed below.
 
 ===== ============================= ===== ========================================= =======
 edge  group                         pins  span (um)                                 layers
 ===== ============================= ===== ========================================= =======
-north sequencer stop and done       116   above the hub, x 8 to 100                 M5
-north ``clk``, ``rst_n``            2     middle of the edge, x 288 to 292          M5
+north sequencer stop and done       116   above the hub, x 8 to 100                 M3, M5
+north ``clk``, ``rst_n``            2     middle of the edge, x 288 to 292          M3
 north scalar beats (``seq_sgpr_*``) 515   x 282.8 to 332.3, straight above the      M5
                                           packer's scalar pins
-south register file *N*             527   read data from 25.536 um into slice *N*,  M5
+south register file *N*             527   read data from 25.536 um into slice *N*,  M3, M5
                                           requests 78 to 98 um into it, SIMD
                                           order from the west
-west  AXI write                     653   y 139.3 to 229.0 (the packer's height)    M4, M6
+west  AXI write                     653   y 149.7 to 239.4 (the packer's height)    M4, M6
 west  AXI read                      203   y 8 to 130, beside the mask cache         M4, M6
 east  ring                          96    y 104 to 196                              M4, M6
 east  scan and test                 48    y 8 to 96                                 M4, M6
@@ -699,58 +706,59 @@ holds 769 pins in the 1,617 slots of its 88.7 um pin range at two tracks
 ----------
 
 Utilization here is the standard-cell area over the level's area less its
-SRAMs with their 1.08 um halos, as the floorplan check computes it. The area
-budget of each level is given below, with the cell area of the synthesized
-netlist at the floorplan for the partitions and the placed cell area for the
-top.
+SRAMs with their 1.08 um halos, as the floorplan check computes it. The
+specification's starting utilization applies to the cell area of the
+netlist synthesized from the frozen RTL: 4,650 um\ :sup:`2` in a slice and
+5,400 um\ :sup:`2` in the packer. The SRAMs with their halos take
+3,467 um\ :sup:`2` of a slice and 6,935 um\ :sup:`2` of the packer. The
+area budget of each level is given below.
 
 ====== ================== ======== ========= ======== ========= ====== ====== ==================
 level  outline (um)       area     SRAMs and free     cell area start  target run
                           (um2)    halos     (um2)    (um2)
 ====== ================== ======== ========= ======== ========= ====== ====== ==================
-slice  100.224 x 125.28   12,556   3,467     9,089    4,650     51.2%  46%    place_csu_slice_2
-packer 384.768 x 90.72    34,906   6,935     27,971   5,400     19.3%  45%    place_csu_packer_7
-top    die less the five  50,848   3,253     47,595   2,493     5.2%   none   place_csu_top_4
+slice  100.224 x 135.54   13,584   3,467     10,117   4,650     46.0%  46%    route_csu_slice_5
+packer 384.768 x 90.72    34,906   6,935     27,971   5,400     19.3%  45%    route_csu_packer_7
+top    die less the five  52,748   3,253     49,495   2,493     5.0%   none   route_csu_top_5
        partitions
 ====== ================== ======== ========= ======== ========= ====== ====== ==================
 
-The slice is sized by its cells. The plan took 21,000 cells at a mean of
-0.204 um\ :sup:`2` (4,280 um\ :sup:`2`, 47.1%). Its 25,205 cells take
-4,650 um\ :sup:`2` and start at 51.2%. After the scan swap, taps and repair
-the slice is 61.5% full, under the check's ceiling of 70%, and it meets
-timing with +68.5 ps at placement. It routes with no router violation and
-+20.7 ps of setup after extraction (route_csu_slice_2), so the outline is
-kept. A start of 46%
-would need about 10 um more height or 8 um more width per slice. A slice
-width of about 100 um also leaves room on the south edge for the 527 pins of
-a register-file group. The gaps of 8.064 um and the spine of 9.504 um are
-under the channel limit of 10 um of revision B, so no partition moves between
-the revisions.
+A slice at 46% has 4,650 / 0.46 + 3,467 = 13,576 um\ :sup:`2`. Its width
+of 100.224 um is kept, because it sets the slice pitch, the reach of the
+packer and the die width of both revisions, so the slice is 135.54 um tall
+(502 rows, 13,584 um\ :sup:`2`, 46.0%). After the scan swap, taps and repair
+its placed cells fill 55.3% of the core, and it routes with +32.1 ps of setup after extraction.
 
-The packer is sized by its reach and its routing, not by its cells. Its south
-edge must cover slice 3's bus range, which ends 52.3 um into slice 3, so it
-runs from x 104.256 to 489.024 (384.768 um). Its height was set by placement.
-Over an SRAM only M6 runs horizontally (about 630 tracks after the straps),
-while 2,600 to 5,000 wires cross each vertical cut of the packer's west end
-(place_csu_packer_1). The band below the SRAMs is the only place where M2 and
-M4 carry them too, so the packer was made taller with the SRAMs kept against
-its north edge. The three heights tried on the same netlist are compared
-below. Congestion is the placement's route estimate, and no packer has been
-routed yet.
+The packer at 45% has 5,400 / 0.45 + 6,935 = 18,935 um\ :sup:`2`. Over its
+reach of 384.768 um (the span of the four bus ranges, whose last one ends
+52.3 um into slice 3) that is 49.2 um, while its SRAMs need 46.8 um plus
+their halos and the core margin: 50.22 um (186 rows, 19,323 um\ :sup:`2`,
+43.6%). The SRAMs then fill the packer's height, so across the x range of
+an SRAM only M6 runs horizontally, 731 tracks and about 640 after the
+straps. Every line bus (521 wires) enters at its slice's x, the aligner must
+collect all four, and each line goes to the SRAMs (256 write bits a half)
+and back to the W register and the AXI pins on the west edge (256 read bits
+a half). However the SRAMs stand in the strip, at least one of them lies
+between an entry and the aligner and also carries data to or from the W
+register: 521 + 256 = 777 wires or more over 640 tracks. At the planned
+57.24 um (place_csu_packer_5) the SRAM block stood over the bus entries of
+slices 0 and 1, and the AXI write data and the descriptor crossed it
+westward. That traffic, not the cell area, sets the packer's height.
 
-================== ======== ====== ========= ========== ============
-run                height   band   WNS (ps)  peak       die over
-                   (um)     (um)             congestion 100%
-================== ======== ====== ========= ========== ============
-place_csu_packer_5 57.24    8.1    -65.4     999%       83%
-place_csu_packer_6 74.52    25.4   -15.1     306%       47%
-place_csu_packer_7 90.72    41.6   +21.6     120%       22%
-================== ======== ====== ========= ========== ============
+A taller packer at 45% must be narrower, and then the buses of the slices
+that it does not span must cross the top beside it, where the top has M2,
+M4 and M6 but over a partition only the vertical M7. Three arrangements at
+45% were placed and routed globally (place_csu_packer_8): a strip with the
+SRAM pairs between bus entries on every M5 track, a packer over three
+slices and one over two with stacked SRAMs. None converged, the best
+leaving 60% of its area over the router's capacity. The packer therefore
+keeps its signed-off outline of 90.72 um, whose band of 41.6 um below the
+SRAMs carries the crossing traffic on M2, M4 and M6, at a start of 19.3%
+(8.7).
 
-At 90.72 um (336 rows) the packer places with every path met. The netlist
-of these runs (28,852 cells, synthesized from the committed RTL) takes
-5,400 um\ :sup:`2` of 27,971 um\ :sup:`2` and starts at 19.3%, against the
-specification's 45% (8.7).
+The plan's own figures are consistent with each other: slices of about 100
+x 136 um and a packer of about 385 x 50 um give a die of 580.032 x 204.3 um
+(2.84:1). With the packer at 90.72 um the die is 244.8 um tall and 2.37:1.
 
 The hub's width follows the mask cache and the AXI write crossing. Its south
 part holds the two mask SRAMs with their pin channel, the four schedulers east
@@ -763,7 +771,10 @@ The die's width follows revision B. The east strip must give up 8% of the die
 width and still leave a port strip of at least 4 um east of slice 3, so
 W\ :sub:`A` >= (529.344 + 4.032) / 0.92 = 579.8 um, which is 580.032 um on the
 grid. Revision B is then 533.376 um wide (46.656 um, 8.04%, removed). The
-height is 4.032 + 125.28 + 9.504 + 90.72 + 4.896 = 234.432 um.
+height is 4.032 + 135.54 + 9.612 + 90.72 + 4.896 = 244.8 um. The spine of
+9.612 um puts the packer's origin on the 0.576 um grid and stays under the
+10 um channel limit of revision B, so no partition moves between the
+revisions.
 
 8.5  Routing layers and track budget
 ------------------------------------
@@ -799,7 +810,7 @@ The budget at the fullest cut of each channel is listed below.
 =================== ====== ====== ====== ============================================= ===== =====
 channel             height tracks usable nets at the fullest cut                       nets  use
 =================== ====== ====== ====== ============================================= ===== =====
-spine               9.504  346    242    request and tag bundles 4 x 16, credits 4,    160   66%
+spine               9.612  350    245    request and tag bundles 4 x 16, credits 4,    160   65%
                                          configuration 64, status 16, reset levels 2,
                                          resets 2, clocks 2, scan 6 (at x 104.3)
 south port strip    4.032  147    102    none planned                                  0     0%
@@ -811,9 +822,9 @@ Heights are in um, tracks are the M4 and M6 tracks of the channel, and usable
 tracks are 70% of them. Further east the spine is lighter (133 nets, 55%, just
 west of slice 3), because the bundles end at their slices while the scan
 chains of slices 0 to 2 join. The port strips stay free as a reserve. The
-256-bit mask never leaves the hub. The net counts are the plan's. The top's
-placement estimate peaks at 121% with no part of the die over 100%
-(place_csu_top_4), and the top has not been routed yet.
+256-bit mask never leaves the hub. The net counts are the plan's. Both
+revisions of the top route with no gcell edge over its adjusted capacity
+and no violation (route_csu_top_5).
 
 Each request and tag bundle carries read, end, wave, index, half and error
 (16 bits). It is registered in the spine above its slice, where the tag enters
@@ -828,13 +839,11 @@ from the north pins to the spine.
 8.6  Plan figures that are estimates
 ------------------------------------
 
-The track budgets, the 70% track factor, the hold buffers of every level and
-the currents of section 9 are estimates. Every timing and congestion figure of
-this section comes from placement with ideal clocks, except for the slice, which has been
-routed (route_csu_slice_1 and route_csu_slice_2). The packer and the top have
-no clock tree or route yet, so their congestion is the placement's route
-estimate. Timing through the SRAMs rests on their typical-only views and is
-an estimate at every level.
+The track budgets, the 70% track factor and the currents of section 9 are
+estimates. The congestion figures of the packer's runs at 45% are the
+router's estimates on placements and global routes that did not converge
+(place_csu_packer_8). Timing through the SRAMs rests on their typical-only
+views and is an estimate at every level.
 
 8.7  Misses
 -----------
@@ -845,40 +854,21 @@ pending miss with its figure until it is met or the customer decides.
 =================== ================= ================== =================================
 target              specification     as built           run
 =================== ================= ================== =================================
-outline             about 3:1         2.47:1             place_csu_packer_7,
-                                                         place_csu_top_4
-slice starting      46%               51.2%              place_csu_slice_2
+outline             about 3:1         2.37:1 (A),        place_csu_packer_8,
+                                      2.18:1 (B)         route_csu_top_5
+packer starting     45%               19.3%              place_csu_packer_8
 utilization
-packer starting     45%               19.3%              place_csu_packer_7
-utilization
-cells of a slice    21,000 (estimate) 25,205             synth-s8
-cells of the packer 21,000 (estimate) 27,953             synth-p1
 one-SIMD dense      (reported only)   51%                bench run ``+test=dense_one``
 line rate
 =================== ================= ================== =================================
 
-The outline follows from the packer's height. At the planned 57.24 um the
-packer did not route (999% peak congestion and -65.4 ps in
-place_csu_packer_5), and 90.72 um was the first height tried that placed with
-every path met. Keeping 57.24 um would need a change of the packer's data
-paths, for example staging SRAMs outside the strip, or write and read paths
-that do not cross the SRAM block. A die of 3:1 at the present height would
-need wider slices.
-
-The cell counts are over their estimates for two reasons, and nothing was
-added or cut to close the gap. The slice's twelve 512-bit input slots hold
-6,144 of the input stage's 7,428 flip-flops. The estimate of 8,900
-flip-flops counted the slots but left too little for the rest of the slice,
-which holds 3,529 more at ``LANES`` = 8 (10,957 in all). Synthesis also
-keeps every register at its RTL polarity, so each flip-flop that has only an
-inverted output needs an inverter after it, about 6,300 in a slice and about
-5,000 in the packer. The top's own logic is 10,192 cells, under its
-estimate of 11,000 before the port and hold buffers.
-
-The slice starts above its target because of its cells, and the packer below
-its target because its outline is set by reach and routing. The slice keeps
-its outline because it meets timing and its placed utilization is under the
-ceiling.
+The outline follows from the packer's height. At its 45% start the packer
+would be 50.22 um tall, and three arrangements of its data flow at that size
+did not route (8.4, place_csu_packer_8). At 90.72 um it routes, and the die
+is 2.37:1. A die of about 3:1 needs the packer near 50 um, which needs a
+change of its architecture: lines staged beside the entry that receives
+them, so that a full line crosses the packer once. That change has not been
+reviewed or made. The slice meets its 46% start since route_csu_slice_5.
 
 One SIMD saving dense registers alone is bounded near 53% of the line rate by
 eight lanes per pass (3.4), and the bench run ``+test=dense_one`` measures
@@ -1104,7 +1094,7 @@ is not used.
 ==============
 
 The texture unit east of the block takes a strip of 8% of the width along the
-east edge. Revision B is 533.376 x 234.432 um, 46.656 um (8.04%) narrower
+east edge. Revision B is 533.376 x 244.8 um, 46.656 um (8.04%) narrower
 than revision A. The partitions are reused exactly as signed off, at the same
 coordinates. Only the top is floorplanned, placed and routed again.
 
@@ -1113,10 +1103,11 @@ and y coordinates and move with the edge. The ring node, the ring side of both
 crossings and the scan fan-out move from the east strip into the corner east
 of the packer (44.4 x 95.6 um) and the spine's east end. Slice 3 then stands
 4.032 um inside the new east edge, which leaves its port strip. The channels
-(8.064 um gaps, 9.504 um spine) are within the 10 um limit of revision B. Every
+(8.064 um gaps, 9.612 um spine) are within the 10 um limit of revision B. Every
 other target holds.
 
 Revision B is accepted when its partition databases are identical to revision
-A's and the pin coordinates on the three kept edges match. It has been placed
-with the flow of place_csu_top_4, with the same floorplan check result and
--160.2 ps, again on the scan ports alone.
+A's and the pin coordinates on the three kept edges match. The revision
+check compares the pins of both tops' DEFs, and the GDS check compares the
+partition cells inside both tops' GDS, shape by shape, with the partitions'
+own GDS (route_csu_top_5).

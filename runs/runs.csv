@@ -53,3 +53,6 @@ place_csu_packer_9,csu_packer,8_global_route,make synth-csu_packer (4600925 with
 place_csu_packer_10,csu_packer,8_global_route,make synth-csu_packer (4600925 with runs/patches/place_csu_packer_10.patch),-12.2,-21.3,7.1,"63815 edges over; 306% peak; 60% of die over",not routed,-,"197.568 x 99.09 um at 42.7% over slices 0 and 1, SRAMs stacked; does not converge"
 route_csu_slice_5,csu_slice,10_finish,make synth-csu_slice (4600925),32.1,0.0,8.7,"none over adjusted capacity",0,-,"135.54 um tall, 46.0% start; output port buffers"
 route_csu_packer_7,csu_packer,10_finish,make synth-csu_packer (4600925),5.5,0.0,6.6,"none short of tracks",0,-,"BUFx4f on every output after hold repair; clock ECO from 59 ps"
+flat_timing_4,all,flat,3477f09,14.4,0.0,6.6,-,-,-,"route_csu_top_5 (A) with the partitions of route_csu_slice_5 and route_csu_packer_7"
+route_csu_top_5,csu_top,10_finish,make synth-csu_top (3477f09),22.4,0.0,19.2,"none over adjusted capacity",0,-,"revision A around the 46% slices: 580.032 x 244.8 um, 2.37:1; BUFx4f port buffers; hold to 18 ps"
+route_csu_top_revB_3,csu_top,10_finish,make synth-csu_top (3477f09),26.6,0.0,18.1,"none over adjusted capacity",0,-,"revision B: 533.376 x 244.8 um, 2.18:1; check-revision passes"
