@@ -56,3 +56,5 @@ route_csu_packer_7,csu_packer,10_finish,make synth-csu_packer (4600925),5.5,0.0,
 flat_timing_4,all,flat,3477f09,14.4,0.0,6.6,-,-,-,"route_csu_top_5 (A) with the partitions of route_csu_slice_5 and route_csu_packer_7"
 route_csu_top_5,csu_top,10_finish,make synth-csu_top (3477f09),22.4,0.0,19.2,"none over adjusted capacity",0,-,"revision A around the 46% slices: 580.032 x 244.8 um, 2.37:1; BUFx4f port buffers; hold to 18 ps"
 route_csu_top_revB_3,csu_top,10_finish,make synth-csu_top (3477f09),26.6,0.0,18.1,"none over adjusted capacity",0,-,"revision B: 533.376 x 244.8 um, 2.18:1; check-revision passes"
+signoff_csu_slice_5,csu_slice,signoff,4600925,32.1,0.0,8.1,-,0,6091.0,"SIGNOFF PASS at the 46% start (runs 5 and 6); IR 0.45%; 27.4 mW"
+signoff_csu_packer_5,csu_packer,signoff,4600925,14.0,0.0,4.4,-,0,8195.1,"run 5 FAIL (port skew, pending key); run 6 SIGNOFF OPEN on the outline goal only; IR 0.73%; 68.7 mW"
