@@ -53,6 +53,12 @@ gaps of 8.064 um and a spine of 9.612 um, and 34.2% (B 34.1%) of the M7
 tracks free; the revision check finds 3,597 pins of the kept edges within
 1 nm and the 144 east pins moved with the edge in order.
 
+While the packer's sign-off ran, two builds of the top tried to rebuild
+the packer's stages, whose scripts had changed, and the lock stopped them::
+
+    layout: a sign-off run is reading build/csu_packer, which is not rebuilt under it
+    make: *** [flow/flow.mk:114: build/csu_packer/4_global_place.odb] Error 1
+
 The floorplan check measures the aspect ratio against 2.7 to 3.3 (about
 3:1): it fails at 2.37:1 and 2.18:1 and stands open on the pending list.
 The sign-off runs on these layouts are recorded in signoff_csu_top_4 and

@@ -58,3 +58,5 @@ route_csu_top_5,csu_top,10_finish,make synth-csu_top (3477f09),22.4,0.0,19.2,"no
 route_csu_top_revB_3,csu_top,10_finish,make synth-csu_top (3477f09),26.6,0.0,18.1,"none over adjusted capacity",0,-,"revision B: 533.376 x 244.8 um, 2.18:1; check-revision passes"
 signoff_csu_slice_5,csu_slice,signoff,4600925,32.1,0.0,8.1,-,0,6091.0,"SIGNOFF PASS at the 46% start (runs 5 and 6); IR 0.45%; 27.4 mW"
 signoff_csu_packer_5,csu_packer,signoff,4600925,14.0,0.0,4.4,-,0,8195.1,"run 5 FAIL (port skew, pending key); run 6 SIGNOFF OPEN on the outline goal only; IR 0.73%; 68.7 mW"
+signoff_csu_top_4,csu_top,signoff,4600925,18.1,0.0,18.5,-,0,2958.3,"SIGNOFF OPEN (revision A) on levels alone, the packer's open run; IR 1.16% and 1.43%; 200.8 mW"
+signoff_csu_top_b_2,csu_top,signoff,4600925,29.1,0.0,17.5,-,0,-,"SIGNOFF OPEN (revision B) on levels alone; IR 1.16% and 1.44%; 200.3 mW"
