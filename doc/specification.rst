@@ -917,6 +917,31 @@ centre. With the stripes at x 0 the packer's centre lay under a stripe, and
 the top read 5.64% (signoff_csu_top_2); the present grid and phase are the
 answer. The measured drops are listed in each sign-off record.
 
+The flow estimates the top grid's drop itself (``make ir-estimate``), with
+the powers of the last sign-off runs and each partition's current fed along
+its own M6 straps, so that the estimate does not depend on where a
+partition's centre falls. The estimates of revision A are listed below
+(signoff_csu_top_4, in % of the 0.70 V analysis supply); they are
+estimates, because the SRAMs' power is the specification's figure and the
+partitions' current is spread evenly.
+
+============================================ ========== ==========
+feed of the partitions' current              VDD        VSS
+============================================ ========== ==========
+spread along every M6 strap                  0.52%      0.55%
+at each strap's middle, as sign-off feeds it 1.43%      1.55%
+at the middle of the stripe nearest the      2.73%      2.75%
+packer's centre (stress case)
+============================================ ========== ==========
+
+The stress case is over the 2% share: a partition's whole current at one
+point under a reservation stripe reaches the M7 straps only through 6.7 um
+of the packer's 0.288 um M6 straps. Sign-off's feed at the centre would
+read that figure if a centre fell under a stripe, which the phase of the
+reservation avoids. On the layout of route_csu_top_4, halving M6's
+resistance in the estimate brought the stress case to 1.60%, so wider M6
+straps in the packer would meet it; they were not built.
+
 10  Clock distribution
 ======================
 
