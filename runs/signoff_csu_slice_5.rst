@@ -29,3 +29,12 @@ The electrical group passed (13 of 13), the scan enable nets included,
 which closes review finding B9. The run took 12 minutes on 8 threads. Its
 figures (27.4 mW, 6,091 um2 of cells) stand in runs/signoff.csv. The DRC
 deck ran on a sample of windows, and no other seed was run.
+
+A release run on the same files (``signoff run -j 8 signoff/csu_slice.toml
+--release``, run 7) also passed, with the record check comparing its
+figures with runs/signoff.csv::
+
+    SIGNOFF PASS csu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The packer and the tops had no release run: with the packer's outline goal
+open, a release run of either would fail on it.
