@@ -39,3 +39,9 @@ The only open item is the outline goal, which three arrangements at the
 packer's 45% start could not meet (place_csu_packer_8). Its figures (68.7
 mW, 8,195 um2 of cells) stand in runs/signoff.csv. The DRC deck ran on 78
 of the die's 390 windows, and no other seed was run.
+
+A release run on the same files (``signoff run -j 8 signoff/csu_packer.toml
+--release``, run 7), in which nothing may be open, failed on the outline
+goal alone, and its record check held the figures to runs/signoff.csv::
+
+    SIGNOFF FAIL csu_packer (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
