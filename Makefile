@@ -75,8 +75,8 @@ check-floorplan-ci: check-floorplan-csu_packer
 # command on each level, partitions first, then the project's own checks on
 # the final layouts. Each sign-off run takes most of the memory, so run this
 # without -j, as make -k signoff, so that every miss is reported.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B
-signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew checks \
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew signoff-checks \
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
          check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B \
          check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \
@@ -86,6 +86,13 @@ signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew chec
 # if a layout rule is writing one of them
 signoff_lock = $(foreach dir,$(1),flock --exclusive --nonblock $(dir)/.signoff.lock)
 PARTITION_DIRS := $(BUILD)/csu_slice $(BUILD)/csu_packer
+
+# The project's checks, read again by a make of their own once every layout
+# is finished, so that each takes the final netlists, DEFs and SPEFs: their
+# rules choose the files when make reads them, which in a clean checkout is
+# before any layout exists
+signoff-checks: $(addprefix handoff-,$(LEVELS))
+	$(MAKE) CHECK_STAGE=final checks
 
 signoff-csu_slice: handoff-csu_slice
 	$(call signoff_lock,$(BUILD)/csu_slice) \

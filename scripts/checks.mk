@@ -15,11 +15,25 @@ CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
                     asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SRAM_MODELS    := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv
 
-# Netlist and placed DEF of each level, the placed ones until routing names
-# its own
-# The final layout where it exists, else the placed one
+# Netlist and DEF of each level. The rules below are written when make
+# reads this file, so the choice is made then: with CHECK_STAGE = final
+# (as make signoff sets it, once every layout is finished) the final
+# layouts alone, a missing one failing; with CHECK_STAGE = placed the
+# placed ones; by default the final layout where it exists, else the
+# placed one.
+CHECK_STAGE ?= auto
+ifeq ($(CHECK_STAGE),final)
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/10_finish.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/10_finish.def)
+else ifeq ($(CHECK_STAGE),placed)
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/6_place.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/6_place.def)
+else ifeq ($(CHECK_STAGE),auto)
 check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.v),$(BUILD)/$(1)/6_place.v)
 check_def       = $(or $(CHECK_DEF_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.def),$(BUILD)/$(1)/6_place.def)
+else
+$(error CHECK_STAGE is final, placed or auto, not $(CHECK_STAGE))
+endif
 
 # Layout files are never prerequisites, so that a check does not start the
 # flow. A check whose file is missing fails here.
@@ -171,11 +185,13 @@ check-channels-bad:
 # Flat timing
 # ----------------------------------------------------------------------------
 # Each level's SPEF is the extracted one of its final layout where that
-# exists, else estimated from its placed database.
+# exists (always with CHECK_STAGE = final), else estimated from its placed
+# database.
 FLAT_DIR        := $(CHECK_DIR)/flat
 FLAT_CORNERS    := SS FF
 FLAT_MODES      := func shift
-FLAT_FINAL      := $(and $(foreach level,$(CHECK_LEVELS),$(wildcard $(BUILD)/$(level)/10_finish.spef)),yes)
+FLAT_FINAL      := $(if $(filter final,$(CHECK_STAGE)),yes,$(if $(filter placed,$(CHECK_STAGE)),,$(and \
+                     $(foreach level,$(CHECK_LEVELS),$(wildcard $(BUILD)/$(level)/10_finish.spef)),yes)))
 FLAT_PARASITICS ?= $(if $(FLAT_FINAL),extracted from the final layouts,estimated from placement)
 flat_spef        = $(or $(FLAT_SPEF_$(1)),$(if $(FLAT_FINAL),$(BUILD)/$(1)/10_finish.spef,$(FLAT_DIR)/$(1).estimated.spef))
 flat_runs        = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(corner)-$(mode)))
