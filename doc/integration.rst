@@ -24,7 +24,9 @@ SIGNOFF OPEN on its outline goal alone), signoff_csu_top_4 and
 signoff_csu_top_b_2 (both SIGNOFF OPEN on the packer's open run alone).
 The clock figures come from
 clock_report_3, a measurement of the final layouts across the whole
-hierarchy (section 5).
+hierarchy (section 5). These layouts are release 1.0: make signoff from a
+clean checkout of commit 98f11da rebuilt them to the byte and read the same
+verdicts, sign-off figures and clock figures (release_1).
 
 The views of each revision are listed below.
 
@@ -508,6 +510,10 @@ outline                           2.37:1 (B 2.18:1) against        route_csu_top
 packer starting utilization       19.5% against 45%                place_csu_packer_8
 packer area goal                  34,906 um2 against 18,150 to     place_csu_packer_8
                                   19,800 um2
+top grid drop, stress case        2.73% VDD, 2.75% VSS against 2%, release_1, both
+(estimate)                        a partition's whole current fed  revisions
+                                  under the stripe nearest the
+                                  packer's centre
 ================================= ================================ ============================
 
 The packer keeps its 384.768 x 90.72 um outline, because none of three

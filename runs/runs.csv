@@ -60,3 +60,7 @@ signoff_csu_slice_5,csu_slice,signoff,4600925,32.1,0.0,8.1,-,0,6091.0,"SIGNOFF P
 signoff_csu_packer_5,csu_packer,signoff,4600925,14.0,0.0,4.4,-,0,8195.1,"run 5 FAIL (port skew, pending key); run 6 SIGNOFF OPEN on the outline goal only; IR 0.73%; 68.7 mW"
 signoff_csu_top_4,csu_top,signoff,4600925,18.1,0.0,18.5,-,0,2958.3,"SIGNOFF OPEN (revision A) on levels alone, the packer's open run; IR 1.16% and 1.43%; 200.8 mW"
 signoff_csu_top_b_2,csu_top,signoff,4600925,29.1,0.0,17.5,-,0,-,"SIGNOFF OPEN (revision B) on levels alone; IR 1.16% and 1.44%; 200.3 mW"
+release_1,csu_slice,signoff,98f11da (clean checkout),32.1,0.0,8.1,-,0,6091.0,"make -k signoff from a clean checkout: SIGNOFF PASS; release run SIGNOFF PASS"
+release_1,csu_packer,signoff,98f11da (clean checkout),14.0,0.0,4.4,-,0,8195.1,"SIGNOFF OPEN on the outline goal; release run FAIL on it alone"
+release_1,csu_top,signoff,98f11da (clean checkout),18.1,0.0,18.5,-,0,2958.3,"revision A: SIGNOFF OPEN on levels; release run FAIL on levels alone; flat timing +14.4/+6.6 ps"
+release_1,csu_top,signoff,98f11da (clean checkout),29.1,0.0,17.5,-,0,2866.4,"revision B: SIGNOFF OPEN on levels; release run FAIL on levels alone"
