@@ -69,8 +69,10 @@ and slew checks and each one's bad input:
 - four-state reset: RTL and every level's netlist, 0 unknown control
   outputs;
 - SLVT share: 0.0% at every level;
-- channels and the M7 reservation: 17 passed, 3,102 of 9,063 M7 tracks free
-  (34.2%);
+- channels and the M7 reservation of revision A: 17 passed, 3,102 of 9,063
+  M7 tracks free (34.2%); make signoff does not run it on revision B, and
+  ``make REV=B check-channels`` on the same build afterwards passed 17 items
+  with 2,838 of 8,334 tracks free (34.1%);
 - flat timing, on the extracted parasitics of the final layouts: +14.4 ps
   setup at SS, +6.6 ps hold at FF, 0 TNS in both modes;
 - revision check and GDS revision check: passed, with every partition cell
