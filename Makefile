@@ -75,10 +75,10 @@ check-floorplan-ci: check-floorplan-csu_packer
 # command on each level, partitions first, then the project's own checks on
 # the final layouts. Each sign-off run takes most of the memory, so run this
 # without -j, as make -k signoff, so that every miss is reported.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks check-channels-B
 signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew signoff-checks \
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
-         check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B \
+         check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
          check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \
          ir-estimate-bad
 
@@ -122,6 +122,9 @@ clock-report-B:
 
 ir-estimate-B:
 	$(MAKE) REV=B ir-estimate
+
+check-channels-B:
+	$(MAKE) REV=B check-channels
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels
