@@ -939,8 +939,10 @@ point under a reservation stripe reaches the M7 straps only through 6.7 um
 of the packer's 0.288 um M6 straps. Sign-off's feed at the centre would
 read that figure if a centre fell under a stripe, which the phase of the
 reservation avoids. On the layout of route_csu_top_4, halving M6's
-resistance in the estimate brought the stress case to 1.60%, so wider M6
-straps in the packer would meet it; they were not built.
+resistance in the estimate brought the stress case to 1.60%, but a packer
+with M6 straps of 0.576 um, which would halve it, stopped at global route
+with setup at -103 ps, since M6 is its top routing layer (ir_packer_m6_1).
+The stress case stays open.
 
 10  Clock distribution
 ======================

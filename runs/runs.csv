@@ -64,3 +64,4 @@ release_1,csu_slice,signoff,98f11da (clean checkout),32.1,0.0,8.1,-,0,6091.0,"ma
 release_1,csu_packer,signoff,98f11da (clean checkout),14.0,0.0,4.4,-,0,8195.1,"SIGNOFF OPEN on the outline goal; release run FAIL on it alone"
 release_1,csu_top,signoff,98f11da (clean checkout),18.1,0.0,18.5,-,0,2958.3,"revision A: SIGNOFF OPEN on levels; release run FAIL on levels alone; flat timing +14.4/+6.6 ps"
 release_1,csu_top,signoff,98f11da (clean checkout),29.1,0.0,17.5,-,0,2866.4,"revision B: SIGNOFF OPEN on levels; release run FAIL on levels alone"
+ir_packer_m6_1,csu_packer,8_global_route,make synth-csu_packer (f6d645b with runs/patches/ir_packer_m6_1.patch),-103.0,-,-,"2317 congested edges (360 committed); M6 resource 614014 (705004)",not routed,-,"packer M6 straps 0.576 um for the top's drop stress case: stopped at global route, setup under -47 ps"
