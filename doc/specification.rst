@@ -569,46 +569,59 @@ margin on both (Emblica-CSU design review, D8).
 8  Floorplan
 ============
 
+This section gives the floorplan of release 1.1, in which the packer takes
+its 45% start and the die comes to about 3:1. Release 1.0 (the packer as a
+384.768 x 90.72 um strip over the slice row, a die of 580.032 x 244.8 um,
+2.37:1) is described in the same section of that release. Figures marked
+*planned* are derived here and have no layout run behind them yet; the runs
+that measure them are named where they exist.
+
 8.1  Outline and regions
 ------------------------
 
 The block is a rectangle with its long side to the south. The four slices
 stand in a row on the south edge in SIMD order, each above its own
-register-file pins. The packer lies north of them across a 9.612 um spine, so
-that each slice's line bus runs straight north across the spine into the
-packer. The hub is the top's logic column west of slice 0 and of the packer,
-and the east strip holds the ring node, the ring side of both crossings and
-the scan fan-out. Partitions stand at least 4 um inside every die edge that
-carries ports, and these port strips hold the top's port buffers.
+register-file pins. The packer stands in the north-west corner, over the hub
+and the west part of slice 0's column, with its west edge at the west port
+strip beside the die's AXI write pins. Slice 0's line bus runs straight north
+across a 9.576 um spine into the packer's south edge. The buses of slices 1
+to 3 rise through the spine into the top's region east of the packer and run
+west to the packer's east edge. The hub is the top's logic west of slice 0
+and below the packer, and the east strip, east of slice 3, holds the ring
+node, the ring side of both crossings and the scan fan-out. Partitions stand
+at least 4 um inside every die edge that carries ports, and these port
+strips hold the top's port buffers.
 
 Every partition origin lies on a 0.576 um grid, the common multiple of the M3
 to M7 pitches, so that every partition's pins land on the top's tracks.
-Partition heights are whole rows (0.27 um). The regions of revision A, as
-routed in route_csu_slice_5, route_csu_packer_7 and route_csu_top_5, are
-listed below, with the die's lower-left corner at the origin.
+Partition heights are whole rows (0.27 um). The planned regions of revision
+A are listed below, with the die's lower-left corner at the origin.
 
 =================== ===================== ================== =================
 region              x (um)                y (um)             size (um)
 =================== ===================== ================== =================
-die                 0 to 580.032          0 to 244.800       580.032 x 244.800
-south port strip    0 to 580.032          0 to 4.032         height 4.032
-slice 0             104.256 to 204.480    4.032 to 139.572   100.224 x 135.54
-slice 1             212.544 to 312.768    4.032 to 139.572   100.224 x 135.54
-slice 2             320.832 to 421.056    4.032 to 139.572   100.224 x 135.54
-slice 3             429.120 to 529.344    4.032 to 139.572   100.224 x 135.54
-slice gaps          8.064 each            4.032 to 139.572   8.064 x 135.54
-spine               104.256 to 580.032    139.572 to 149.184 height 9.612
-packer              104.256 to 489.024    149.184 to 239.904 384.768 x 90.72
-north port strip    0 to 580.032          239.904 to 244.800 height 4.896
-hub                 0 to 104.256          0 to 244.800       104.256 wide
-east strip          529.344 to 580.032    0 to 244.800       50.688 wide
+die                 0 to 685.440          0 to 228.096       685.440 x 228.096
+south port strip    0 to 685.440          0 to 4.032         height 4.032
+slice 0             104.256 to 228.672    4.032 to 113.112   124.416 x 109.08
+slice 1             236.736 to 361.152    4.032 to 113.112   124.416 x 109.08
+slice 2             369.216 to 493.632    4.032 to 113.112   124.416 x 109.08
+slice 3             501.696 to 626.112    4.032 to 113.112   124.416 x 109.08
+slice gaps          8.064 each            4.032 to 113.112   8.064 x 109.08
+spine               104.256 to 685.440    113.112 to 122.688 height 9.576
+packer              4.032 to 194.112      122.688 to 223.668 190.08 x 100.98
+north port strip    0 to 685.440          223.668 to 228.096 height 4.428
+hub                 0 to 104.256          0 to 122.688       104.256 x 122.688
+east of the packer  194.112 to 685.440    122.688 to 223.668 491.328 x 100.98
+east strip          626.112 to 685.440    0 to 122.688       59.328 wide
 =================== ===================== ================== =================
 
-The die is 0.1420 mm\ :sup:`2` and 2.37:1, against the specification's
-outline of about 3:1. The packer is 90.72 um tall instead of the 50.22 um
-of its 45% start, because no arrangement of its data flow at that size
-routed (8.4). The slice pitch is 108.288 um. The derivation of each size is
-given in 8.4.
+The die is 0.1563 mm\ :sup:`2` and 3.005:1. It is 10.1% larger than release
+1.0's 0.1420 mm\ :sup:`2`, because the region east of the packer
+(49,614 um\ :sup:`2` in revision A, 44,031 um\ :sup:`2` in revision B) carries
+the three line buses and holds little logic: the top's repeaters on those
+buses, the logic behind the sequencer pins' port buffers and the clock root.
+The hub below the packer is 12,791 um\ :sup:`2` (the port strips included).
+The slice pitch is 132.48 um. The derivation of each size is given in 8.4.
 
 8.2  Macro placement
 --------------------
@@ -623,84 +636,107 @@ given below, in each level's own coordinates.
 level      macros                orient placement
 ========== ===================== ====== ==========================================
 slice      staging 0             MY     flush with the west core edge at
-                                        y 39.216, pins facing east
+                                        y 31.05, pins facing east
 slice      staging 1             R0     flush with the east core edge at the
                                         same height, pins facing west
-packer     half 0 of banks 0     MY, R0 facing pair at the west end (x 0.54
-           and 1                        and 53.79), 20 um pin channel, against
-                                        the north core edge (y 43.2)
-packer     half 1 of banks 0     MY, R0 facing pair east of the first
-           and 1                        (x 88.128 and 141.378), 20 um pin
-                                        channel, the block ending at x 174.6
+packer     bank 0 half 0,        MY     west column at x 14.4, y 0.54 and
+           bank 0 half 1                49.68, pins facing east
+packer     bank 1 half 0,        R0     east column at x 67.65 (a 20 um pin
+           bank 1 half 1                channel), same heights, pins facing
+                                        west; the block ends at x 100.9
 hub        mask cache 0 and 1    MY, MY at x 6.336 and 43.056, y 20.016, with
                                         a 20 um pin channel between them, pins
                                         facing east toward the schedulers
 ========== ===================== ====== ==========================================
 
-The packer's SRAMs are paired by data half, so each pin channel takes 256
-write and 256 read bits of both banks. They stand against the packer's north
-edge, which leaves a band of rows about 42 um deep below them. The entry
-stages of the four line buses are held in placement regions above their
-slices' pins, those of slices 0 and 1 in that band. Soft blockages keep logic
-out of the first 3 um in front of each SRAM pin edge, where the SRAM inputs'
-hold buffers go. The aligner stands just east of the SRAM block, and the AXI
-write engine near the west edge.
+The packer's four SRAMs form one block of two columns of two, 86.5 x 95.9 um
+(88.7 x 98.1 um with the halos), around one pin channel. The SRAMs of one
+data half face each other across the channel: half 0 in the lower row,
+half 1 in the upper. The channel's lower half takes 256 write and 256 read
+bits of half 0, its upper half those of half 1. From west to east the packer
+holds the AXI write engine and the W register in a 13.86 um strip at its
+west edge, the SRAM block, and east of it the aligner, the contexts, the
+header and the entry stages: slice 0's at the south edge above its bus,
+those of slices 1 to 3 along the east edge beside their buses. Write data
+cross the east column from the aligner into the channel and read data cross
+the west column from the channel to the W register, each at most 256 bits
+over one SRAM's height on M6. No line bus crosses an SRAM. Soft blockages
+keep logic out of the first 3 um in front of each SRAM pin edge, where the
+SRAM inputs' hold buffers go.
 
 The slice's SRAMs leave the north edge free for the bus pins and the south
 edge free for the register-file pins. Because they are flush with the side
 edges, no row narrower than 14 um is left beside a macro, where tap insertion
-would leave rows without taps.
+would leave rows without taps. The packer's SRAMs are flush with its south
+core edge and leave a band of 3.96 um of rows above them (2.88 um outside
+their halos), whose rows run the packer's whole width.
 
 8.3  Pins
 ---------
 
-Buses between levels use bit-ordered M5 pins at a 0.096 um pitch (every second
-M5 track), at the same x in both levels, so each wire runs straight north.
-Die pins sit on M3 and M5 on the north and south edges, the buses on M5
-alone, and on M4 and M6 on the east and west edges. The pin groups of the die are listed below.
+Buses between levels use bit-ordered pins. Vertical ones lie on M5 at a
+0.096 um pitch (every second M5 track), at the same x in both levels, so each
+wire runs straight north. The packer's east-edge buses lie on M4 and M6, each
+on every second track of its layer, in bit order from the south, so that
+the top's wires turn from the slices' M5 pins onto horizontal tracks in the
+same order. Die pins sit on M3 and M5 on the north and south edges, the
+buses on M5 alone, and on M4 and M6 on the east and west edges. The pin
+groups of the die are listed below.
 
 ===== ============================= ===== ========================================= =======
 edge  group                         pins  span (um)                                 layers
 ===== ============================= ===== ========================================= =======
-north sequencer stop and done       116   above the hub, x 8 to 100                 M3, M5
-north ``clk``, ``rst_n``            2     middle of the edge, x 288 to 292          M3
-north scalar beats (``seq_sgpr_*``) 515   x 282.8 to 332.3, straight above the      M5
+north sequencer stop and done       116   above the packer's west part, x 8 to 100  M3, M5
+north ``clk``, ``rst_n``            2     middle of the edge, x 340.7 to 344.7      M3
+north scalar beats (``seq_sgpr_*``) 515   x 125.0 to 174.4, straight above the      M5
                                           packer's scalar pins
 south register file *N*             527   read data from 25.536 um into slice *N*,  M3, M5
                                           requests 78 to 98 um into it, SIMD
                                           order from the west
-west  AXI write                     653   y 149.7 to 239.4 (the packer's height)    M4, M6
-west  AXI read                      203   y 8 to 130, beside the mask cache         M4, M6
+west  AXI write                     653   y 123.2 to 223.2 (the packer's height)    M4, M6
+west  AXI read                      203   y 8 to 118, beside the mask cache         M4, M6
 east  ring                          96    y 104 to 196                              M4, M6
 east  scan and test                 48    y 8 to 96                                 M4, M6
 ===== ============================= ===== ========================================= =======
 
 The die has 3,741 signal pins. The scalar data enter the packer's north edge
-straight from the north pins, and the AXI write nets run straight east across
-the hub to the packer's west edge. The AXI write group uses 653 of the 1,634
-slots of its span at two tracks (40%).
+straight from the north pins. The AXI write nets cross only the west port
+strip into the packer's west edge. The sequencer pins stand above the
+packer, and their wires run south on M7 over the packer's west part to the
+hub (about 105 um), since the hub's north band of release 1.0 is now the
+packer. The AXI write group uses 653 of the 1,822 slots of its span at two
+tracks (36%).
 
 The partition pins are listed below. Partitions place pins on M3 to M6.
 
 ========= ===== ================================================= ===== =======
 partition edge  group                                             pins  layers
 ========= ===== ================================================= ===== =======
-slice     north line bus (``ln_*``), x 2.304 to 52.3              521   M5
+slice     north line bus (``ln_*``), x 12.672 to 62.7             521   M5
 slice     north tags, credit, clock, reset, test and scan,        25    M3, M5
-                x 60 to 98
+                x 70 to 110
 slice     south read data (``rf_rd_*``), x 25.536 to 74.8         513   M5
-packer    south four line buses, each at its slice's x            2,084 M5
-packer    south clock, reset, test and scan, x 60 to 100          12    M3, M5
+packer    south slice 0's line bus, x 112.896 to 162.9            521   M5
+packer    south descriptor, ``ctx_release``, ``dn_*``, x 0.6 to   140   M3, M5
+                13.8, above the hub
+packer    south clock, reset, test and scan, x 165 to 188         12    M3, M5
+packer    east  line buses of slices 1, 2 and 3, from the south   1,563 M4, M6
 packer    west  AXI write (``axw_*``)                             629   M4, M6
-packer    west  descriptor, ``ctx_release``, ``dn_*``             140   M4, M6
-packer    north scalar beats (``sg_*``), x 178.56 to 228.0        515   M5
+packer    north scalar beats (``sg_*``), x 120.96 to 170.4        515   M5
 ========= ===== ================================================= ===== =======
 
 The constant AXI write attributes (``AWID``, ``AWSIZE``, ``AWBURST``,
 ``AWCACHE``, ``AWPROT`` and the upper four bits of ``AWLEN``) are driven by
 the top, so the packer has 629 AXI write pins rather than 653. Its west edge
-holds 769 pins in the 1,617 slots of its 88.7 um pin range at two tracks
-(924 on M4, 693 on M6), which is 48%.
+holds them in the 1,804 slots of its 99 um pin range at two tracks (1,031
+on M4, 773 on M6, 35%). On the east edge each bus takes 521 slots, M4 and M6
+alternating by position, 28.6 um of the edge: the three take 85.8 um of the
+core's 99.9 um, 86% of the slots at two tracks. The descriptor pins take 140
+of the 320 slots of their 13.2 um at two tracks (44%).
+
+Slice 0's bus range (x 116.928 to 166.9 in the die) lies 10.9 um east of the
+packer's SRAM block with its halo (x 106.0), which is why the slice's line
+bus starts 12.672 um into the slice rather than release 1.0's 2.304 um.
 
 8.4  Sizes
 ----------
@@ -713,80 +749,83 @@ netlist synthesized from the frozen RTL: 4,650 um\ :sup:`2` in a slice and
 3,467 um\ :sup:`2` of a slice and 6,935 um\ :sup:`2` of the packer. The
 area budget of each level is given below.
 
-====== ================== ======== ========= ======== ========= ====== ====== ==================
-level  outline (um)       area     SRAMs and free     cell area start  target run
+====== ================== ======== ========= ======== ========= ====== ======
+level  outline (um)       area     SRAMs and free     cell area start  target
                           (um2)    halos     (um2)    (um2)
-====== ================== ======== ========= ======== ========= ====== ====== ==================
-slice  100.224 x 135.54   13,584   3,467     10,117   4,650     46.0%  46%    route_csu_slice_5
-packer 384.768 x 90.72    34,906   6,935     27,971   5,400     19.3%  45%    route_csu_packer_7
-top    die less the five  52,748   3,253     49,495   2,493     5.0%   none   route_csu_top_5
+====== ================== ======== ========= ======== ========= ====== ======
+slice  124.416 x 109.08   13,571   3,467     10,104   4,650     46.0%  46%
+packer 190.08 x 100.98    19,194   6,935     12,259   5,400     44.0%  45%
+top    die less the five  82,866   3,253     79,613   2,493     3.1%   none
        partitions
-====== ================== ======== ========= ======== ========= ====== ====== ==================
+====== ================== ======== ========= ======== ========= ====== ======
 
-A slice at 46% has 4,650 / 0.46 + 3,467 = 13,576 um\ :sup:`2`. Its width
-of 100.224 um is kept, because it sets the slice pitch, the reach of the
-packer and the die width of both revisions, so the slice is 135.54 um tall
-(502 rows, 13,584 um\ :sup:`2`, 46.0%). After the scan swap, taps and repair
-its placed cells fill 55.3% of the core, and it routes with +32.1 ps of setup after extraction.
+**Slice.** A slice at 46% has 4,650 / 0.46 + 3,467 = 13,576 um\ :sup:`2`.
+At 124.416 um (216 steps of the grid) it is 109.08 um tall (404 rows,
+13,571 um\ :sup:`2`, 46.0%, inside the goal of 12,950 to 14,300). The two
+SRAMs stand at the side edges at mid height, with 56.8 um between them, so
+the slice keeps release 1.0's arrangement, wider and shorter.
 
-The packer at 45% has 5,400 / 0.45 + 6,935 = 18,935 um\ :sup:`2`. Over its
-reach of 384.768 um (the span of the four bus ranges, whose last one ends
-52.3 um into slice 3) that is 49.2 um, while its SRAMs need 46.8 um plus
-their halos and the core margin: 50.22 um (186 rows, 19,323 um\ :sup:`2`,
-43.6%). The SRAMs then fill the packer's height, so across the x range of
-an SRAM only M6 runs horizontally, 731 tracks and about 640 after the
-straps. Every line bus (521 wires) enters at its slice's x, the aligner must
-collect all four, and each line goes to the SRAMs (256 write bits a half)
-and back to the W register and the AXI pins on the west edge (256 read bits
-a half). However the SRAMs stand in the strip, at least one of them lies
-between an entry and the aligner and also carries data to or from the W
-register: 521 + 256 = 777 wires or more over 640 tracks. At the planned
-57.24 um (place_csu_packer_5) the SRAM block stood over the bus entries of
-slices 0 and 1, and the AXI write data and the descriptor crossed it
-westward. That traffic, not the cell area, sets the packer's height.
+**Packer.** The packer at 45% has 5,400 / 0.45 + 6,935 = 18,935 um\ :sup:`2`.
+Its height is set by the SRAM block: two SRAMs of 46.8 um stacked with two
+halos between them (2.34 um on the row grid) and the core margins give
+96.84 um at least. The packer is 100.98 um (374 rows) tall, which leaves a
+band of 3.96 um of rows above the block so that the west strip and the east
+part join over it, and gives the east edge the length that its 1,563 bus
+pins need (8.3). At 190.08 um (330 steps) it is 19,194 um\ :sup:`2`, 44.0%,
+inside the goal of 18,150 to 19,800. From the west: the core margin
+(0.54 um), the west strip of 13.86 um, the SRAM block of 86.5 um with its
+halo (to x 101.98), and 87.6 um east of it for the aligner, the contexts,
+the header and the five entry stages (about 8,700 um\ :sup:`2` of rows,
+more than half of the packer's free area, since the release 1.0 packer's
+placed cells lay mostly east of its SRAMs).
 
-A taller packer at 45% must be narrower, and then the buses of the slices
-that it does not span must cross the top beside it, where the top has M2,
-M4 and M6 but over a partition only the vertical M7. Three arrangements at
-45% were placed and routed globally (place_csu_packer_8): a strip with the
-SRAM pairs between bus entries on every M5 track, a packer over three
-slices and one over two with stacked SRAMs. None converged, the best
-leaving 60% of its area over the router's capacity. The packer therefore
-keeps its signed-off outline of 90.72 um, whose band of 41.6 um below the
-SRAMs carries the crossing traffic on M2, M4 and M6, at a start of 19.3%
-(8.7).
+In release 1.0 every arrangement at 45% kept the packer's west edge at slice
+0's, over the slice row. Its SRAM block then stood between a bus entry and
+the aligner, or between the aligner and the W register, and a line bus
+crossed an SRAM on M6: 777 wires or more over about 640 tracks
+(place_csu_packer_8). A strip over the slice row at that area is no taller
+than its SRAMs, so the crossing cannot be avoided there. In this
+arrangement the SRAM block stands west of every bus entry and east of the
+W register, and only SRAM data cross a column: at most 256 bits over each
+SRAM height of 46.8 um, whose 731 M6 tracks give about 640 after the
+straps (40%), and 512 over the two.
 
-The plan's own figures are consistent with each other: slices of about 100
-x 136 um and a packer of about 385 x 50 um give a die of 580.032 x 204.3 um
-(2.84:1). With the packer at 90.72 um the die is 244.8 um tall and 2.37:1.
+**Die.** The hub keeps release 1.0's width of 104.256 um, set by the mask
+cache and its channel, the four schedulers and the AXI read engine, and its
+height is now the slices' and the spine's (122.688 um including the port
+strip). The mask cache SRAMs (84 um tall) stand at y 20.016 as before and
+end 18.7 um below the packer. The hub holds the schedulers, the stop control,
+the header path and the AXI read engine: the top's 2,493 um\ :sup:`2` of
+synthesized cells and its repair fit the hub's 9,500 um\ :sup:`2` of rows
+beside the mask cache at about 35%.
 
-The hub's width follows the mask cache and the AXI write crossing. Its south
-part holds the two mask SRAMs with their pin channel, the four schedulers east
-of them, the AXI read engine and the stop control. Its north band, level with
-the packer, holds the header path and carries the 653 AXI write nets from the
-west pins to the packer. About 100 um also gives the hold buffers in front of
-the mask SRAMs room beside their pins.
+The die's width follows revision B. The east strip must give up 8% of the
+die width and still leave a port strip of at least 4 um east of slice 3. The
+slices end at 104.256 + 4 x 124.416 + 3 x 8.064 = 626.112 um, so
+W\ :sub:`B` = 630.144 um on the grid and W\ :sub:`A` >= 630.144 / 0.92 =
+684.9 um, which is 685.440 um on the grid (55.296 um, 8.07%, removed in
+revision B). The height is 4.032 + 109.08 + 9.576 + 100.98 + 4.428 =
+228.096 um. The spine of 9.576 um puts the packer's origin on the 0.576 um
+grid and stays under the 10 um channel limit of revision B, so no partition
+moves between the revisions.
 
-The die's width follows revision B. The east strip must give up 8% of the die
-width and still leave a port strip of at least 4 um east of slice 3, so
-W\ :sub:`A` >= (529.344 + 4.032) / 0.92 = 579.8 um, which is 580.032 um on the
-grid. Revision B is then 533.376 um wide (46.656 um, 8.04%, removed). The
-height is 4.032 + 135.54 + 9.612 + 90.72 + 4.896 = 244.8 um. The spine of
-9.612 um puts the packer's origin on the 0.576 um grid and stays under the
-10 um channel limit of revision B, so no partition moves between the
-revisions.
+The die is 3.005:1 in revision A and 2.763:1 in revision B. Taller slices
+would shorten the die's width only by narrowing them, which the region east
+of the packer does not need, and a shorter packer would no longer hold the
+SRAM columns.
 
 8.5  Routing layers and track budget
 ------------------------------------
 
 Partitions route on M1 to M6. The top routes on M1 to M7 and has only M7, which
 is vertical, over a partition. A third of the M7 tracks is left free over the
-whole outline for the shader core, as routing blockages 4.224 um (66 tracks)
-wide every 12.288 um from x 7.488 um: 47 in revision A, holding 34.2% of the
-M7 tracks, and 43 in revision B, holding 34.1%. The phase keeps the centres
-of the packer and of the slices under the free spans, for the power grid
-(9). The layer directions and pitches
-of the PDK are listed below.
+whole outline for the shader core, as routing blockages 4.48 um (70 tracks)
+wide every 13.248 um (207 tracks) from x 11.264 um. The period is a tenth of
+the slice pitch, so the centres of all four slices fall at the same place
+in it (7.488 um into a period) and the packer's centre 1.152 um west of
+them, both in the free span from 2.496 to 11.264 um and at least 3.8 um
+from its edges, for the power grid (9). The layer directions and pitches of the
+PDK are listed below.
 
 ===== ========== ========= ==============================================
 layer direction  pitch     use
@@ -802,29 +841,32 @@ M8    horizontal 80 nm     top straps
 M9    vertical   80 nm     top straps
 ===== ========== ========= ==============================================
 
-Every east-west net of the top runs in the spine, a port strip or the hub.
-The horizontal capacity there is counted on M4 and M6 only, at 70% of the
-tracks, because M2 serves the top's own cells and vias take part of the rest.
-The budget at the fullest cut of each channel is listed below.
+The top's east-west nets run in the spine, the port strips, the hub and the
+region east of the packer. The horizontal capacity there is counted on M4
+and M6 only, at 70% of the tracks, because M2 serves the top's own cells and
+vias take part of the rest. The budget at the fullest cut of each channel is
+listed below.
 
-=================== ====== ====== ====== ============================================= ===== =====
-channel             height tracks usable nets at the fullest cut                       nets  use
-=================== ====== ====== ====== ============================================= ===== =====
-spine               9.612  350    245    request and tag bundles 4 x 16, credits 4,    160   65%
-                                         configuration 64, status 16, reset levels 2,
-                                         resets 2, clocks 2, scan 6 (at x 104.3)
-south port strip    4.032  147    102    none planned                                  0     0%
-north port strip    4.896  178    124    none planned                                  0     0%
-hub north band      90.72  3,307  2,315  AXI write 653, descriptor and done 140        793   34%
-=================== ====== ====== ====== ============================================= ===== =====
+==================== ====== ====== ====== ============================================= ===== =====
+channel              height tracks usable nets at the fullest cut                       nets  use
+==================== ====== ====== ====== ============================================= ===== =====
+spine                9.576  349    244    request and tag bundles 4 x 16, credits 4,    172   70%
+                                          configuration 64, status 16, reset levels 2,
+                                          resets 2, clocks 2, scan 6, the packer's
+                                          clock, reset, test and scan 12 (at x 104.3)
+east of the packer   100.98 3,682  2,577  line buses of slices 1 to 3, 3 x 521 (at x    1,563 61%
+                                          194.1, the packer's east edge)
+south port strip     4.032  147    102    none planned                                  0     0%
+north port strip     4.428  161    112    none planned                                  0     0%
+==================== ====== ====== ====== ============================================= ===== =====
 
 Heights are in um, tracks are the M4 and M6 tracks of the channel, and usable
-tracks are 70% of them. Further east the spine is lighter (133 nets, 55%, just
-west of slice 3), because the bundles end at their slices while the scan
-chains of slices 0 to 2 join. The port strips stay free as a reserve. The
-256-bit mask never leaves the hub. The net counts are the plan's. Both
-revisions of the top route with no gcell edge over its adjusted capacity
-and no violation (route_csu_top_5).
+tracks are 70% of them. The region east of the packer has the top's M6
+straps (0.288 um pairs every 5.4 um, 12% of M6), which leave 3,488 tracks
+and 2,442 usable: the buses take 64% of those. Further east the buses leave
+one by one: 1,042 wires west of slice 2's range and 521 west of slice 3's.
+The AXI write nets no longer cross the hub. The 256-bit mask never leaves
+the hub.
 
 Each request and tag bundle carries read, end, wave, index, half and error
 (16 bits). It is registered in the spine above its slice, where the tag enters
@@ -833,42 +875,36 @@ Each line bus crosses the spine on M5, its pin layer, using 521 of the 1,042
 M5 tracks of its 50 um range, so it takes no M7 track at all. The top's M5
 straps in the spine stand outside the four bus ranges for this. Over each
 slice column M7 carries only the 14 request wires, which use free tracks
-between the reserved stripes, and over the packer only the clock and reset
-from the north pins to the spine.
+between the reserved stripes, and over the packer the 116 sequencer wires
+(8.3), which take 116 of the about 950 unreserved M7 tracks over the packer's
+west 92 um, less its straps.
 
 8.6  Plan figures that are estimates
 ------------------------------------
 
-The track budgets, the 70% track factor and the currents of section 9 are
-estimates. The congestion figures of the packer's runs at 45% are the
-router's estimates on placements and global routes that did not converge
-(place_csu_packer_8). Timing through the SRAMs rests on their typical-only
-views and is an estimate at every level.
+The track budgets, the 70% track factor, the wire delays of 11.2 and the
+currents of section 9 are estimates. Every figure of this section marked as
+planned is a derivation until a layout run measures it. Timing through the
+SRAMs rests on their typical-only views and is an estimate at every level.
 
 8.7  Misses
 -----------
 
-The targets that the design misses today are listed below. Each stands as a
-pending miss with its figure until it is met or the customer decides.
+The targets that release 1.0 misses are listed below. Each stands as a
+pending miss with its figure until it is met or the customer decides; the
+floorplan of this section is planned to meet the first three.
 
 =================== ================= ================== =================================
-target              specification     as built           run
+target              specification     release 1.0        run
 =================== ================= ================== =================================
 outline             about 3:1         2.37:1 (A),        place_csu_packer_8,
                                       2.18:1 (B)         route_csu_top_5
 packer starting     45%               19.3%              place_csu_packer_8
 utilization
+packer area goal    18,150 to 19,800  34,906 um2         route_csu_packer_7
 one-SIMD dense      (reported only)   51%                bench run ``+test=dense_one``
 line rate
 =================== ================= ================== =================================
-
-The outline follows from the packer's height. At its 45% start the packer
-would be 50.22 um tall, and three arrangements of its data flow at that size
-did not route (8.4, place_csu_packer_8). At 90.72 um it routes, and the die
-is 2.37:1. A die of about 3:1 needs the packer near 50 um, which needs a
-change of its architecture: lines staged beside the entry that receives
-them, so that a full line crosses the packer once. That change has not been
-reviewed or made. The slice meets its 46% start since route_csu_slice_5.
 
 One SIMD saving dense registers alone is bounded near 53% of the line rate by
 eight lanes per pass (3.4), and the bench run ``+test=dense_one`` measures
@@ -944,16 +980,21 @@ with M6 straps of 0.576 um, which would halve it, stopped at global route
 with setup at -103 ps, since M6 is its top routing layer (ir_packer_m6_1).
 The stress case stays open.
 
+In the floorplan of release 1.1 (8.1) the reservation has the period and
+phase of 8.5, chosen so that every slice's centre and the packer's centre
+lie at least 3.8 um from the nearest stripe. The figures above are release
+1.0's; the estimates of the new layout are given with its runs.
+
 10  Clock distribution
 ======================
 
-``clk`` enters at the middle of the north edge (x 290). It is buffered
-straight south on M7 over the packer to the root at the spine's centre. From
-the root the top drives the clock pins of the four slices (on their north
-edges, east of the bus ranges), the packer's clock pin (on its south edge,
-between the bus ranges of slices 0 and 1) and its own tree, which runs west
-along the spine to the hub and east to the request registers above the slices
-and to the east strip.
+``clk`` enters at the middle of the north edge (x 342.7). It is buffered
+straight south on M7 through the region east of the packer to the root in
+the spine. From the root the top drives the clock pins of the four slices
+(on their north edges, east of the bus ranges), the packer's clock pin (on
+its south edge, east of slice 0's bus range, x 169 to 192 in the die) and
+its own tree, which runs west along the spine to the hub and east to the
+request registers above the slices and to the east strip.
 
 Each partition builds its own tree first. The top's tree is then balanced so
 that its own registers are clocked at the root delay plus the partitions'
@@ -1060,25 +1101,56 @@ inside. It was the packer's worst path in place_csu_packer_7 (+21.6 ps to
 height (place_csu_packer_5).
 
 Between a partition and the top's own registers the top side needs only its
-setup time, so the wire may take up to about 500 ps. The longest wires are
-listed below.
+setup time, so the wire may take up to about 500 ps. Between two
+partitions the 186.6 ps share above holds when both use their whole
+budgets. A registered port uses less: about 130 ps from the launching
+clock to the pin and about 90 ps from the pin through the input buffer and
+hold buffers to the capturing register's setup, which leaves about 665 ps
+of the period, less uncertainty and OCV, for the wire between them. The
+top's timing reads the partitions' timing views, so it checks that sum and
+not the shares. The longest wires of the floorplan of 8.1 are listed below
+(planned lengths).
 
-=============================== ======== ====== ===================================
-path                            length   layer  repeaters
-=============================== ======== ====== ===================================
-slice line bus to packer        about 10 M5     none (about 5 ps)
+=============================== ======== ====== =================== ============
+path                            length   layer  repeaters           delay at SS
+=============================== ======== ====== =================== ============
+slice 0 line bus to packer      about 10 M5     none                about 5 ps
                                 um
-hub to packer (descriptor)      about 30 M4, M6 none (under 5 ps)
+slice 1 line bus to packer      about    M5,    placement repair    about 60 ps
+                                105 um   M4, M6
+slice 2 line bus to packer      about    M5,    placement repair    about 140 ps
+                                260 um   M4, M6
+slice 3 line bus to packer      about    M5,    placement repair    about 195 to
+                                430 um   M4, M6                     260 ps
+packer ``slN_ready`` to slice N as its line bus                     as its bus
+hub to packer (descriptor)      about 10 M3, M5 none                under 5 ps
                                 um
-slice 3 credit to hub           about    M6     placement repair, every net cut
-                                450 um          to pieces of at most 60 um
-hub pick to the request         about    M6     placement repair, every net cut
-register above slice 3          450 um          to pieces of at most 60 um
-=============================== ======== ====== ===================================
+sequencer pins to hub           about    M7     one port buffer     about 30 ps
+                                110 um
+slice 3 credit to hub           about    M6     placement repair    about 250 ps
+                                480 um
+hub pick to the request         about    M6     placement repair    about 250 ps
+register above slice 3          480 um
+=============================== ======== ====== =================== ============
 
-Without repeaters a 450 um wire takes about 230 ps with an 800 ps slew.
-Placement repair cuts every net longer than 60 um since place_csu_top_2. For
-hold the outside delay is 0 on every partition port, so each partition's own
+The delays are estimates from the PDK's SS Liberty and the platform's layer
+resistance and capacitance: a BUFx4f driving 100 um of M6 (1.19 kohm,
+17.6 fF, 19 fF with the next input) takes about 46 ps and the wire about
+8 ps more, 54 ps per 100 um; a BUFx12f over the same length about 45 ps,
+and a BUFx4f every 60 um about 62 ps per 100 um. Slice 3's bus of about
+430 um therefore takes about 195 to 260 ps, more than the 186.6 ps share
+but well inside the 665 ps that its registered ports leave. Its ready
+returns over the same distance into the slice's ``ln_ready``, which uses
+about 320 ps of logic inside the slice: 130 + 260 + 320 ps and the 58 ps of
+uncertainty and OCV leave about 175 ps. The line buses are therefore
+repeated in the top and not registered there, since neither partition's
+port budget needs a register. About 4,700 repeaters (521 wires cut every
+80 um or so over the three buses, about 600 um\ :sup:`2`) stand in the
+region east of the packer. Without repeaters a 450 um wire takes about
+230 ps with an 800 ps slew. Placement repair cuts every net longer than
+60 um since place_csu_top_2.
+
+For hold the outside delay is 0 on every partition port, so each partition's own
 input delay covers the skew between levels up to about 40 ps, because the
 fastest launch gives 45 ps at FF and the flip-flops need about 5 ps of hold.
 In the routed slice this makes each input need about 55 ps of hold at SS,
@@ -1121,17 +1193,17 @@ is not used.
 ==============
 
 The texture unit east of the block takes a strip of 8% of the width along the
-east edge. Revision B is 533.376 x 244.8 um, 46.656 um (8.04%) narrower
-than revision A. The partitions are reused exactly as signed off, at the same
-coordinates. Only the top is floorplanned, placed and routed again.
+east edge. Revision B is 630.144 x 228.096 um, 55.296 um (8.07%) narrower
+than revision A (8.4). The partitions are reused exactly as signed off, at
+the same coordinates. Only the top is floorplanned, placed and routed again.
 
 North, south and west pins keep their coordinates. East pins keep their order
 and y coordinates and move with the edge. The ring node, the ring side of both
-crossings and the scan fan-out move from the east strip into the corner east
-of the packer (44.4 x 95.6 um) and the spine's east end. Slice 3 then stands
-4.032 um inside the new east edge, which leaves its port strip. The channels
-(8.064 um gaps, 9.612 um spine) are within the 10 um limit of revision B. Every
-other target holds.
+crossings and the scan fan-out move from the east strip into the region east
+of the packer (436.0 x 101.0 um in revision B) and the spine's east end.
+Slice 3 then stands 4.032 um inside the new east edge, which leaves its port
+strip. The channels (8.064 um gaps, 9.576 um spine) are within the 10 um
+limit of revision B. Every other target holds.
 
 Revision B is accepted when its partition databases are identical to revision
 A's and the pin coordinates on the three kept edges match. The revision
