@@ -128,29 +128,107 @@ proc first_track {layer_name} {
     return [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
 }
 
+# Pin slots on the east and west edges from a height up: every second track
+# of each horizontal pin layer, both layers merged in order of height
+proc side_slots {layers begin count} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set slots {}
+    foreach layer_name $layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+        set step 0
+        foreach y [$grid getGridY] {
+            set y [expr {$y / double($dbu)}]
+            if {$y < $begin} {
+                continue
+            }
+            if {$step % 2 == 0} {
+                lappend slots [list $y $layer_name]
+            }
+            incr step
+            if {$step >= 2 * $count} {
+                break
+            }
+        }
+    }
+    return [lrange [lsort -real -index 0 $slots] 0 [expr {$count - 1}]]
+}
+
 set pin_source ""
 if {$level eq "csu_top" && $rev ne "A"} {
     set pin_source $env(BUILD)/csu_top/pins.tsv
 }
 
+set dbu [$block getDbUnitsPerMicron]
 if {$pin_source eq ""} {
-    # Buses at exact positions
+    # Buses at exact positions: along the north and south edges on the bus
+    # layer at the bus pitch, along the east and west edges on both
+    # horizontal pin layers
     set track0 [first_track $bus_layer]
     foreach bus $bus_pins {
         lassign $bus edge offset bases
-        set y [expr {$edge eq "north" ? $die_height : 0.0}]
-        set x [expr {$offset + $track0}]
+        set names {}
         foreach base $bases {
-            set names [bus_bits $base]
-            if {![llength $names]} {
+            set bits [bus_bits $base]
+            if {![llength $bits]} {
                 flow_fail "bus port $base not found"
             }
+            lappend names {*}$bits
+        }
+        if {$edge in {north south}} {
+            set y [expr {$edge eq "north" ? $die_height : 0.0}]
+            set x [expr {$offset + $track0}]
             foreach name $names {
                 place_pin -pin_name $name -layer $bus_layer -location [list $x $y] -force_to_die_boundary
                 set x [expr {$x + $bus_pitch}]
             }
+            puts [format "bus %-20s %-5s %8.3f to %8.3f um" [lindex $bases 0] $edge [expr {$offset + $track0}] $x]
+        } else {
+            set x [expr {$edge eq "east" ? $die_width : 0.0}]
+            set slots [side_slots $pin_layers_hor $offset [llength $names]]
+            if {[llength $slots] < [llength $names]} {
+                flow_fail "bus [lindex $bases 0]: [llength $slots] slots for [llength $names] pins"
+            }
+            foreach name $names slot $slots {
+                lassign $slot y layer_name
+                place_pin -pin_name $name -layer $layer_name -location [list $x $y] -force_to_die_boundary
+            }
+            puts [format "bus %-20s %-5s %8.3f to %8.3f um" [lindex $bases 0] $edge \
+                [lindex $slots 0 0] [lindex $slots end 0]]
         }
-        puts [format "bus %-20s %-5s %8.3f to %8.3f um" [lindex $bases 0] $edge [expr {$offset + $track0}] $x]
+    }
+
+    # Ports that meet a partition's pin straight across a port strip take
+    # that pin's layer and height, so that each net crosses the strip on
+    # one track
+    if {[info exists aligned_pins]} {
+        foreach {inst_name patterns} $aligned_pins {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                flow_fail "aligned pins: no instance $inst_name"
+            }
+            lassign [$inst getLocation] inst_x inst_y
+            set aligned 0
+            foreach bterm [$block getBTerms] {
+                set name [$bterm getName]
+                set matched 0
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} {
+                        set matched 1
+                    }
+                }
+                set mterm [[$inst getMaster] findMTerm $name]
+                if {!$matched || $mterm eq "NULL"} {
+                    continue
+                }
+                set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+                set y [expr {($inst_y + ([$box yMin] + [$box yMax]) / 2) / double($dbu)}]
+                place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list 0.0 $y] \
+                    -force_to_die_boundary
+                incr aligned
+            }
+            puts "aligned $aligned pins with $inst_name"
+        }
     }
 
     # The rest by edge range

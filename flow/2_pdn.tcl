@@ -68,14 +68,28 @@ if {$level eq "csu_top"} {
     set m5    [[ord::get_db_tech] findLayer $bus_layer]
     # M7 straps keep off the partitions' east and west edges: a strap just
     # outside one leaves the top's M6 strap ending 0.04 um from the
-    # partition's M6 pin, under the spacing rule
+    # partition's M6 pin, under the spacing rule. Where a partition lies
+    # within an M8 pitch of the die's south or north edge, its keepouts run
+    # on to that edge. A strap cut there left a stub in the port strip that
+    # met no M8 strap of its net, and pdngen joined two such stubs with a
+    # 0.1 um M8 strap along the die edge.
+    set die   [$block getDieArea]
+    set reach [expr {round($m89_pitch * $dbu)}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $partitions} {
             set box [$inst getBBox]
             set margin [expr {round($m7_edge_clearance * $dbu)}]
+            set bottom [$box yMin]
+            set top    [$box yMax]
+            if {$bottom - [$die yMin] < $reach} {
+                set bottom [$die yMin]
+            }
+            if {[$die yMax] - $top < $reach} {
+                set top [$die yMax]
+            }
             foreach edge [list [$box xMin] [$box xMax]] {
                 lappend bus_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
-                    [expr {$edge - $margin}] [$box yMin] [expr {$edge + $margin}] [$box yMax]]
+                    [expr {$edge - $margin}] $bottom [expr {$edge + $margin}] $top]
             }
         }
     }
@@ -172,8 +186,8 @@ proc spine_straps {} {
         set vias 0
         set straps 0
 
-        # M3 straps under each bus, a via on every rail of the net, and
-        # three vias to the M4 strap
+        # M3 straps under each bus, a via on every rail of the net that
+        # the strap reaches, and three vias to the M4 strap
         foreach window $windows {
             lassign $window first last
             for {set x [expr {$first + $pitch / 4 + $offset}]} {$x < $last - $pitch / 4} {incr x $pitch} {
@@ -181,7 +195,9 @@ proc spine_straps {} {
                     [expr {$x + $m3_half}] [expr {$top - $inset}] STRIPE
                 incr straps
                 foreach rail $rails {
-                    if {[$rail xMin] < $x - 100 && [$rail xMax] > $x + 100} {
+                    set rail_mid [box_center_y $rail]
+                    if {[$rail xMin] < $x - 100 && [$rail xMax] > $x + 100
+                        && $rail_mid > $bottom + $inset && $rail_mid < $top - $inset} {
                         odb::dbSBox_create $swire $via23 $x [box_center_y $rail] STRIPE
                         incr vias
                     }

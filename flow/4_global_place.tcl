@@ -89,6 +89,46 @@ if {[info exists pin_edge_depth]} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Port buffers of the ports above the packer stand at their pins, and the
+# nets from them cross the packer on M7 unrepeated, since no repeater can
+# stand over it; detailed placement legalizes them in the port strip
+if {[info exists strip_ports]} {
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $strip_ports {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        set net [$bterm getNet]
+        if {!$matched || $net eq "NULL"} {
+            continue
+        }
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            flow_fail "strip port $name has no port buffer"
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {min([$pin yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr moved
+    }
+    puts "strip ports: $moved port buffers at their pins"
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
