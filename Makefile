@@ -80,7 +80,7 @@ signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew sign
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
          check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
          check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \
-         ir-estimate-bad
+         ir-estimate-bad check-floorplan-bad
 
 # Each run holds the locks of the levels that it reads, and fails at once
 # if a layout rule is writing one of them

@@ -116,6 +116,21 @@ $(eval $(call level_rules,csu_top,$(if $(filter-out A,$(REV)),$(BUILD)/csu_top/p
 
 $(BUILD)/csu_top/pins.tsv: $(BUILD)/csu_top/1_floorplan.odb
 
+# Two bits of a bus on the packer's east edge swapped must fail
+FLOORPLAN_BAD_DIR := $(BUILD)/checks/floorplan_bad
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(BUILD)/csu_packer/6_place.odb
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	python3 tests/checks/swap_pins.py --def $(BUILD)/csu_packer/6_place.def \
+	    --out $(FLOORPLAN_BAD_DIR)/csu_packer.def 'sl2_data[10]' 'sl2_data[11]'
+	if $(CHECK_FLOORPLAN) --level csu_packer --rev A --def $(FLOORPLAN_BAD_DIR)/csu_packer.def \
+	    --floorplan-def $(BUILD)/csu_packer/1_floorplan.def --settings $(FLOW_DIR)/settings --build $(BUILD) \
+	    --pending signoff/pending > $(FLOORPLAN_BAD_DIR)/result.txt; then \
+	    echo "floorplan check: passed with two bus pins swapped"; exit 1; fi
+	@grep -q '^FAIL  bus sl2_data: 1 bits off the east edge order' $(FLOORPLAN_BAD_DIR)/result.txt || \
+	 { echo "floorplan check: the swapped pins were not caught"; exit 1; }
+	@echo "floorplan check: failed on two swapped bus pins, as it must"
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

@@ -338,25 +338,39 @@ def check_pins(result, tcl, design, level, rev):
     pitch = float(tcl.eval("set bus_pitch"))
     layer = tcl.eval("set bus_layer")
     track = 0.012
+    hor = tcl_list(tcl, tcl.eval("set pin_layers_hor"))
     for bus in tcl_list(tcl, tcl.eval("set bus_pins")):
         edge, offset, bases = tcl_list(tcl, bus)
-        side = "top" if edge == "north" else "bottom"
-        x = float(offset) + track
+        names = []
         misplaced = []
         for base in tcl_list(tcl, bases):
-            names = bus_bits(pins, base)
-            if not names:
+            bits = bus_bits(pins, base)
+            if not bits:
                 misplaced.append(f"{base} missing")
+            names.extend(bits)
+        checked.update(names)
+        if edge in ("north", "south"):
+            side = "top" if edge == "north" else "bottom"
+            x = float(offset) + track
             for name in names:
                 pin = pins.get(name)
-                checked.add(name)
                 if pin is None or pin[0] != layer or abs(pin[1] - x) > 0.002 or edge_of(pin) != side:
                     misplaced.append(name)
                 x += pitch
+        else:
+            # Side buses: bit order from the south on the horizontal pin
+            # layers, starting at the offset
+            side = "right" if edge == "east" else "left"
+            last = float(offset) - 0.001
+            for name in names:
+                pin = pins.get(name)
+                if pin is None or pin[0] not in hor or edge_of(pin) != side or pin[2] <= last:
+                    misplaced.append(name)
+                else:
+                    last = pin[2]
         result.check(f"bus {tcl_list(tcl, bases)[0]}", not misplaced,
-                     f"{len(misplaced)} bits off the {edge} edge pitch {misplaced[:3]}")
+                     f"{len(misplaced)} bits off the {edge} edge order {misplaced[:3]}")
 
-    hor = tcl_list(tcl, tcl.eval("set pin_layers_hor"))
     ver = tcl_list(tcl, tcl.eval("set pin_layers_ver"))
     for region in tcl_list(tcl, tcl.eval("set pin_regions")):
         patterns, edge, begin, end = tcl_list(tcl, region)
@@ -497,9 +511,15 @@ def check_partitions(result, tcl, design, boxes, rev):
                 and any(low <= strap[1] <= high for low, high in ranges)]
     result.check("spine straps", design["straps"] and not blocking,
                  f"{len(blocking)} {layer} straps inside the line bus ranges in the spine")
+    # Buses under the packer enter its south edge whole; the others lie
+    # wholly east of it and turn west to its east edge
+    south = [int(index) for index in tcl_list(tcl, tcl.eval("set south_buses"))]
     cover = [min(packer[0][3], box[1] + offset + span) - max(packer[0][1], box[1] + offset) for box in slices]
-    result.check("bus cover", all(abs(c - span) < 0.01 for c in cover),
-                 f"packer covers {', '.join(f'{c:.1f}' for c in cover)} um of each {span:.1f} um line bus")
+    wrong = [index for index, box in enumerate(slices)
+             if (abs(cover[index] - span) > 0.01 if index in south else box[1] + offset < packer[0][3])]
+    result.check("bus cover", not wrong,
+                 f"packer covers {', '.join(f'{max(c, 0.0):.1f}' for c in cover)} um of each {span:.1f} um line bus, "
+                 f"south buses {south}, misplaced slices {wrong}")
 
 
 # ----------------------------------------------------------------------------

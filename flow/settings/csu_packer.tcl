@@ -10,19 +10,16 @@ set die_height        $packer_height
 set core_margin       0.540
 set target_util       45
 
-# Two facing pairs at the west end, each around a 20 um channel. A pair
-# holds the same half of both banks, so that the hold, read and W registers
-# of a bit sit in one channel and only 256 write and 256 read bits reach
-# each channel. The SRAMs stand against the north edge (158 rows up from the
-# core's south edge). The band below them carries the horizontal buses that
-# cannot pass over the SRAMs on M6 alone, and holds the entry stages of
-# slices 0 and 1.
+# Two columns of two around one 20 um pin channel, west of every bus entry
+# and east of the W register, so that only SRAM data cross a column. The
+# SRAMs of one data half face each other across the channel: half 0 in the
+# lower row, half 1 in the upper. The block stands on the south core edge.
 set macro_master      fakeram7_64x256
 set macro_slots {
-    {0.540    43.200  MY  *g_bank?0?.g_half?0?*}
-    {53.790   43.200  R0  *g_bank?1?.g_half?0?*}
-    {88.128   43.200  MY  *g_bank?0?.g_half?1?*}
-    {141.378  43.200  R0  *g_bank?1?.g_half?1?*}
+    {15.840   0.576  MY  *g_bank?0?.g_half?0?*}
+    {69.090   0.576  R0  *g_bank?1?.g_half?0?*}
+    {15.840  49.680  MY  *g_bank?0?.g_half?1?*}
+    {69.090  49.680  R0  *g_bank?1?.g_half?1?*}
 }
 set macro_halo        {1.08 1.08}
 set macro_pin_channel 20.0
@@ -30,19 +27,21 @@ set macro_pin_channel 20.0
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Each slice bus sits straight above its slice's line pins, and the scalar
-# bus straight below the top's seq_sgpr ports. The AXI write port takes M4
-# and M6 on the west edge.
-set bus_pins {}
-foreach simd {0 1 2 3} {
-    set offset [expr {[lindex $slice_x $simd] - $packer_x + $line_bus_offset}]
-    lappend bus_pins [list south $offset \
-        [list sl${simd}_data sl${simd}_words sl${simd}_last sl${simd}_error sl${simd}_valid sl${simd}_ready]]
-}
-lappend bus_pins [list north $scalar_bus_offset {sg_data sg_valid sg_last sg_ready}]
+# Slice 0's bus sits straight above its slice's line pins. The buses of
+# slices 1 to 3 enter the east edge from the south in SIMD order, on M4 and
+# M6, and the scalar bus sits straight below the top's seq_sgpr ports. The
+# descriptor pins stand west of the SRAM block, above the hub.
+set bus_pins [list \
+    [list south [expr {[lindex $slice_x 0] - $packer_x + $line_bus_offset}] \
+        {sl0_data sl0_words sl0_last sl0_error sl0_valid sl0_ready}] \
+    [list east  1.000 {sl1_data sl1_words sl1_last sl1_error sl1_valid sl1_ready}] \
+    [list east 33.500 {sl2_data sl2_words sl2_last sl2_error sl2_valid sl2_ready}] \
+    [list east 66.000 {sl3_data sl3_words sl3_last sl3_error sl3_valid sl3_ready}] \
+    [list north $scalar_bus_offset {sg_data sg_valid sg_last sg_ready}]]
 set pin_regions {
-    {{axw_* hd_* dn_* ctx_release*}                          left    1.0  89.7}
-    {{clk rst_n test_mode scan_en scan_in* scan_out*}         bottom  60.0 100.0}
+    {{axw_*}                                                  left    1.0  100.0}
+    {{hd_* dn_* ctx_release*}                                 bottom  0.6  13.8}
+    {{clk rst_n test_mode scan_en scan_in* scan_out*}         bottom  165.0 188.0}
 }
 set pin_layers_hor    {M4 M6}
 set pin_layers_ver    {M3 M5}
@@ -56,9 +55,9 @@ set signal_min_layer  M2
 set grid_layers       {M1 M2 M5 M6}
 set grid_pin_layer    M6
 
-# About 2,000 nets cross the SRAM block's east edge. At the slice's
-# adjustments the global router detours them, and setup on the routes
-# misses twice as far.
+# Kept from the release 1.0 packer, where about 2,000 nets crossed the SRAM
+# block's east edge and the slice's adjustments made the global router
+# detour them
 set layer_adjustments {
     M2 0.30
     M3 0.15
@@ -70,17 +69,7 @@ set layer_adjustments {
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
-set place_density     0.45
-
-# Entry stages stay above their own slice's bus pins. Those of slices 0 and
-# 1 lie under the SRAM block and take the band below it. A region is closed
-# to every cell outside it, so each is sized for its flops at about 65%.
-set place_regions {
-    {entry_0 u_entry_0.* {{0.540   0.540  73.000   8.640}}}
-    {entry_1 u_entry_1.* {{100.000 0.540  200.000  8.640}}}
-    {entry_2 u_entry_2.* {{218.000 0.540  270.000 17.550}}}
-    {entry_3 u_entry_3.* {{326.000 0.540  378.000 12.420}}}
-}
+set place_density     0.60
 
 # Soft blockages over the first 3 um in front of each SRAM pin edge keep
 # logic out and leave room there for the hold buffers of the SRAM inputs

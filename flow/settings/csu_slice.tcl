@@ -13,8 +13,8 @@ set target_util       46
 # SRAMs on the two sides, pins facing inwards, at mid height
 set macro_master      fakeram7_64x256
 set macro_slots {
-    {0.540   44.352  MY}
-    {66.434  44.352  R0}
+    {0.540   31.104  MY}
+    {90.626  31.104  R0}
 }
 set macro_halo        {1.08 1.08}
 set macro_pin_channel 12.0
@@ -28,7 +28,7 @@ set bus_pins [list \
     [list north $line_bus_offset {ln_data ln_words ln_last ln_error ln_valid ln_ready}] \
     [list south $read_bus_offset {rf_rd_data rf_rd_valid}]]
 set pin_regions {
-    {{tg_* cr_return clk rst_n test_mode scan_en scan_in* scan_out*}  top  60.0  98.0}
+    {{tg_* cr_return clk rst_n test_mode scan_en scan_in* scan_out*}  top  70.0  110.0}
 }
 set pin_layers_hor    {M4 M6}
 set pin_layers_ver    {M3 M5}

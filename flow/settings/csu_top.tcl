@@ -16,8 +16,8 @@ set partition_slots [list \
                      [list [lindex $slice_x 3] $slice_y R0]] \
     csu_packer [list [list $packer_x $packer_y R0]]]
 
-# Mask cache SRAMs in the hub, pins facing east towards the schedulers,
-# below the AXI write nets that cross the hub at the packer's height
+# Mask cache SRAMs in the hub below the packer, pins facing east towards
+# the schedulers
 set macro_master      fakeram_256x128
 set macro_slots {
     {6.336   20.016  MY}
@@ -28,24 +28,21 @@ set macro_pin_channel 20.0
 
 # M7 tracks kept free for the shader core: one third, in vertical stripes
 set reserve_layer     M7
-# The stripes are 66 tracks wide: with the phase below, 64 left 33.2% of
-# revision A's M7 tracks free, under a third
-set reserve_period    12.288
-set reserve_width     4.224
+# The stripes are 70 tracks wide every 207, a tenth of the slice pitch, so
+# that every slice's centre falls at the same place in a period
+set reserve_period    13.248
+set reserve_width     4.480
 # Phase of the stripes: in sign-off's IR analysis a partition's current
-# enters its M6 supply pins at the partition's centre (its current report
-# of signoff_csu_top_2 shows it), and with the stripes at 0 the
-# packer's centre (x 296.631 um) lay under one, 4.8 um of M6 from the
-# nearest VDD strap: 5.6% of drop there. At 7.488 um, a whole number of M7
-# tracks, the centres of the packer and of every slice lie in the free two
-# thirds.
-set reserve_offset    7.488
+# enters its M6 supply pins at the partition's centre. At 11.264 um, a whole
+# number of M7 tracks, the slices' centres lie 7.488 um into a period and
+# the packer's 6.336 um, both at least 3.8 um from a stripe.
+set reserve_offset    11.264
 
-# Three VDD and VSS pairs of M7 straps in each free span of 8.064 um, and
-# M8 and M9 straps every 10.8 um
+# Three VDD and VSS pairs of M7 straps spread evenly over each free span of
+# 8.768 um (offsets from the core's edge), and M8 and M9 straps every 10.8 um
 set m7_width          0.544
 set m7_spacing        0.8
-set m7_pair_offsets   {11.676 1.908 4.428}
+set m7_pair_offsets   {2.732 5.396 8.060}
 set m89_pitch         10.8
 set m7_edge_clearance 0.8
 
@@ -72,9 +69,15 @@ lappend pin_regions \
     [list {clk rst_n}                                      top    [expr {$middle - 2.0}] [expr {$middle + 2.0}]] \
     [list {seq_*}                                          top    8.0    100.0] \
     [list {axw_*}                                          left   [expr {$packer_y + 0.5}] [expr {$packer_y + $packer_height - 0.5}]] \
-    [list {axr_*}                                          left   8.0    130.0] \
+    [list {axr_*}                                          left   8.0    118.0] \
     [list {ring_*}                                         right  104.0  196.0] \
     [list {scan_* test_mode}                               right  8.0    96.0]
+# The AXI write pins stand level with the packer's, so that each crosses
+# the west port strip straight through its port buffer
+set aligned_pins      {u_packer {axw_*}}
+# The sequencer's ports stand above the packer: their port buffers stay at
+# the pins, and the nets behind them cross the packer unrepeated
+set strip_ports       {seq_*}
 set pin_layers_hor    {M4 M6}
 set pin_layers_ver    {M3 M5}
 
