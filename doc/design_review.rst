@@ -18,7 +18,10 @@ the Emblica-CSU Design Review, P1 to P4 come from a second reading of the
 plan, and D1 to D8 from the derivations of the Emblica-CSU block
 specification. B1 to B10 were found by the builds (synthesis, placement, the
 slice's routing, the bench runs and the crossing check), and their fixes are in the RTL, the
-constraints or the flow.
+constraints or the flow. F1 to F11 come from a review of the floorplan of
+release 1.1 (the block specification, sections 8 and 11.2), made against
+the customer's specification before that floorplan's flow changes, by a
+reader who had no part in the plan.
 
 Severity is high where data are lost or corrupted, the design hangs, or a level
 cannot be built, and medium where a target is missed or a margin is gone. The
@@ -398,8 +401,90 @@ runs, all named as in runs/. The findings are listed below.
      - Sign-off found two slice inputs (``ln_ready``, ``rf_rd_valid``)
        meeting logic with no buffer between the port and the logic.
      - Every partition input is buffered at the port before the tree.
-     - route_csu_slice_1 (the failing item). The rebuilt slice of
-       route_csu_slice_2 has not been run through sign-off.
+     - route_csu_slice_1 (the failing item); every later slice passed
+       sign-off's electrical item (signoff_csu_slice_2 to
+       signoff_csu_slice_5).
+
+   * - F1
+     - medium
+     - In the packer of release 1.1 the staging bank registers (2,560 flops)
+       may stand outside the SRAMs' pin channel, and then each SRAM column
+       carries 512 bits over one SRAM height (80% of its M6 tracks), with
+       the descriptor and ``emit_addr`` besides.
+     - None needed: the placed packer routes with 7 congested gcell edges
+       before repair and none after, and detailed routing ends with no
+       violation.
+     - place_csu_packer_12 and 13, route_csu_packer_8
+   * - F2
+     - medium
+     - ``axw_wready`` reaches the staging clock gates with 11 ps to spare in
+       synthesis, and missed by 12 to 29 ps at the clock tree in earlier
+       packer outlines.
+     - None needed: the W register and the gates stand in the west strip
+       beside the AXI pins.
+     - place_csu_packer_13: +32.2 ps at the tree, +30.7 ps on global
+       routes
+   * - F3
+     - medium
+     - The packer's east edge takes 1,563 bus pins in 86% of its slots at two
+       tracks, behind which about 960 um\ :sup:`2` of input flops and
+       buffers must stand.
+     - None needed at the measured congestion.
+     - place_csu_packer_13 (tightest gcell 121%), route_csu_packer_8
+       (no routing violation)
+   * - F4
+     - medium
+     - The packer's final cell area (8,195 um\ :sup:`2` in release 1.0) is 67%
+       of the new free area, above the 58% planned at placement.
+     - None needed: the placed utilization is read by the floorplan check.
+     - check-floorplan-csu_packer on route_csu_packer_8
+   * - F5
+     - medium
+     - The west strip's rows were 12.78 um wide outside the SRAMs' halo, under
+       the 14 um below which tap insertion leaves rows without taps.
+     - The SRAM block moved 1.44 um east: the rows are 14.22 um wide.
+     - place_csu_packer_13
+   * - F6
+     - medium
+     - East of the packer the buses rise on M5 through the top's M5 straps,
+       which displace bus wires; without the straps the rails there lose
+       their feeds.
+     - The straps stay; the router steers the buses between them.
+     - route_csu_top_6 (no overflow, no violation); ``make ir-estimate``
+   * - F7
+     - low
+     - The specification routed ``clk`` south on M7 from x 342.7, which lies
+       in a reserved stripe.
+     - The clock root is buffered on the layers below M7 there; the text no
+       longer names M7.
+     - route_csu_top_6
+   * - F8
+     - low
+     - The planned wire lengths and delays of the specification, section
+       11.2, were short: slice 3's bus is about 466 um (252 to 289 ps), its
+       ready margin about 146 ps, the sequencer wires about 54 ps.
+     - The top's timing reads the partitions' views and checks the sums.
+     - route_csu_top_6 and flat timing
+   * - F9
+     - low
+     - The spine's budget leaves out its own M4 and M6 straps (79% of the
+       usable tracks rather than 70%), and each bus takes about 75% of its
+       28.6 um band.
+     - None needed at the measured congestion.
+     - route_csu_top_6
+   * - F10
+     - low
+     - The third of M7 left free rests on the clipped stripe at x 0; without
+       it revision A holds exactly 33.33%.
+     - The clipped stripe is stated in the specification, section 8.5.
+     - check-floorplan-csu_top and check-floorplan-csu_top-B (M7
+       reservation)
+   * - F11
+     - low
+     - Sections 8.1, 8.4 and 11.1 to 11.2 kept release 1.0's hub crossing,
+       sequencer path and minimum packer height.
+     - Corrected in the block specification.
+     - this table
 
 2  Open items
 =============

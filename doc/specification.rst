@@ -619,7 +619,8 @@ The die is 0.1563 mm\ :sup:`2` and 3.005:1. It is 10.1% larger than release
 1.0's 0.1420 mm\ :sup:`2`, because the region east of the packer
 (49,614 um\ :sup:`2` in revision A, 44,031 um\ :sup:`2` in revision B) carries
 the three line buses and holds little logic: the top's repeaters on those
-buses, the logic behind the sequencer pins' port buffers and the clock root.
+buses, the clock root and the sequencer's port buffers (in the north port
+strip above the packer).
 The hub below the packer is 12,791 um\ :sup:`2` (the port strips included).
 The slice pitch is 132.48 um. The derivation of each size is given in 8.4.
 
@@ -636,14 +637,14 @@ given below, in each level's own coordinates.
 level      macros                orient placement
 ========== ===================== ====== ==========================================
 slice      staging 0             MY     flush with the west core edge at
-                                        y 31.05, pins facing east
+                                        y 31.104, pins facing east
 slice      staging 1             R0     flush with the east core edge at the
                                         same height, pins facing west
-packer     bank 0 half 0,        MY     west column at x 14.4, y 0.54 and
+packer     bank 0 half 0,        MY     west column at x 15.84, y 0.576 and
            bank 0 half 1                49.68, pins facing east
-packer     bank 1 half 0,        R0     east column at x 67.65 (a 20 um pin
+packer     bank 1 half 0,        R0     east column at x 69.09 (a 20 um pin
            bank 1 half 1                channel), same heights, pins facing
-                                        west; the block ends at x 100.9
+                                        west; the block ends at x 102.34
 hub        mask cache 0 and 1    MY, MY at x 6.336 and 43.056, y 20.016, with
                                         a 20 um pin channel between them, pins
                                         facing east toward the schedulers
@@ -654,7 +655,7 @@ The packer's four SRAMs form one block of two columns of two, 86.5 x 95.9 um
 data half face each other across the channel: half 0 in the lower row,
 half 1 in the upper. The channel's lower half takes 256 write and 256 read
 bits of half 0, its upper half those of half 1. From west to east the packer
-holds the AXI write engine and the W register in a 13.86 um strip at its
+holds the AXI write engine and the W register in a 15.3 um strip at its
 west edge, the SRAM block, and east of it the aligner, the contexts, the
 header and the entry stages: slice 0's at the south edge above its bus,
 those of slices 1 to 3 along the east edge beside their buses. Write data
@@ -700,12 +701,19 @@ east  scan and test                 48    y 8 to 96                             
 ===== ============================= ===== ========================================= =======
 
 The die has 3,741 signal pins. The scalar data enter the packer's north edge
-straight from the north pins. The AXI write nets cross only the west port
-strip into the packer's west edge. The sequencer pins stand above the
-packer, and their wires run south on M7 over the packer's west part to the
-hub (about 105 um), since the hub's north band of release 1.0 is now the
-packer. The AXI write group uses 653 of the 1,822 slots of its span at two
-tracks (36%).
+straight from the north pins. The AXI write pins stand level with the
+packer's AXI pins, each on the same layer and track, so that every net
+crosses the west port strip straight through its port buffer; the 24
+constant attributes driven by the top take free slots of the same span.
+With the pins placed freely in the span, the nets jogged along the 4 um
+strip and global routing overflowed there (1,483 edges, 8.3). The
+sequencer pins stand above the packer, since the hub's north band of
+release 1.0 is now the packer. Their port buffers stay at the pins in the
+north port strip, and the nets from them run south over the packer on M7
+to the hub (about 105 um) without repeaters, because none can stand over
+the packer; placement repair, which cuts nets longer than 60 um, leaves
+these nets alone. The AXI write group uses 653 of the 1,822 slots of its
+span at two tracks (36%).
 
 The partition pins are listed below. Partitions place pins on M3 to M6.
 
@@ -734,8 +742,8 @@ alternating by position, 28.6 um of the edge: the three take 85.8 um of the
 core's 99.9 um, 86% of the slots at two tracks. The descriptor pins take 140
 of the 320 slots of their 13.2 um at two tracks (44%).
 
-Slice 0's bus range (x 116.928 to 166.9 in the die) lies 10.9 um east of the
-packer's SRAM block with its halo (x 106.0), which is why the slice's line
+Slice 0's bus range (x 116.928 to 166.9 in the die) lies 9.5 um east of the
+packer's SRAM block with its halo (x 107.45), which is why the slice's line
 bus starts 12.672 um into the slice rather than release 1.0's 2.304 um.
 
 8.4  Sizes
@@ -767,14 +775,16 @@ the slice keeps release 1.0's arrangement, wider and shorter.
 
 **Packer.** The packer at 45% has 5,400 / 0.45 + 6,935 = 18,935 um\ :sup:`2`.
 Its height is set by the SRAM block: two SRAMs of 46.8 um stacked with two
-halos between them (2.34 um on the row grid) and the core margins give
-96.84 um at least. The packer is 100.98 um (374 rows) tall, which leaves a
+halos between them and the core margins give 97.02 um at least (98.1 um
+with the top halo); every SRAM's y is a multiple of the 48 nm M4 pitch, so
+that its pins lie on tracks. The packer is 100.98 um (374 rows) tall, which leaves a
 band of 3.96 um of rows above the block so that the west strip and the east
 part join over it, and gives the east edge the length that its 1,563 bus
 pins need (8.3). At 190.08 um (330 steps) it is 19,194 um\ :sup:`2`, 44.0%,
 inside the goal of 18,150 to 19,800. From the west: the core margin
-(0.54 um), the west strip of 13.86 um, the SRAM block of 86.5 um with its
-halo (to x 101.98), and 87.6 um east of it for the aligner, the contexts,
+(0.54 um), the west strip of 15.3 um, whose rows are 14.22 um wide outside
+the SRAMs' halo (no row beside a macro is narrower than 14 um), the SRAM
+block of 86.5 um with its halo (to x 103.42), and 86.1 um east of it for the aligner, the contexts,
 the header and the five entry stages (about 8,700 um\ :sup:`2` of rows,
 more than half of the packer's free area, since the release 1.0 packer's
 placed cells lay mostly east of its SRAMs).
@@ -823,8 +833,10 @@ whole outline for the shader core, as routing blockages 4.48 um (70 tracks)
 wide every 13.248 um (207 tracks) from x 11.264 um. The period is a tenth of
 the slice pitch, so the centres of all four slices fall at the same place
 in it (7.488 um into a period) and the packer's centre 1.152 um west of
-them, both in the free span from 2.496 to 11.264 um and at least 3.8 um
-from its edges, for the power grid (9). The layer directions and pitches of the
+them, both in the free span from 2.496 to 11.264 um and 3.78 um or more
+from its edges, for the power grid (9). A clipped stripe from x 0 to 2.496
+um is part of the reservation, which holds 33.7% of revision A's M7 tracks
+and 33.8% of revision B's. The layer directions and pitches of the
 PDK are listed below.
 
 ===== ========== ========= ==============================================
@@ -982,7 +994,7 @@ The stress case stays open.
 
 In the floorplan of release 1.1 (8.1) the reservation has the period and
 phase of 8.5, chosen so that every slice's centre and the packer's centre
-lie at least 3.8 um from the nearest stripe. The figures above are release
+lie 3.78 um or more from the nearest stripe. The figures above are release
 1.0's; the estimates of the new layout are given with its runs.
 
 10  Clock distribution
@@ -1034,11 +1046,12 @@ ports                          mode   outside  inside   status     longest path 
 ============================== ====== ======== ======== ========== ==========================
 ``rfN_rd_*``, ``rfN_req_*``    func   380 ps   535 ps   locked     port buffer, 4 um, slice
                                                                    input (about 250 ps)
-``seq_*``                      func   470 ps   445 ps   locked     port buffer, 5 um, packer
-                                                                   input (about 250 ps)
-``axw_*``, ``axr_*``           func   500 ps   415 ps   locked     packer output, 104 um
-                                                                   across the hub, port
-                                                                   buffer
+``seq_*``                      func   470 ps   445 ps   locked     port buffer, 110 um of M7
+                                                                   over the packer, hub
+                                                                   register
+``axw_*``, ``axr_*``           func   500 ps   415 ps   locked     packer output, 4 um
+                                                                   across the west port
+                                                                   strip, port buffer
 ``ring_*``                     func   5.0 ns   5.0 ns   proposed   east strip only
 ``scan_*``, ``test_mode``      shift  2.5 ns   2.5 ns   proposed   450 um along the spine
 ============================== ====== ======== ======== ========== ==========================
@@ -1090,7 +1103,8 @@ the PDK's Liberty and the platform's layer resistance and capacitance
 outside delay of 566 ps (60% of the period) against the mean clock arrival at
 the partition's registers, and 349 ps inside, of which a registered port
 needs about 130 ps. The packer's AXI write ports get 600 ps outside, the
-top's 500 ps plus 100 ps to cross the hub. The packer's ``axw_wready`` reaches
+top's 500 ps plus 100 ps, which release 1.0 needed to cross the hub and
+which the west port strip now leaves almost unused. The packer's ``axw_wready`` reaches
 the output staging registers through about 280 ps of logic, 11 ps inside its
 budget in the synthesis estimate of synth-p1, and the slice's ``ln_ready``
 has 29 ps to spare.
@@ -1116,37 +1130,39 @@ path                            length   layer  repeaters           delay at SS
 =============================== ======== ====== =================== ============
 slice 0 line bus to packer      about 10 M5     none                about 5 ps
                                 um
-slice 1 line bus to packer      about    M5,    placement repair    about 60 ps
-                                105 um   M4, M6
-slice 2 line bus to packer      about    M5,    placement repair    about 140 ps
-                                260 um   M4, M6
-slice 3 line bus to packer      about    M5,    placement repair    about 195 to
-                                430 um   M4, M6                     260 ps
-packer ``slN_ready`` to slice N as its line bus                     as its bus
+slice 1 line bus to packer      about    M5,    placement repair    about 80 ps
+                                143 um   M4, M6
+slice 2 line bus to packer      about    M5,    placement repair    about 170 ps
+                                305 um   M4, M6
+slice 3 line bus to packer      about    M5,    placement repair    about 250 to
+                                466 um   M4, M6                     290 ps
+packer's ``slN_ready`` to       as its   as its as its bus          as its bus
+slice N                         bus      bus
 hub to packer (descriptor)      about 10 M3, M5 none                under 5 ps
                                 um
-sequencer pins to hub           about    M7     one port buffer     about 30 ps
+sequencer pins to hub           about    M7     one port buffer     about 55 ps
                                 110 um
-slice 3 credit to hub           about    M6     placement repair    about 250 ps
-                                480 um
-hub pick to the request         about    M6     placement repair    about 250 ps
-register above slice 3          480 um
+slice 3 credit to hub           about    M6     placement repair    about 300 ps
+                                550 um
+hub pick to the request         about    M6     placement repair    about 300 ps
+register above slice 3          550 um
 =============================== ======== ====== =================== ============
 
 The delays are estimates from the PDK's SS Liberty and the platform's layer
 resistance and capacitance: a BUFx4f driving 100 um of M6 (1.19 kohm,
 17.6 fF, 19 fF with the next input) takes about 46 ps and the wire about
 8 ps more, 54 ps per 100 um; a BUFx12f over the same length about 45 ps,
-and a BUFx4f every 60 um about 62 ps per 100 um. Slice 3's bus of about
-430 um therefore takes about 195 to 260 ps, more than the 186.6 ps share
-but well inside the 665 ps that its registered ports leave. Its ready
-returns over the same distance into the slice's ``ln_ready``, which uses
-about 320 ps of logic inside the slice: 130 + 260 + 320 ps and the 58 ps of
-uncertainty and OCV leave about 175 ps. The line buses are therefore
+and a BUFx4f every 60 um about 62 ps per 100 um. Slice 3's bus, at its
+worst bit about 466 um from the slice's pin to the packer's, therefore
+takes about 250 to 290 ps, more than the 186.6 ps share but well inside
+the 665 ps that its registered ports leave. Its ready returns over the
+same distance into the slice's ``ln_ready``, which uses about 320 ps of
+logic inside the slice: 130 + 290 + 320 ps and the 58 ps of uncertainty
+and OCV leave about 146 ps. The line buses are therefore
 repeated in the top and not registered there, since neither partition's
-port budget needs a register. About 4,700 repeaters (521 wires cut every
-80 um or so over the three buses, about 600 um\ :sup:`2`) stand in the
-region east of the packer. Without repeaters a 450 um wire takes about
+port budget needs a register. About 6,250 repeaters (about 730
+um\ :sup:`2`, the three buses cut every 60 um) stand in the region east
+of the packer. Without repeaters a 450 um wire takes about
 230 ps with an 800 ps slew. Placement repair cuts every net longer than
 60 um since place_csu_top_2.
 
