@@ -28,15 +28,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "csu_top"} {
-    # M7 straps sit in the free two thirds of each reservation period, in
-    # pairs spread over it, so that no supply pin of a partition is far
-    # from an M7 strap of its net; M8 and M9 cross them densely
-    foreach offset $m7_pair_offsets {
-        add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $reserve_period \
-            -offset $offset
+    # M7 straps sit in the free two thirds of each reservation period, one
+    # of each net close to either stripe, so that a partition strap fed under
+    # a stripe has both of its net's M7 straps near; M8 and M9 cross them
+    # densely
+    foreach strap $m7_straps {
+        lassign $strap net offset width
+        add_pdn_stripe -grid core -layer M7 -width $width -pitch $reserve_period -offset $offset -nets $net
     }
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $m89_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $m89_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width $m89_width -spacing $m89_spacing -pitch $m89_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width $m89_width -spacing $m89_spacing -pitch $m89_pitch -offset 2.0
 
     # Vias at the kit's default cut pitch break V6 and V8 spacing
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

@@ -38,12 +38,26 @@ set reserve_width     4.480
 # the packer's 6.336 um, both at least 3.8 um from a stripe.
 set reserve_offset    11.264
 
-# Three VDD and VSS pairs of M7 straps spread evenly over each free span of
-# 8.768 um (offsets from the core's edge), and M8 and M9 straps every 10.8 um
-set m7_width          0.544
-set m7_spacing        0.8
-set m7_pair_offsets   {2.732 5.396 8.060}
-set m89_pitch         10.8
+# M7 straps by net, offset of the centre from the core's edge and width,
+# within each free span of 8.768 um. Each stripe has the VSS strap of the
+# span to its west and the VDD strap of the span to its east 0.1 um from
+# its edges, with the other net's strap 0.2 um further out, so that the
+# widest gap between straps of one net, across a stripe, is 5.42 um for VDD
+# and 5.17 um for VSS (7.38 um with evenly spread pairs). The first VDD
+# strap is 0.288 um wide, so that the VSS strap beside it keeps a stub in
+# the strip west of the packer.
+set m7_straps {
+    {VDD  2.200 0.288}
+    {VSS  2.816 0.544}
+    {VDD  5.840 0.544}
+    {VSS  6.584 0.544}
+    {VDD  9.608 0.544}
+    {VSS 10.352 0.544}
+}
+# M8 and M9 pairs every 5.4 um: the top routes no signal above M7
+set m89_pitch         5.4
+set m89_width         1.6
+set m89_spacing       1.1
 set m7_edge_clearance 0.8
 
 # ----------------------------------------------------------------------------
