@@ -282,13 +282,13 @@ check-revision-gds-bad:
 # ----------------------------------------------------------------------------
 # The flow's own analysis of the finished top, with the powers of the last
 # sign-off runs: each partition's current spread evenly along its own M6
-# straps, and as a second case fed at the middle of each strap as sign-off
-# feeds it. IR_FEED=farthest feeds it under the worst reservation stripe.
+# straps, fed at the middle of each strap as sign-off feeds it, and fed
+# under the worst reservation stripe (farthest)
 IR_DIR     = $(call layout_dir,csu_top)
 IR_SIGNOFF = $(BUILD)/signoff/csu_top$(if $(filter-out A,$(REV)),-$(REV))
 IR_PARTS   = $(HANDOFF_DIR)/csu_slice/csu_slice.TT.lib:$(BUILD)/signoff/csu_slice/report.json \
              $(HANDOFF_DIR)/csu_packer/csu_packer.TT.lib:$(BUILD)/signoff/csu_packer/report.json
-IR_FEEDS  ?= spread centre
+IR_FEEDS  ?= spread centre farthest
 
 $(IR_DIR)/ir/views/partitions.tsv: $(IR_SIGNOFF)/power/instances.tsv signoff/csu_top.limits.toml \
         $(subst :, ,$(IR_PARTS)) scripts/ir_liberty.py
