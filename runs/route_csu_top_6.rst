@@ -47,22 +47,26 @@ stub and the join reproduced on release 1.0's floorplan, 10 M7 stubs and
 the sliver gone).
 
 The finished tops are listed below (10_finish: SS setup and hold, FF hold,
-the flow's own extraction). Release 1.0's tops were 580.032 x 244.8 um
-(2.37:1) and 533.376 x 244.8 um (2.18:1).
+the flow's own extraction), with the top grid of ir_top_grid_1 (M7 straps
+by net beside each reserved stripe, M8 and M9 every 5.4 um). With the grid
+of evenly spread M7 pairs and M8 and M9 every 10.8 um the same tops had
+read +55.0 and +26.0 ps of setup. Release 1.0's tops were 580.032 x
+244.8 um (2.37:1) and 533.376 x 244.8 um (2.18:1).
 
 ================ ================== ==================
 figure           revision A         revision B
 ================ ================== ==================
 die (um)         685.440 x 228.096  630.144 x 228.096
 outline          3.005:1            2.763:1
-setup SS         +55.0 ps           +26.0 ps
-hold SS / FF     +31.9 / +18.2 ps   +46.0 / +19.1 ps
-top cells        32,641             30,595
-congested edges  0                  0
+setup SS         +41.2 ps           +36.5 ps
+hold SS / FF     +42.0 / +18.3 ps   +46.9 / +19.4 ps
+top cells        32,385             31,394
+congested edges  1                  3
 route faults     0                  0
 ================ ================== ==================
 
-On revision A's detailed routes the line buses read as below at SS (clock
+On revision A's detailed routes with the first grid the line buses read as
+below at SS (clock
 to the slice's pin, the top's repeaters, the packer's pin; estimated
 parasitics)::
 
