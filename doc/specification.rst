@@ -572,9 +572,10 @@ margin on both (Emblica-CSU design review, D8).
 This section gives the floorplan of release 1.1, in which the packer takes
 its 45% start and the die comes to about 3:1. Release 1.0 (the packer as a
 384.768 x 90.72 um strip over the slice row, a die of 580.032 x 244.8 um,
-2.37:1) is described in the same section of that release. Figures marked
-*planned* are derived here and have no layout run behind them yet; the runs
-that measure them are named where they exist.
+2.37:1) is described in the same section of that release. The floorplan
+was derived here before it was laid out, and was then placed and routed in
+place_csu_packer_11 to 13, route_csu_slice_6, route_csu_packer_8 and
+route_csu_top_6.
 
 8.1  Outline and regions
 ------------------------
@@ -594,8 +595,9 @@ strips hold the top's port buffers.
 
 Every partition origin lies on a 0.576 um grid, the common multiple of the M3
 to M7 pitches, so that every partition's pins land on the top's tracks.
-Partition heights are whole rows (0.27 um). The planned regions of revision
-A are listed below, with the die's lower-left corner at the origin.
+Partition heights are whole rows (0.27 um). The regions of revision A, as
+routed in route_csu_top_6, are listed below, with the die's lower-left
+corner at the origin.
 
 =================== ===================== ================== =================
 region              x (um)                y (um)             size (um)
@@ -895,32 +897,30 @@ west 92 um, less its straps.
 ------------------------------------
 
 The track budgets, the 70% track factor, the wire delays of 11.2 and the
-currents of section 9 are estimates. Every figure of this section marked as
-planned is a derivation until a layout run measures it. Timing through the
-SRAMs rests on their typical-only views and is an estimate at every level.
+currents of section 9 are estimates. The layout runs named in 8.1 measured
+congestion, timing and drop; the budgets were not read back as track
+counts. Timing through the SRAMs rests on their typical-only views and is
+an estimate at every level.
 
 8.7  Misses
 -----------
 
-The targets that release 1.0 misses are listed below. Each stands as a
-pending miss with its figure until it is met or the customer decides; the
-floorplan of this section is planned to meet the first three.
+Release 1.0 missed the outline (2.37:1, revision B 2.18:1), the packer's
+starting utilization (19.3%) and its area goal (34,906 um\ :sup:`2`). The
+floorplan of this section meets all three: 3.005:1 (B 2.763:1), a 44% start
+and 19,194 um\ :sup:`2` (route_csu_top_6, route_csu_packer_8). The one
+figure that stays below the customer's wish is listed below.
 
 =================== ================= ================== =================================
-target              specification     release 1.0        run
+target              specification     measured           run
 =================== ================= ================== =================================
-outline             about 3:1         2.37:1 (A),        place_csu_packer_8,
-                                      2.18:1 (B)         route_csu_top_5
-packer starting     45%               19.3%              place_csu_packer_8
-utilization
-packer area goal    18,150 to 19,800  34,906 um2         route_csu_packer_7
-one-SIMD dense      (reported only)   51%                bench run ``+test=dense_one``
-line rate
+one-SIMD dense      (reported only)   50%                every bench run
+line rate                                                (``+test=dense_one``)
 =================== ================= ================== =================================
 
 One SIMD saving dense registers alone is bounded near 53% of the line rate by
 eight lanes per pass (3.4), and the bench run ``+test=dense_one`` measures
-``one_simd_line_rate_pct`` at 51% (about 35 GB/s). The block's rate of one
+``one_simd_line_rate_pct`` at 50% (about 35 GB/s). The block's rate of one
 line per cycle rests on several SIMDs saving at once.
 
 9  Power grid
@@ -954,10 +954,13 @@ of about 150 mW until the workload run gives its activity.
 At the top, the line buses keep M5 out of the spine over half its length,
 so the grid stage draws, for each net, M3 straps across the rails under
 each bus and one M4 strap along the spine on a rail of its own net, with
-single-cut vias to the rails and to the M5 straps beside the buses. Over the
-partitions the top's M7 straps stand in three VDD and VSS pairs in each free
-span between the reserved stripes, at least 0.8 um from a partition's east
-and west edges, and its M8 and M9 straps every 10.8 um.
+single-cut vias to the rails and to the M5 straps beside the buses. The top's
+M7 straps stand three of each net in each free span between the reserved
+stripes, placed by net: each stripe has the VSS strap of the span to its
+west and the VDD strap of the span to its east 0.1 um from its edges, and
+the other net's strap 0.2 um further out. They keep at least 0.8 um from a
+partition's east and west edges, and the M8 and M9 straps (1.6 um) stand
+every 5.4 um.
 
 Sign-off feeds a grid over its top-level supply pins (the M9 straps) and
 takes each partition's whole power into its supply pins at the partition's
