@@ -44,11 +44,11 @@ require = @for file in $(1); do test -f $$file || { echo "check: no $$file"; exi
         check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS)) \
         check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad
 
-checks: check-scan check-xprop check-slvt check-channels flat-timing
+checks: check-scan check-xprop check-slvt check-channels flat-timing check-aligner-error
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
 check-xprop: check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS))
-check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad
+check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad check-aligner-error-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -320,3 +320,31 @@ clock-report-bad:
 	@grep -q '^CLOCK REPORT FAIL: partition u_packer (csu_packer) has no netlist' $(CHECK_DIR)/bad/clock_report.log || \
 	 { tail -5 $(CHECK_DIR)/bad/clock_report.log; echo "clock report: the missing packer was not caught"; exit 1; }
 	@echo "clock report: missing packer netlist caught"
+# ----------------------------------------------------------------------------
+# Flush error of the packer
+# ----------------------------------------------------------------------------
+.PHONY: check-aligner-error check-aligner-error-bad
+
+# Error run: name, RTL folder, and a leading - where a failure is expected
+define aligner_error_run
+	rm -rf $(CHECK_DIR)/aligner_error_$(1) && mkdir -p $(CHECK_DIR)/aligner_error_$(1)
+	printf '%s\n' $(CHECK_DIR)/cells/asap7_cells.v $(addprefix $(2)/,$(call rtl_files,csu_packer)) \
+	    rtl/models/fakeram7_64x256.sv tb/aligner_error_tb.sv > $(CHECK_DIR)/aligner_error_$(1)/sources.f
+	$(3)$(call sim_rtl,aligner_error_tb,$(CHECK_DIR)/aligner_error_$(1)/sources.f) \
+	    > $(CHECK_DIR)/aligner_error_$(1)/sim.log 2>&1; status=$$?; tail -3 $(CHECK_DIR)/aligner_error_$(1)/sim.log; \
+	    grep -q 'BENCH PASS' $(CHECK_DIR)/aligner_error_$(1)/sim.log && exit $$status; exit 1
+endef
+
+check-aligner-error: $(CHECK_DIR)/cells/asap7_cells.v
+	$(call aligner_error_run,rtl,.)
+
+# The aligner's flush error select stuck at the input register must fail
+check-aligner-error-bad: $(CHECK_DIR)/cells/asap7_cells.v
+	rm -rf $(CHECK_DIR)/bad/aligner_error && mkdir -p $(CHECK_DIR)/bad/aligner_error
+	cp -r rtl $(CHECK_DIR)/bad/aligner_error/
+	sed -i 's/assign emit_error = flush ?/assign emit_error = 1'"'"'b0 ?/' $(CHECK_DIR)/bad/aligner_error/rtl/csu_packer_aligner.sv
+	grep -q "emit_error = 1'b0 ?" $(CHECK_DIR)/bad/aligner_error/rtl/csu_packer_aligner.sv
+	$(call aligner_error_run,bad,$(CHECK_DIR)/bad/aligner_error,-)
+	@grep -q '^aligner_error_tb: FAIL done of SIMD 0 wave 5 with error 0' $(CHECK_DIR)/aligner_error_bad/sim.log || \
+	 { echo "flush error check: the stuck select was not caught"; exit 1; }
+	@echo "flush error check: stuck select caught"
