@@ -249,10 +249,16 @@ def main():
         judge("reservation stripes", bool(stripes) and not partial,
               f"{len(stripes)} {RESERVED_LAYER} blockages, {len(partial)} short of the full height")
         if len(stripes) > 1:
-            pitches = sorted({round(b[0] - a[0], 4) for a, b in zip(stripes, stripes[1:])})
-            # A stripe cut by the die edge is left out of the width comparison
+            # A stripe cut by the die edge is left out of the pitch and width
+            # comparisons; its uncut edge must still fall on the pitch
             x0, x1 = design["die"][0], design["die"][2]
             whole = [stripe for stripe in stripes if stripe[0] > x0 + 1e-6 and stripe[2] < x1 - 1e-6] or stripes
+            pitches = {round(b[0] - a[0], 4) for a, b in zip(whole, whole[1:])}
+            if stripes[0] not in whole and len(whole) > 0:
+                pitches.add(round(whole[0][2] - stripes[0][2], 4))
+            if stripes[-1] not in whole and len(whole) > 0:
+                pitches.add(round(stripes[-1][0] - whole[-1][0], 4))
+            pitches = sorted(pitches)
             widths_seen = sorted({round(stripe[2] - stripe[0], 4) for stripe in whole})
             step = design["tracks"][2]
             pitch = pitches[0]
