@@ -3,65 +3,65 @@ csu_packer,bench_cycles,4718
 csu_packer,bench_line_rate_pct,97
 csu_packer,bench_one_simd_line_rate_pct,50
 csu_packer,bench_stop_to_read_cycles,5
-csu_packer,cell_area_um2,8195.14
-csu_packer,core_area_um2,34392.2
-csu_packer,die_area_um2,34906.2
+csu_packer,cell_area_um2,7442.81
+csu_packer,core_area_um2,18881.1
+csu_packer,die_area_um2,19194.3
 csu_packer,excepted_endpoints,0
 csu_packer,exceptions,4
-csu_packer,hold_slack_ns,0.004431
+csu_packer,hold_slack_ns,0.008709
 csu_packer,period_ns,0.9434
-csu_packer,power_mw,68.7255
-csu_packer,setup_slack_ns,0.01402
+csu_packer,power_mw,62.3117
+csu_packer,setup_slack_ns,0.038766
 csu_packer,synth_cells,29262
 csu_packer,timed_endpoints,56016
-csu_packer,wire_length_um,1.05788e+06
+csu_packer,wire_length_um,502660
 csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
 csu_slice,bench_stop_to_read_cycles,5
-csu_slice,cell_area_um2,6091.04
-csu_slice,core_area_um2,13330.9
-csu_slice,die_area_um2,13584.4
+csu_slice,cell_area_um2,6069.76
+csu_slice,core_area_um2,13320.3
+csu_slice,die_area_um2,13571.3
 csu_slice,excepted_endpoints,0
 csu_slice,exceptions,4
-csu_slice,hold_slack_ns,0.00806
+csu_slice,hold_slack_ns,0.006222
 csu_slice,period_ns,0.9434
-csu_slice,power_mw,27.386
-csu_slice,setup_slack_ns,0.032111
+csu_slice,power_mw,27.3201
+csu_slice,setup_slack_ns,0.040122
 csu_slice,synth_cells,25291
 csu_slice,timed_endpoints,46010
-csu_slice,wire_length_um,344413
+csu_slice,wire_length_um,340688
 csu_top-A,bench_cycles,4718
 csu_top-A,bench_line_rate_pct,97
 csu_top-A,bench_one_simd_line_rate_pct,50
 csu_top-A,bench_stop_to_read_cycles,5
-csu_top-A,cell_area_um2,2958.3
-csu_top-A,core_area_um2,140994
-csu_top-A,die_area_um2,141992
+csu_top-A,cell_area_um2,3632.61
+csu_top-A,core_area_um2,155209
+csu_top-A,die_area_um2,156346
 csu_top-A,excepted_endpoints,642
 csu_top-A,exceptions,18
-csu_top-A,hold_slack_ns,0.018536
+csu_top-A,hold_slack_ns,0.01804
 csu_top-A,max_delays_ns,2
 csu_top-A,period_ns,0.9434
-csu_top-A,power_mw,200.772
-csu_top-A,setup_slack_ns,0.018098
+csu_top-A,power_mw,195.767
+csu_top-A,setup_slack_ns,0.041262
 csu_top-A,synth_cells,10545
 csu_top-A,timed_endpoints,23174
-csu_top-A,wire_length_um,317855
+csu_top-A,wire_length_um,706961
 csu_top-B,bench_cycles,4718
 csu_top-B,bench_line_rate_pct,97
 csu_top-B,bench_one_simd_line_rate_pct,50
 csu_top-B,bench_stop_to_read_cycles,5
-csu_top-B,cell_area_um2,2866.41
-csu_top-B,core_area_um2,129631
-csu_top-B,die_area_um2,130570
+csu_top-B,cell_area_um2,3574.35
+csu_top-B,core_area_um2,142668
+csu_top-B,die_area_um2,143733
 csu_top-B,excepted_endpoints,642
 csu_top-B,exceptions,18
-csu_top-B,hold_slack_ns,0.017509
+csu_top-B,hold_slack_ns,0.018608
 csu_top-B,max_delays_ns,2
 csu_top-B,period_ns,0.9434
-csu_top-B,power_mw,200.272
-csu_top-B,setup_slack_ns,0.029078
+csu_top-B,power_mw,195.991
+csu_top-B,setup_slack_ns,0.037721
 csu_top-B,synth_cells,10545
 csu_top-B,timed_endpoints,23174
-csu_top-B,wire_length_um,313826
+csu_top-B,wire_length_um,696947
