@@ -705,10 +705,12 @@ east  scan and test                 48    y 8 to 96                             
 The die has 3,741 signal pins. The scalar data enter the packer's north edge
 straight from the north pins. The AXI write pins stand level with the
 packer's AXI pins, each on the same layer and track, so that every net
-crosses the west port strip straight through its port buffer; the 24
-constant attributes driven by the top take free slots of the same span.
+crosses the west port strip straight through its port buffer. The 24 AXI
+write ports that the packer does not have (20 constant outputs that the
+top drives and the ``axw_bid`` inputs) take free slots of the same span.
 With the pins placed freely in the span, the nets jogged along the 4 um
-strip and global routing overflowed there (1,483 edges, 8.3). The
+strip and global routing overflowed there (1,483 edges, route_csu_top_6).
+The
 sequencer pins stand above the packer, since the hub's north band of
 release 1.0 is now the packer. Their port buffers stay at the pins in the
 north port strip, and the nets from them run south over the packer on M7
@@ -971,34 +973,37 @@ answer. The measured drops are listed in each sign-off record.
 The flow estimates the top grid's drop itself (``make ir-estimate``), with
 the powers of the last sign-off runs and each partition's current fed along
 its own M6 straps, so that the estimate does not depend on where a
-partition's centre falls. The estimates of revision A are listed below
-(signoff_csu_top_4, in % of the 0.70 V analysis supply); they are
-estimates, because the SRAMs' power is the specification's figure and the
-partitions' current is spread evenly.
+partition's centre falls. The estimates of release 1.1 are listed below
+(release_1_1 on the powers of signoff_csu_top_5 and signoff_csu_top_b_3, in
+% of the 0.70 V analysis supply, VDD / VSS); they are estimates, because the
+SRAMs' power is the specification's figure and the partitions' current is
+spread evenly.
 
-============================================ ========== ==========
-feed of the partitions' current              VDD        VSS
-============================================ ========== ==========
-spread along every M6 strap                  0.52%      0.55%
-at each strap's middle, as sign-off feeds it 1.43%      1.55%
-at the middle of the stripe nearest the      2.73%      2.75%
-packer's centre (stress case)
-============================================ ========== ==========
+============================================ ============= =============
+feed of the partitions' current              revision A    revision B
+============================================ ============= =============
+spread along every M6 strap                  0.44 / 0.53%  0.57 / 0.63%
+at each strap's middle, as sign-off feeds it 0.44 / 0.95%  0.57 / 0.95%
+in the middle of the widest gap between the  1.49 / 1.60%  1.49 / 1.60%
+net's M7 straps, under a stripe (stress)
+============================================ ============= =============
 
-The stress case is over the 2% share: a partition's whole current at one
-point under a reservation stripe reaches the M7 straps only through 6.7 um
-of the packer's 0.288 um M6 straps. Sign-off's feed at the centre would
-read that figure if a centre fell under a stripe, which the phase of the
-reservation avoids. On the layout of route_csu_top_4, halving M6's
-resistance in the estimate brought the stress case to 1.60%, but a packer
-with M6 straps of 0.576 um, which would halve it, stopped at global route
-with setup at -103 ps, since M6 is its top routing layer (ir_packer_m6_1).
-The stress case stays open.
+All three feeds meet the 2% share, and make signoff runs all three. In
+release 1.0 the stress case read 2.73% and 2.75%: a partition's current at
+one point under a reservation stripe reached the M7 straps only through
+6.7 um of the packer's 0.288 um M6 straps, because the three M7 pairs were
+spread evenly over each free span. With the straps placed by net beside
+each stripe the widest gap between straps of one net is 5.42 um (VDD) and
+5.17 um (VSS), and M8 and M9 every 5.4 um halve the resistance above M7
+(ir_top_grid_1). What is left of the stress case lies mostly in the
+packer's own M6 straps, about 10 mV of the 11.2 mV, which no top strap can
+reach inside a 4.48 um stripe. The phase of the reservation keeps every
+partition's centre 3.78 um or more from a stripe, so sign-off's own feed at
+the centre reads the middle case (0.97% at the packer in both revisions).
 
-In the floorplan of release 1.1 (8.1) the reservation has the period and
-phase of 8.5, chosen so that every slice's centre and the packer's centre
-lie 3.78 um or more from the nearest stripe. The figures above are release
-1.0's; the estimates of the new layout are given with its runs.
+The first VDD strap of each free span is 0.288 um wide, so that the VSS
+strap beside it keeps a piece in the 2.5 um between the die's west edge and
+the first whole stripe. That piece is 0.032 um wide.
 
 10  Clock distribution
 ======================

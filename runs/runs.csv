@@ -65,3 +65,15 @@ release_1,csu_packer,signoff,98f11da (clean checkout),14.0,0.0,4.4,-,0,8195.1,"S
 release_1,csu_top,signoff,98f11da (clean checkout),18.1,0.0,18.5,-,0,2958.3,"revision A: SIGNOFF OPEN on levels; release run FAIL on levels alone; flat timing +14.4/+6.6 ps"
 release_1,csu_top,signoff,98f11da (clean checkout),29.1,0.0,17.5,-,0,2866.4,"revision B: SIGNOFF OPEN on levels; release run FAIL on levels alone"
 ir_packer_m6_1,csu_packer,8_global_route,make synth-csu_packer (f6d645b with runs/patches/ir_packer_m6_1.patch),-103.0,-,-,"2317 congested edges (360 committed); M6 resource 614014 (705004)",not routed,-,"packer M6 straps 0.576 um for the top's drop stress case: stopped at global route, setup under -47 ps"
+place_csu_packer_11,csu_packer,8_global_route,make synth-csu_packer (d77f7f7 with the release 1.1 settings and entry regions),-,-,-,"11716 congested edges; 168% peak; 34% of die over",not routed,-,"190.08 x 100.98 um at 44.5%: entry regions stacked at the east edge congested their west edges; stopped at global route"
+place_csu_packer_12,csu_packer,8_global_route,make synth-csu_packer (d77f7f7 with the release 1.1 settings),18.2,0.0,9.4,"7 congested edges; 121% peak; 19.4% of die over",not routed,-,"no entry regions"
+place_csu_packer_13,csu_packer,8_global_route,make synth-csu_packer (0bf10bd),14.3,0.0,8.8,"121% peak; 24.1% of die over",not routed,6630.8,"SRAMs on the M4 grid, moved 1.44 um east"
+route_csu_packer_8,csu_packer,10_finish,make synth-csu_packer (0bf10bd),39.2,0.0,9.3,"none after repair",0,-,"release 1.1 packer: 190.08 x 100.98 um, 44.0% start"
+route_csu_slice_6,csu_slice,10_finish,make synth-csu_slice (0bf10bd),39.1,0.0,8.1,"110% peak; 0.7% of die over",0,-,"release 1.1 slice: 124.416 x 109.08 um, SRAMs at y 31.104"
+route_csu_top_6,csu_top,10_finish,make synth-csu_top (76a0594),41.2,0.0,18.3,"1 congested edge",0,-,"revision A, 685.440 x 228.096 um, 3.005:1; AXI pins aligned, sequencer nets over the packer; grid of ir_top_grid_1"
+route_csu_top_revB_4,csu_top,10_finish,make synth-csu_top (76a0594),36.5,0.0,19.4,"3 congested edges",0,-,"revision B, 630.144 x 228.096 um, 2.763:1"
+ir_top_grid_1,csu_top,6_place,d60afb2 with each candidate grid,-,-,-,-,-,-,"drop estimate stress case 2.76/2.55% to 1.65/1.77% on stand-in powers: M7 straps by net beside each stripe, M8 and M9 every 5.4 um"
+signoff_csu_slice_6,csu_slice,signoff,5697295 (clean checkout),40.1,0.0,6.2,-,0,6069.8,"SIGNOFF PASS; IR 0.41%; 27.3 mW"
+signoff_csu_packer_6,csu_packer,signoff,5697295 (clean checkout),38.8,0.0,8.7,-,0,7442.8,"SIGNOFF PASS; outline goal 19,194 um2 met; IR 0.53%; 62.3 mW"
+signoff_csu_top_5,csu_top,signoff,5697295 (clean checkout),41.3,0.0,18.0,-,0,3632.6,"SIGNOFF PASS (revision A); IR 0.42% and 0.97%; 195.8 mW"
+signoff_csu_top_b_3,csu_top,signoff,5697295 (clean checkout),37.7,0.0,18.6,-,0,3574.3,"SIGNOFF PASS (revision B); IR 0.49% and 0.97%; 196.0 mW"
