@@ -12,21 +12,34 @@ Emblica-CSU integration notes
 The CSU is delivered as one hard block, ``csu_top``, which contains four
 copies of ``csu_slice``, one ``csu_packer`` and two mask-cache SRAMs. It is
 built in the ASAP7 PDK for 1.06 GHz on ``clk`` and 100 MHz on ``ring_clk``.
-Revision A is the full outline. Revision B is 46.656 um narrower and leaves
+Revision A is the full outline. Revision B is 55.296 um narrower and leaves
 the east strip of the shader core to the texture unit. Both revisions hold
 the same partitions at the same coordinates.
 
-Each figure below names the run that made it. The layout figures come from
-the final layouts of route_csu_slice_5, route_csu_packer_7 and
-route_csu_top_5 (both revisions). The sign-off figures come from
-signoff_csu_slice_5 (run 6, SIGNOFF PASS), signoff_csu_packer_5 (run 6,
-SIGNOFF OPEN on its outline goal alone), signoff_csu_top_4 and
-signoff_csu_top_b_2 (both SIGNOFF OPEN on the packer's open run alone).
-The clock figures come from
-clock_report_3, a measurement of the final layouts across the whole
-hierarchy (section 5). These layouts are release 1.0: make signoff from a
-clean checkout of commit 98f11da rebuilt them to the byte and read the same
-verdicts, sign-off figures and clock figures (release_1).
+These notes describe release 1.1. Each figure below names the run that made
+it. The layout figures come from the final layouts of route_csu_slice_6,
+route_csu_packer_8 and route_csu_top_6 (both revisions). The sign-off
+figures come from signoff_csu_slice_6, signoff_csu_packer_6,
+signoff_csu_top_5 (revision A) and signoff_csu_top_b_3 (revision B). The
+clock figures are measured by clock_report_4 across the whole hierarchy of
+the final layouts (section 5). All of these runs belong to release_1_1, in
+which make signoff rebuilt every level from a clean checkout of commit
+5697295. Its layouts are those of the routing runs to the byte.
+
+The sign-off runs gave the verdicts below.
+
+=========== ================ ==================================================
+level       verdict          run
+=========== ================ ==================================================
+csu_slice   SIGNOFF PASS     signoff_csu_slice_6, 27 items passed
+csu_packer  SIGNOFF PASS     signoff_csu_packer_6, 27 items passed
+csu_top, A  SIGNOFF PASS     signoff_csu_top_5, 28 items passed
+csu_top, B  SIGNOFF PASS     signoff_csu_top_b_3, 28 items passed
+=========== ================ ==================================================
+
+In each run every other item was not applicable. The lock item is among
+them, because the clone stands outside the workplace that holds the locked
+limits.
 
 The views of each revision are listed below.
 
@@ -41,8 +54,24 @@ Liberty         timing models at SS, TT and FF, ``func`` mode
 SDC             constraints of the ``func`` and ``shift`` modes
 =============== ===========================================================
 
-Every hand-off folder of both revisions, read back beside the PDK, matches
-its final DEF in die size and in every signal pin (check-views).
+The view check (make check-views) reads every hand-off folder back beside
+the PDK and holds it against its final DEF. Each folder holds 10 files, its
+LEF pins lie within 0 nm of the DEF pins, its Liberty views at SS, TT and FF
+are read, and its netlist has one port for each signal pin. The results of
+release_1_1 are listed below.
+
+=============== ====== ==================== =========== ========================
+folder          result die                  signal pins untimed outputs tied off
+=============== ====== ==================== =========== ========================
+csu_slice       PASS   124.416 x 109.080 um 1,059       none
+csu_packer      PASS   190.080 x 100.980 um 3,380       6
+csu_top         PASS   685.440 x 228.096 um 3,741       55
+csu_top_revB    PASS   630.144 x 228.096 um 3,741       55
+=============== ====== ==================== =========== ========================
+
+In the same run the check failed, as it must, on three damaged copies of the
+slice's folder, with ``ln_data[0]`` moved by 5 nm, ``tg_valid`` removed and
+the FF view missing.
 
 2  Outline and pins
 ===================
@@ -51,65 +80,78 @@ its final DEF in die size and in every signal pin (check-views).
 ------------------------
 
 Every coordinate is in um, with the origin at the lower-left corner of the
-die. The outlines are listed below (route_csu_top_5).
+die. The outlines are listed below (route_csu_top_6).
 
 ======== ================== ============ ======= ==============================
 revision size               area         aspect  area in sign-off
 ======== ================== ============ ======= ==============================
-A        580.032 x 244.800  0.1420 mm2   2.37:1  141,992 um2, signoff_csu_top_4
-B        533.376 x 244.800  0.1306 mm2   2.18:1  130,570 um2, signoff_csu_top_b_2
+A        685.440 x 228.096  0.1563 mm2   3.005:1 156,346 um2, signoff_csu_top_5
+B        630.144 x 228.096  0.1437 mm2   2.763:1 143,733 um2, signoff_csu_top_b_3
 ======== ================== ============ ======= ==============================
 
 The partitions and SRAMs are placed as follows in both revisions
-(route_csu_top_5).
+(route_csu_top_6).
 
 ================== ================ ================== ======
 instance           master           origin (x, y)      orient
 ================== ================ ================== ======
 u_slice0           csu_slice        104.256, 4.032     R0
-u_slice1           csu_slice        212.544, 4.032     R0
-u_slice2           csu_slice        320.832, 4.032     R0
-u_slice3           csu_slice        429.120, 4.032     R0
-u_packer           csu_packer       104.256, 149.184   R0
+u_slice1           csu_slice        236.736, 4.032     R0
+u_slice2           csu_slice        369.216, 4.032     R0
+u_slice3           csu_slice        501.696, 4.032     R0
+u_packer           csu_packer       4.032, 122.688     R0
 mask SRAM high     fakeram_256x128  6.336, 20.016      MY
 mask SRAM low      fakeram_256x128  43.056, 20.016     MY
 ================== ================ ================== ======
 
-The slices are 100.224 x 135.54 um and the packer 384.768 x 90.72 um. The
-spine between them is 9.612 um tall.
+The slices are 124.416 x 109.08 um, with gaps of 8.064 um between them, and
+the packer is 190.08 x 100.98 um. The packer stands in the north-west
+corner, above the hub and the west part of slice 0. The spine between the
+slice row and the packer is 9.576 um tall. The partitions stand 4.032 um
+inside the south and west edges and 4.428 um inside the north edge, and
+these port strips hold the top's port buffers. East of slice 3, revision A
+keeps a strip of 59.328 um for the ring node and the scan fan-out, and in
+revision B slice 3 stands 4.032 um inside the east edge.
 
 2.2  Pin map
 ------------
 
 The die has 3,741 signal pins. The groups of revision A are listed below,
-with the span of the pin centres along their edge (route_csu_top_5).
+with the span of the pin centres along their edge (route_csu_top_6).
 
 ===== ================================== ===== ======================== ======
 edge  group                              pins  span                     layers
 ===== ================================== ===== ======================== ======
-north sequencer stop and done            116   x 92.349 to 99.996       M3, M5
-north ``clk``, ``rst_n``                 2     x 288.045, 290.997       M3
-north scalar beats (``seq_sgpr_*``)      515   x 282.828 to 332.172     M5
+north sequencer stop and done            116   x 8.028 to 92.061        M3, M5
+north ``clk``, ``rst_n``                 2     x 340.764, 340.749       M5, M3
+north scalar beats (``seq_sgpr_*``)      515   x 125.004 to 174.348     M5
 south register file 0 read data          513   x 129.804 to 178.956     M5
-south register file 0 requests           14    x 182.268 to 182.997     M3, M5
-south register file 1 read data          513   x 238.092 to 287.244     M5
-south register file 1 requests           14    x 290.556 to 291.069     M3, M5
-south register file 2 read data          513   x 346.380 to 395.532     M5
-south register file 2 requests           14    x 398.844 to 399.357     M3, M5
-south register file 3 read data          513   x 454.668 to 503.820     M5
-south register file 3 requests           14    x 507.132 to 508.149     M3, M5
-west  AXI write                          653   y 149.712 to 239.056     M4, M6
-west  AXI read                           203   y 8.016 to 130.000       M4, M6
-east  ring, ``ring_clk``, ``ring_rst_n`` 96    y 143.952 to 149.916     M4, M6
+south register file 0 requests           14    x 182.268 to 200.124     M3, M5
+south register file 1 read data          513   x 262.284 to 311.436     M5
+south register file 1 requests           14    x 314.748 to 331.821     M3, M5
+south register file 2 read data          513   x 394.764 to 443.916     M5
+south register file 2 requests           14    x 447.228 to 464.796     M3, M5
+south register file 3 read data          513   x 527.244 to 576.396     M5
+south register file 3 requests           14    x 579.708 to 597.717     M3, M5
+west  AXI write                          653   y 123.216 to 222.608     M4, M6
+west  AXI read                           203   y 8.016 to 117.968       M4, M6
+east  ring, ``ring_clk``, ``ring_rst_n`` 96    y 115.792 to 121.692     M4, M6
 east  scan, ``scan_en``, ``test_mode``   48    y 8.016 to 95.964        M4, M6
 ===== ================================== ===== ======================== ======
 
 Read data and scalar beats are bit-ordered at a 0.096 um pitch on M5, each
-straight below or above its partition pins. ``ring_clk`` is at y 146.512 on
-M6 and ``ring_rst_n`` at y 146.556 on M4, both at the east edge.
+straight below or above its partition pins. The 629 AXI write pins that the
+packer drives or reads stand level with the packer's own pins, on the same
+layer and track. The 20 constant attributes that the top drives and the four
+unread ``axw_bid`` inputs take free slots of the same span. The sequencer
+pins stand above the packer. Their port buffers are placed at the pins in
+the north port strip, and the nets behind them cross the packer on M7 to the
+hub without repeaters. ``clk`` is at x 340.764 on M5 and ``rst_n`` at x
+340.749 on M3, near the middle of the north edge. ``ring_clk`` is at y
+120.348 on M4 and ``ring_rst_n`` at y 120.016 on M6, both at the east edge.
 
-Sixty-six ports reach no register inside the block (clock_report_3). The
-constant AXI outputs are driven from tie cells. They are ``axw_awid``,
+The 55 constant outputs are driven through a BUFx2_ASAP7_75t_L from tie
+cells (route_csu_top_6). They are ``axw_awid``,
 ``axw_awsize``, ``axw_awburst``, ``axw_awcache``, ``axw_awprot``,
 ``axw_awlen[7:4]`` and ``axw_awaddr[5:0]``, with ``axr_arid``,
 ``axr_arsize``, ``axr_arburst``, ``axr_arcache``, ``axr_arprot``,
@@ -122,8 +164,38 @@ checked by an assertion in simulation only and reaches no register.
 
 North, south and west pins of revision B keep the coordinates of revision A.
 The 144 east pins keep their order and y coordinates and move with the edge
-by -46.656 um, to x 533.376. The revision check of route_csu_top_5 found
-3,597 kept pins within 1 nm and no pin out of order.
+by -55.296 um, to x 630.144 (route_csu_top_6). The
+3,597 north, south and west pins of the two revisions' pin lists agree
+within 1 nm.
+
+Two checks hold the revisions against each other. The revision check (make
+check-revision) compares the final DEFs, and the GDS revision check (make
+check-revision-gds) compares the final GDS of both tops with the
+partitions' own GDS. Both passed every item in release_1_1, as listed below.
+
+========================= =====================================================
+item                      result in release_1_1
+========================= =====================================================
+die                       685.44 to 630.144 um wide, height kept
+signal pins               3,741 in A and in B, same names
+pin coordinates           3,597 on the kept edges within 1 nm, 0 differ, 144
+                          east pins shifted by -55.296 um
+east pin order            144 pins, same order from the south
+partitions                5 in A and in B, same masters and positions
+partition views           8 files read by A and by B, same hashes
+GDS placements            4 slices and 1 packer at the origins of section 2.1
+                          in both revisions
+GDS partition cells       111 cells and 484,568 instances in every slice, 99
+                          cells and 716,392 instances in the packer, as in
+                          the partitions' own GDS
+GDS shapes                the same shapes on every layer of every partition
+                          cell in A, in B and in the partitions' own GDS
+========================= =====================================================
+
+Both checks also failed, as they must, on bad inputs. The revision check
+caught ``axr_araddr[0]`` moved by 5 nm in revision B, and the GDS check
+caught a packer shape moved by 1 nm, a missing slice and a cut-off packer
+GDS.
 
 3  Routing layers
 =================
@@ -131,23 +203,24 @@ by -46.656 um, to x 533.376. The revision check of route_csu_top_5 found
 3.1  Use of each layer
 ----------------------
 
-The partitions route on M1 to M6. The top routes signals on M1 to M7 and uses
-M8 and M9 for its power straps alone. The use of each layer over the block is
-listed below (signoff_csu_top_4, signoff_csu_top_b_2).
+The partitions route on M1 to M6. The top routes signals on M1 to M7 and
+uses M8 and M9 for its power straps alone. The use of each layer over the
+block is listed below (signoff_csu_top_5,
+signoff_csu_top_b_3).
 
-===== ========== ================================================ ===================
+===== ========== ================================================ =====================
 layer direction  use inside the block                             top wire, A / B
-===== ========== ================================================ ===================
+===== ========== ================================================ =====================
 M1    vertical   cells                                            0 / 0 um
-M2    horizontal rails, signals                                   50,210 / 52,880 um
-M3    vertical   signals, spine straps                            45,635 / 44,991 um
-M4    horizontal signals, east and west pins                      83,783 / 81,977 um
-M5    vertical   signals, bus pins, straps                        58,324 / 58,433 um
-M6    horizontal signals, east and west pins, straps              68,807 / 65,549 um
-M7    vertical   top signals and straps between reserved stripes  11,096 / 9,996 um
+M2    horizontal rails, signals                                   166,491 / 170,084 um
+M3    vertical   signals, spine straps                            61,170 / 59,350 um
+M4    horizontal signals, east and west pins, spine straps        187,494 / 184,940 um
+M5    vertical   signals, bus pins, straps                        115,187 / 115,411 um
+M6    horizontal signals, east and west pins, straps              145,492 / 136,027 um
+M7    vertical   top signals and straps between reserved stripes  31,127 / 31,134 um
 M8    horizontal top straps only                                  0 / 0 um
 M9    vertical   top straps, which are the supply pins            0 / 0 um
-===== ========== ================================================ ===================
+===== ========== ================================================ =====================
 
 The wire lengths are those of the top's own signal nets. Over the block the
 chip may route only in the reserved M7 stripes of section 3.2.
@@ -158,31 +231,58 @@ chip may route only in the reserved M7 stripes of section 3.2.
 A third of the M7 tracks is reserved for the shader core, in vertical
 stripes that the block leaves free. The stripes are routing blockages of the
 block's layout, which the top's signals and straps avoid. Their geometry is
-given below (route_csu_top_5).
+given below (route_csu_top_6).
 
-============== ==================== ====================
-figure         revision A           revision B
-============== ==================== ====================
-stripe width   4.224 um, 66 tracks  4.224 um, 66 tracks
-stripe pitch   12.288 um            12.288 um
-first stripe   x 7.488 to 11.712    x 7.488 to 11.712
-last stripe    x 572.736 to 576.960 x 523.584 to 527.808
-stripes        47                   43
-reserved M7    3,102 of 9,063       2,838 of 8,334
-share          34.2%                34.1%
-============== ==================== ====================
+=============== ==================== ====================
+figure          revision A           revision B
+=============== ==================== ====================
+stripe width    4.480 um, 70 tracks  4.480 um, 70 tracks
+stripe pitch    13.248 um            13.248 um
+clipped stripe  x 0 to 2.496         x 0 to 2.496
+first stripe    x 11.264 to 15.744   x 11.264 to 15.744
+last stripe     x 673.664 to 678.144 x 620.672 to 625.152
+full stripes    51                   47
+reserved M7     3,609 of 10,710      3,329 of 9,846
+share           33.7%                33.8%
+=============== ==================== ====================
 
 The stripes run over the full die height. The M7 pitch is 0.064 um, so a
-period holds 192 tracks, 66 of them reserved (34.4%), and the ends of the die
-bring the share to the figures above. The phase puts the centres of the
-packer and of every slice between two stripes, where the top's M7 straps
-feed them.
+period holds 207 tracks, 70 of them reserved (33.8%). The clipped stripe
+at the west edge holds 39 tracks. The period is a tenth of the slice pitch,
+and its phase puts the centre of every slice 7.488 um into a period and
+the packer's centre 6.336 um into it, in the free span from 2.496 to
+11.264 um, where the top's M7 straps feed them.
 
 The hand-off LEF of both revisions obstructs M1 to M6, M8 and M9 over the
 whole outline. On M7 it obstructs only the spans between the reserved
-stripes, so a chip router that reads the LEF alone sees the 47 stripes of
-revision A (43 of B) free, at exactly the coordinates of the table above
-(route_csu_top_5). No wire or strap of the block lies in a stripe.
+stripes, so a chip router that reads the LEF alone sees the 52 reserved
+stripes of revision A (48 of B), the clipped one included, free at the
+coordinates of the table above (route_csu_top_6).
+
+The channel check (make check-channels and check-channels-B) reads the
+placed top of each revision, measures the channels between the partitions,
+counts the free M7 tracks and searches the stripes for the block's wires.
+In make signoff of release_1_1 it failed on the stripe pitch and the
+reservation spread in both revisions, because it took the clipped stripe at
+x 0 for a full one and so read an 11.264 um pitch. Commit 41060d2 takes the
+pitch from the stripes that the die edge does not cut. The check was run
+again with it on the layouts of release_1_1 and passed all 15 items in both
+revisions, with the figures listed below.
+
+=============================== ======================= =======================
+item                            revision A              revision B
+=============================== ======================= =======================
+reservation stripes             52, full height         48, full height
+stripe pitch                    13.248 um, 207 tracks   13.248 um, 207 tracks
+stripe width                    0.338 of the pitch      0.338 of the pitch
+lowest share, 13.248 um window  34.3% (at x 0)          34.3% (at x 0)
+reserved M7 tracks              3,609 of 10,710,        3,329 of 9,846,
+                                at least 3,570          at least 3,282
+reserved tracks with a wire     0                       0
+channels between slices         8.064 um                8.064 um
+spine                           9.576 um                9.576 um
+channel limit                   15.0 um                 10.0 um
+=============================== ======================= =======================
 
 4  Power
 ========
@@ -192,20 +292,26 @@ revision A (43 of B) free, at exactly the coordinates of the table above
 
 The block has one supply net of each kind, VDD and VSS. Its supply pins are
 its M9 straps, and the chip grid must land on them. They are listed below
-(route_csu_top_5).
+(route_csu_top_6).
 
 ===== ===== ====== ======= ======== ============== ============== =================
 net   layer width  pitch   first x  last x, A      last x, B      y
 ===== ===== ====== ======= ======== ============== ============== =================
-VDD   M9    1.6 um 10.8 um 6.14     578.54 (54)    524.54 (49)    0.531 to 244.540
-VSS   M9    1.6 um 10.8 um 2.54     574.94 (54)    531.74 (50)    0.531 to 244.089
+VDD   M9    1.6 um 5.4 um  5.24     680.24 (126)   626.24 (116)   0.531 to 227.440
+VSS   M9    1.6 um 5.4 um  2.54     682.94 (127)   628.94 (117)   0.531 to 227.349
 ===== ===== ====== ======= ======== ============== ============== =================
 
 The x coordinates are strap centres, with the strap count in parentheses.
 Under them the top has M8 straps of the same width and pitch across the
-whole die, 23 of VDD at y 6.14 to 243.74 and 23 of VSS at y 2.54 to 240.14.
-The M8 straps reach the top's M7 straps between the reserved stripes, and
-these meet the partitions' M6 supply pins and the top's own M6 straps.
+whole die, 42 of VDD at y 5.24 to 226.64 and 42 of VSS at y 2.54 to 223.94.
+The M8 straps reach the top's M7 straps, which stand three of each net in
+every free span between the reserved stripes. They are placed by net: each
+stripe has the VSS strap of the span to its west and the VDD strap of the
+span to its east 0.1 um from its edges, with the other net's strap 0.2 um
+further out. The M7 straps are 0.544 um wide, except the first VDD strap of
+each span, which is 0.288 um. They meet the partitions' M6 supply pins and
+the top's own M6 straps. West of the packer the grid also holds one VSS
+strap of 0.032 um on M7, at x 3.088 from y 125.109 to 225.888.
 
 4.2  Static drop
 ----------------
@@ -218,25 +324,44 @@ typical corner and gives each as a share of its 0.70 V analysis supply.
 =========== ========== ========== ========= ================ ===============================
 level       VDD drop   VSS drop   share     sign-off, worst  run
 =========== ========== ========== ========= ================ ===============================
-slice       3.13 mV    2.72 mV    6.3 mV    0.45%            signoff_csu_slice_5 (run 6)
-packer      5.09 mV    3.59 mV    6.3 mV    0.73%            signoff_csu_packer_5 (run 6)
-top, A      8.08 mV    10.03 mV   12.6 mV   1.43%            signoff_csu_top_4
-top, B      8.09 mV    10.06 mV   12.6 mV   1.44%            signoff_csu_top_b_2
+slice       2.84 mV    2.80 mV    6.3 mV    0.41%            signoff_csu_slice_6
+packer      3.68 mV    3.54 mV    6.3 mV    0.53%            signoff_csu_packer_6
+top, A      2.92 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_5
+top, B      3.40 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_b_3
 =========== ========== ========== ========= ================ ===============================
 
-The drops of the levels add. The worst sum, the top's worst rail and the
-packer's worst rail, is 15.2 mV, which is 2.4% of 0.63 V. The top's analysis feeds its grid at the M9
-straps, so the drop of the chip grid up to them comes on top of these
-figures. No analysis at the slow corner was run.
+The drops of the levels add. In both revisions the worst sum, the top's
+worst rail and the packer's worst rail, is 10.45 mV, which is 1.66% of 0.63
+V. The top's worst point is on VSS at the packer's centre (99.072, 172.341),
+where sign-off feeds the packer's whole current. The top's analysis feeds
+its grid at the M9 straps, so the drop of the chip grid up to them comes on
+top of these figures. No analysis at the slow corner was run.
 
-The top grid's drop is also estimated by the layout flow alone (``make
-ir-estimate``), with the powers of the sign-off runs and each partition's
-current spread evenly along its own M6 straps. On revision A it reads
-0.52% on VDD and 0.55% on VSS, and 1.43% and 1.55% with the current fed at
-each strap's middle as sign-off feeds it (signoff_csu_top_4). With a
-partition's whole current at one point under a reservation stripe it reads
-2.73%, which the phase of the reservation keeps from happening. These
-figures are estimates (block specification, section 9).
+The top grid's drop is also estimated by the layout flow alone (make
+ir-estimate) on the final layout of each top, with the powers of the
+sign-off runs. These are 27.320 mW for each slice, 62.312 mW for the packer
+and 24.175 mW for the top's own cells (24.399 mW in revision B). Each
+partition's current is fed in one of three ways: spread along its own M6
+straps, at each strap's middle as sign-off feeds it, or in the middle of the
+widest gap between the net's straps on the layer above, which lies under the
+worst reservation stripe (the stress case). The limit is 2.0% of 0.70 V on
+each rail. The estimates of release_1_1 are listed below, in % of 0.70 V.
+
+============================================ ======= ======= ======= =======
+feed of the partitions' current              A, VDD  A, VSS  B, VDD  B, VSS
+============================================ ======= ======= ======= =======
+spread along every M6 strap                  0.444%  0.526%  0.566%  0.626%
+at each strap's middle, as sign-off feeds it 0.444%  0.946%  0.566%  0.946%
+under the worst reservation stripe (stress)  1.495%  1.605%  1.495%  1.605%
+============================================ ======= ======= ======= =======
+
+In the stress case the worst points are taps on the packer in both
+revisions, at (92.620, 210.525) on VDD with 10.46 mV and at (93.236,
+204.741) on VSS with 11.23 mV. With the sign-off feed the worst VSS point is
+also a packer tap, at (99.072, 204.741) with 6.62 mV, and the worst VDD
+point is a top cell (``sram_clock_buffer_1`` in revision A,
+``clkbuf_leaf_53_clk`` in revision B). These figures are estimates (block
+specification, section 9).
 
 4.3  Power
 ----------
@@ -250,11 +375,14 @@ The block's figure covers the top with all its partitions and SRAMs.
 level       power      energy     supply        run
                                   current
 =========== ========== ========== ============= ============================
-slice       27.4 mW    122.0 nJ   39.1 mA       signoff_csu_slice_5 (run 6)
-packer      68.7 mW    306.1 nJ   98.2 mA       signoff_csu_packer_5 (run 6)
-block, A    200.8 mW   894.2 nJ   286.8 mA      signoff_csu_top_4
-block, B    200.3 mW   892.0 nJ   286.1 mA      signoff_csu_top_b_2
+slice       27.3 mW    121.7 nJ   39.0 mA       signoff_csu_slice_6
+packer      62.3 mW    277.5 nJ   89.0 mA       signoff_csu_packer_6
+block, A    195.8 mW   871.9 nJ   279.7 mA      signoff_csu_top_5
+block, B    196.0 mW   872.9 nJ   280.0 mA      signoff_csu_top_b_3
 =========== ========== ========== ============= ============================
+
+The SRAMs' power is that of their Liberty views and the specification's
+figures, so the power and the drops above are estimates.
 
 Power at the slow corner was not run.
 
@@ -264,14 +392,17 @@ Power at the slow corner was not run.
 5.1  Distribution
 -----------------
 
-``clk`` enters at the middle of the north edge and is buffered south over the
-packer to a root in the spine. The root drives the clock ports of the five
-partitions and the top's own tree. Each partition has its own tree, and the
+``clk`` enters near the middle of the north edge and is buffered south
+through the region east of the packer to a root in the spine. The root
+drives the clock ports of the five partitions and the top's own tree. The
+slices' clock pins are on their north edges, east of their bus ranges, and
+the packer's on its south edge. Each partition has its own tree, and the
 top's tree is balanced to the partitions' routed timing views, so that
-registers of all levels are clocked together. ``ring_clk`` enters on the east
-edge and serves the ring node and the ring side of both crossings only. The
-SRAM clock pins are fed 25 ps ahead of the registers in every level, to meet
-the SRAMs' hold time.
+registers of all levels are clocked together. ``ring_clk`` enters on the
+east edge and serves the ring node and the ring side of both crossings
+only, which stand in the east strip in revision A and east of the packer
+and at the spine's east end in revision B. The SRAM clock pins are fed
+25 ps ahead of the registers in every level, to meet the SRAMs' hold time.
 
 5.2  Insertion delay and skew
 -----------------------------
@@ -285,69 +416,74 @@ partition or in the top. The latency of a partition's clock port is taken at
 the first cell behind the port. Skew is the maximum less the minimum of the
 group. Clock gates and SRAMs are left out.
 
-The figures of revision A are listed below (clock_report_3), in ps.
+The figures of revision A are listed below (clock_report_4, make
+clock-report in release_1_1), in ps.
 
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
 clock     group                  registers SS min  SS max  SS mean SS skew FF min  FF max  FF mean FF skew
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
-clk       partition clock ports  5         137.8   185.5   174.2   47.7    83.7    112.3   105.7   28.5
-clk       every port register    4,317     450.4   479.8   460.9   29.4    266.8   289.8   277.1   23.0
-clk       register file 0        527       450.4   469.9   454.8   19.5    268.3   281.7   271.7   13.4
-clk       register file 1        527       451.7   471.6   456.2   19.9    271.9   281.7   275.2   9.9
-clk       register file 2        527       454.1   470.5   458.4   16.4    270.6   281.5   274.0   10.8
-clk       register file 3        527       454.1   471.4   458.2   17.3    266.8   281.5   275.2   14.7
-clk       sequencer              1,143     456.8   471.6   465.7   14.8    274.7   286.6   281.2   11.9
-clk       AXI write              652       455.3   479.8   460.5   24.4    275.1   288.7   278.8   13.6
-clk       AXI read               380       464.5   474.1   469.0   9.6     274.4   280.9   278.1   6.5
-clk       scan chains 0 to 21    44        451.6   471.8   461.0   20.2    269.2   289.8   276.6   20.7
-ring_clk  every port register    112       304.4   310.5   308.2   6.2     188.6   191.3   190.1   2.7
-ring_clk  register ring          110       304.4   310.5   308.2   6.2     188.6   191.3   190.1   2.7
-ring_clk  scan chain 22          2         309.5   309.6   309.5   0.1     189.9   190.0   190.0   0.1
+clk       partition clock ports  5         225.2   242.2   236.5   17.0    141.9   151.0   148.4   9.0
+clk       every port register    4,308     481.1   512.9   498.3   31.8    290.8   315.2   304.3   24.5
+clk       register file 0        527       485.9   502.8   494.5   16.9    290.8   305.2   300.6   14.4
+clk       register file 1        527       484.1   497.4   489.2   13.3    291.6   305.3   300.8   13.7
+clk       register file 2        527       486.5   499.7   491.5   13.2    294.2   305.6   301.1   11.5
+clk       register file 3        527       482.3   500.5   492.3   18.2    291.0   303.5   299.0   12.5
+clk       sequencer              1,143     481.1   512.4   507.7   31.3    294.0   314.4   308.8   20.4
+clk       AXI write              652       493.9   505.4   502.6   11.5    301.8   311.3   308.5   9.5
+clk       AXI read               380       483.9   512.0   498.6   28.1    300.7   313.2   305.5   12.5
+clk       scan chains 0 to 21    44        486.2   512.9   496.5   26.7    291.0   315.2   303.7   24.2
+ring_clk  every port register    112       336.5   340.9   339.2   4.3     206.3   211.3   209.4   5.0
+ring_clk  register ring          110       336.5   340.7   339.1   4.2     206.3   210.8   209.4   4.5
+ring_clk  scan chain 22          2         340.5   340.9   340.7   0.3     211.0   211.3   211.2   0.4
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
 
-The figures of revision B are listed below (clock_report_3), in ps.
+The figures of revision B are listed below (clock_report_4, make
+clock-report-B in release_1_1), in ps.
 
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
 clock     group                  registers SS min  SS max  SS mean SS skew FF min  FF max  FF mean FF skew
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
-clk       partition clock ports  5         144.9   188.8   176.7   43.9    85.2    113.4   106.4   28.2
-clk       every port register    4,318     448.3   489.2   465.0   40.9    269.1   291.2   278.1   22.1
-clk       register file 0        527       456.1   475.9   460.4   19.8    271.2   280.6   274.4   9.4
-clk       register file 1        527       458.4   475.2   462.8   16.8    272.0   281.4   275.3   9.4
-clk       register file 2        527       448.3   474.4   452.8   26.1    269.1   278.5   272.4   9.4
-clk       register file 3        527       452.5   472.2   456.8   19.8    273.1   282.6   276.4   9.5
-clk       sequencer              1,143     463.8   477.6   472.6   13.8    273.0   288.0   282.8   15.0
-clk       AXI write              652       462.4   486.8   467.5   24.4    276.5   290.1   280.2   13.6
-clk       AXI read               380       465.9   489.2   475.4   23.3    274.6   287.2   279.4   12.6
-clk       scan chains 0 to 21    44        449.6   481.7   463.8   32.2    269.9   291.2   277.4   21.3
-ring_clk  every port register    112       269.7   275.6   274.0   5.9     165.6   172.0   170.3   6.5
-ring_clk  register ring          110       269.7   275.6   274.0   5.9     165.6   172.0   170.3   6.5
-ring_clk  scan chain 22          2         274.2   274.2   274.2   0.0     169.3   169.3   169.3   0.0
+clk       partition clock ports  5         219.1   237.5   232.8   18.3    135.7   149.2   145.3   13.5
+clk       every port register    4,307     481.1   509.3   494.2   28.2    291.8   309.0   299.9   17.2
+clk       register file 0        527       483.9   500.5   489.1   16.6    293.6   301.7   297.3   8.1
+clk       register file 1        527       482.9   499.3   488.1   16.4    292.0   300.1   295.7   8.1
+clk       register file 2        527       483.1   500.2   488.3   17.1    291.8   303.3   298.8   11.5
+clk       register file 3        527       481.1   498.3   486.3   17.2    292.9   303.6   299.1   10.7
+clk       sequencer              1,143     496.8   509.2   502.7   12.3    295.1   307.4   302.4   12.4
+clk       AXI write              652       487.9   499.3   496.5   11.5    295.6   305.1   302.3   9.5
+clk       AXI read               380       489.6   509.3   500.0   19.6    293.5   305.1   300.7   11.6
+clk       scan chains 0 to 21    44        485.7   506.8   492.3   21.1    294.5   309.0   300.2   14.5
+ring_clk  every port register    111       313.3   317.9   315.5   4.6     193.0   196.6   195.1   3.6
+ring_clk  register ring          110       313.3   317.1   315.5   3.9     193.0   196.6   195.1   3.6
+ring_clk  scan chain 22          2         315.4   317.9   316.6   2.5     195.2   195.5   195.3   0.3
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
 
 Register-file groups hold the slice's 513 read-data registers and the 14
 request registers in the spine. A register that belongs to two groups is
-counted once in the first row of each clock. Revision A has one such
-register more than revision B, the last stage of a top scan chain that is
-also an AXI read port register, so that row holds 4,317 registers against
-4,318.
+counted once in the first row of each clock. In revision A, 19 scan chain
+ends are also port registers of another group on ``clk``. In revision B the
+top's chains end at other flip-flops, and 20 such registers on ``clk`` and
+one on ``ring_clk`` give 4,307 and 111 registers. In each report 38 drivers
+have no parasitics, all of them adder outputs (CON, SN), and none is on a
+clock net.
 
-The partition clock ports are not balanced to each other. In revision A
-the packer's port is reached about 45 ps before the slices' at SS
-(137.8 ps against 180.3 to 185.5 ps), because its own tree is deeper. From
-its clock port to its port registers the packer takes 325.6 ps at SS and a
-slice 272.7 to 274.2 ps (clock_report_3). The packer's port registers are
-therefore clocked 5 to 9 ps after those of the slices on average, at SS
-and at FF alike. In revision B the slices' ports are reached at 178.8 to
-188.8 ps and the packer's at 144.9 ps, and the packer's port registers
-follow the slices' by 8 to 18 ps at SS and by 6 to 10 ps at FF.
+The partition clock ports are not balanced to each other. In revision A the
+packer's port is reached at 225.2 ps at SS and the slices' at 236.2 to
+242.2 ps, but from its port to its port registers the packer takes 281.2 ps
+and a slice 252.3 to 252.9 ps. The packer's port registers are therefore
+clocked 11.7 to 17.3 ps after those of the slices at SS, and 7.6 to 9.7 ps
+after them at FF. In revision B they follow the slices' by 11.4 to 14.1 ps
+at SS and by 3.3 to 6.7 ps at FF. These figures are taken from the register
+lists of clock_report_4.
 
 The port budgets of section 8.2 count from the mean arrival at the block's
 registers, so the chip's registers at these ports must be clocked at about
-the mean insertion delay of the table, 461 ps at SS and 277 ps at FF on
-``clk`` in revision A, and 308 ps and 190 ps on ``ring_clk``. On ``clk``
-revision B is later, by 4.1 ps at SS and 1.0 ps at FF. On ``ring_clk`` it
-is earlier, by 34.2 ps at SS and 19.8 ps at FF.
+the mean insertion delay of the tables. In revision A this is 498 ps at SS
+and 304 ps at FF on ``clk``, and 339 ps and 209 ps on ``ring_clk``.
+Revision B is earlier, by 4.1 ps at SS and 4.4 ps at FF on ``clk``, and by
+23.7 ps at SS and 14.3 ps at FF on ``ring_clk``. The mean arrival at the
+top's own registers, which the top's own timing takes as its reference, is
+given in section 8.2.
 
 6  Resets
 =========
@@ -408,8 +544,8 @@ No capture mode is constrained.
 Every flip-flop is a scan flip-flop, and there are 23 chains. Chain *k* runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the first stage of a
 synchronizer never ends a chain. The chains are listed below with the
-flip-flop counts of each level's scan chain table (route_csu_slice_5,
-route_csu_packer_7 and route_csu_top_5).
+flip-flop counts of each level's scan chain table (route_csu_slice_6,
+route_csu_packer_8 and route_csu_top_6).
 
 =============== ========= ======= ============ ============================
 ``scan_in`` bit level     chains  clock        flip-flops
@@ -423,10 +559,10 @@ route_csu_packer_7 and route_csu_top_5).
 22              top       22      ``ring_clk`` 211
 =============== ========= ======= ============ ============================
 
-Revision B has chains of the same lengths. The longest chain takes 3,285
-shift cycles, 16.4 us at 200 MHz. The PDK's scan flip-flop has only an
-inverted output, so the pattern generator must take each chain's polarity
-from the netlist.
+Revision B has chains of the same lengths, with other first and last
+flip-flops in the top. The longest chain takes 3,285 shift cycles, 16.4 us
+at 200 MHz. The PDK's scan flip-flop has only an inverted output, so the
+pattern generator must take each chain's polarity from the netlist.
 
 8  Timing models
 ================
@@ -447,17 +583,17 @@ FF      0.77 V  0 C         setup and hold, the hold sign-off
 ======= ======= =========== ===================================
 
 Every corner is timed with 5% OCV on cells and nets. One extraction serves
-every corner (47.2 pF of wire capacitance in signoff_csu_top_4 at SS, TT
-and FF alike).
+every corner (104.8 pF of wire capacitance in signoff_csu_top_5 and
+104.6 pF in signoff_csu_top_b_3, at SS, TT and FF alike).
 
 8.2  Port budgets
 -----------------
 
 Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 4 fF.
-Each budget is the delay outside the block, with a minimum of 0, counted from
-the clock edge at the register nearest the mean clock arrival of the block's
-registers. Setup uncertainty is 28 ps and hold uncertainty 8 ps. The budgets
-are listed below.
+Each budget is the delay outside the block, with a minimum of 0, counted
+from the clock edge at the register nearest the mean clock arrival of the
+block's registers. Setup uncertainty is 28 ps and hold uncertainty 8 ps. The
+budgets are listed below.
 
 ============================= ===== ============ ======== ==================================
 ports                         mode  clock        outside  note
@@ -474,15 +610,15 @@ every data and scan port      shift both         2.5 ns   half the shift period
 
 Inside the block, each of the 792 timed outputs leaves through a
 BUFx4f_ASAP7_75t_L at its pin, and each of the 55 constant outputs through
-a BUFx2_ASAP7_75t_L from a tie cell (route_csu_top_5, both revisions).
+a BUFx2_ASAP7_75t_L from a tie cell (route_csu_top_6, both revisions).
 
 In the top's own timing the reference is the mean arrival at the top's own
-registers. It was 460.6 ps at SS and 274.8 ps at FF on ``clk``, and
-313.4 ps and 197.2 ps on ``ring_clk`` (signoff_csu_top_4). In revision B it
-was 469.7 ps and 279.1 ps on ``clk``, and 274.7 ps and 173.0 ps on
-``ring_clk`` (signoff_csu_top_b_2). Paths between ``clk`` and ``ring_clk``
-are bounded at 2.0 ns without clock latency, and hold is not checked
-between them.
+registers. In revision A it was 490.1 ps at SS and 303.3 ps at FF on
+``clk``, and 342.0 ps and 215.6 ps on ``ring_clk`` (signoff_csu_top_5). In
+revision B it was 494.6 ps and 299.9 ps on ``clk``, and 319.5 ps and 201.0
+ps on ``ring_clk`` (signoff_csu_top_b_3). Paths between ``clk`` and
+``ring_clk`` are bounded at 2.0 ns without clock latency, and hold is not
+checked between them.
 
 8.3  Estimates
 --------------
@@ -492,41 +628,63 @@ derate, twice the OCV of the cells, and every timing figure through an SRAM
 is an estimate. This covers every path that starts or ends at an SRAM, every
 arc of the partitions' Liberty models that passes through an SRAM, and the
 flat timing across the levels. The slice's worst setup path at SS ends at a
-clock gate, with +32.1 ps in signoff_csu_slice_5 (run 6), and is not an
-estimate, but at TT and FF its worst paths end at an SRAM address pin. The
-clock figures of section 5 do not involve the SRAMs.
+clock gate, with +40.1 ps in signoff_csu_slice_6, and is not an estimate,
+but at TT and FF its worst paths end at an SRAM address pin. The clock
+figures of section 5 do not involve the SRAMs.
+
+The flat timing reads the final netlists and extracted parasitics of the
+top of revision A and of both partitions as one design, with the top's
+constraints. It met in both modes at both corners in release_1_1, as listed
+below (make checks).
+
+====== ====== ============ ==========
+corner mode   worst setup  worst hold
+====== ====== ============ ==========
+SS     func   +40.6 ps     +25.1 ps
+SS     shift  +144.6 ps    +25.1 ps
+FF     func   +224.2 ps    +9.3 ps
+FF     shift  +1002.2 ps   +9.3 ps
+====== ====== ============ ==========
+
+The total negative slack was 0 in every case.
 
 9  Open items
 =============
 
-The items that stand open against the customer's specification are listed
-below, from the pending list of sign-off and the status of the block.
+The pending list of sign-off holds no item. The four targets that release
+1.0 missed are met by the layouts of release 1.1, as listed below.
 
 ================================= ================================ ============================
 item                              figure                           run
 ================================= ================================ ============================
-outline                           2.37:1 (B 2.18:1) against        route_csu_top_5
-                                  about 3:1
-packer starting utilization       19.5% against 45%                place_csu_packer_8
-packer area goal                  34,906 um2 against 18,150 to     place_csu_packer_8
-                                  19,800 um2
-top grid drop, stress case        2.73% VDD, 2.75% VSS against 2%, release_1, both
-(estimate)                        a partition's whole current fed  revisions
-                                  under the stripe nearest the
-                                  packer's centre
+outline, about 3:1                3.005:1 (B 2.763:1)              route_csu_top_6
+packer starting utilization,      44.5%, within the floorplan      route_csu_packer_8
+45%                               check's 5% either way
+packer area goal, 18,150 to       19,194 um2                       signoff_csu_packer_6
+19,800 um2
+top grid drop, stress case,       1.495% VDD, 1.605% VSS, both     release_1_1, make
+at most 2% (estimate)             revisions                        ir-estimate
 ================================= ================================ ============================
 
-The packer keeps its 384.768 x 90.72 um outline, because none of three
-arrangements at its 45% start routed (place_csu_packer_8), and its height
-holds the outline short of 3:1. The slice starts at 46.0% in 13,584 um2
-(route_csu_slice_5), which meets both its starting utilization and its area
-goal.
+The project's checks of release_1_1 passed after the sign-off of both tops,
+the channel check only when it was run again with commit 41060d2 (section
+3.2). Its misreading of the clipped stripe was the only reason that make
+signoff of release_1_1 ended with an error.
 
-The following were not run or are not yet in the views:
+The figure that is reported only, the line rate of one SIMD saving dense
+registers alone, stays at 50% (bench run ``+test=dense_one`` in
+signoff_csu_top_5), because eight lanes per pass bound it near 53%.
 
+The following were not run, or were covered only in part:
+
+- Revision B was not timed flat.
 - Power and static drop at the slow corner were not run.
-- Clock latency was measured in ``func`` mode only. The ``shift`` mode uses
+- Clock latency is measured in ``func`` mode only. The ``shift`` mode uses
   the same trees with every clock gate enabled.
-- Sign-off judged design rules on a sample of the windows (295 of 1,475 in
-  signoff_csu_top_4, 270 of 1,350 in signoff_csu_top_b_2), and another
+- Sign-off judged design rules on a sample of the windows (36 of 143 in
+  signoff_csu_slice_6, 44 of 220 in signoff_csu_packer_6, 318 of 1,587 in
+  signoff_csu_top_5, 295 of 1,472 in signoff_csu_top_b_3), and another
   draw was not run.
+- West of the packer the top grid holds one VSS strap of 0.032 um on M7
+  (section 4.1). LVS passed with it, and the DRC sample may not have
+  covered it.
