@@ -222,12 +222,14 @@ runs, all named as in runs/. The findings are listed below.
        register, 777 or more. A taller packer at 45% is narrower, and the
        buses of the slices beyond it cross the top, which has only vertical
        M7 over a partition.
-     - None within the present architecture. Three arrangements at 45% did
-       not route, and the packer keeps 384.768 x 90.72 um (19.3%). Staging
-       lines beside their entries would need an architecture change with
-       its own review.
-     - place_csu_packer_8 (runs 8 to 10); floorplan check and the sign-off
-       goal on ``die_area_um2`` fail on this item
+     - Release 1.0 found none over the slice row: three arrangements at 45%
+       did not route, and the packer kept 384.768 x 90.72 um (19.3%).
+       Release 1.1 moves the packer to the north-west corner, beside the AXI
+       write pins, with its SRAMs in two columns west of every bus entry, so
+       that no line bus crosses an SRAM (190.08 x 100.98 um, 44.0%).
+     - place_csu_packer_8 (runs 8 to 10, the failing cases);
+       place_csu_packer_11 to 13, route_csu_packer_8 and
+       signoff_csu_packer_6 (the goal on ``die_area_um2`` met)
    * - D2
      - high
      - With the packer's SRAMs at its west end and its west edge level with
@@ -489,11 +491,10 @@ runs, all named as in runs/. The findings are listed below.
 2  Open items
 =============
 
-D1 has no fix within the present architecture, and stays on the pending
-list with its measured figure. The other targets that the design misses
-today are listed in the block specification, section 8.7: the outline
-(2.37:1 against about 3:1), which follows from D1, and the one-SIMD dense
-line rate at ``LANES`` = 8 (51%).
+D1 stood open through release 1.0 and is met in release 1.1, whose
+floorplan the F findings reviewed. The one target that stays below the
+customer's wish is listed in the block specification, section 8.7: the
+one-SIMD dense line rate at ``LANES`` = 8 (50%).
 
 Every level has since been routed to GDS and run through the whole sign-off
 command. The first runs (runs/signoff_csu_slice_3.rst,
