@@ -683,8 +683,9 @@ The following were not run, or were covered only in part:
   the same trees with every clock gate enabled.
 - Sign-off judged design rules on a sample of the windows (36 of 143 in
   signoff_csu_slice_6, 44 of 220 in signoff_csu_packer_6, 318 of 1,587 in
-  signoff_csu_top_5, 295 of 1,472 in signoff_csu_top_b_3), and another
-  draw was not run.
+  signoff_csu_top_5, 295 of 1,472 in signoff_csu_top_b_3). A second draw
+  of the slice's and the packer's windows found no violation either; the
+  tops' second draw was not completed.
 - West of the packer the top grid holds one VSS strap of 0.032 um on M7
   (section 4.1). LVS passed with it, and the DRC sample may not have
   covered it.

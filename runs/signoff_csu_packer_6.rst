@@ -50,4 +50,6 @@ The mutant run left one survivor (``u_aligner.flush`` stuck at 0 in the
 select of ``emit_error``), which a new directed bench now kills (``make
 check-aligner-error-bad``); sign-off's own draw was not run again with it.
 Design rules were judged on 44 of the die's 220 windows, with no violation,
-and no other draw of the sample was run.
+and a second draw of 44 windows (``signoff run --only drc --seed 2`` on
+the working build's identical layout) found none either (23,858 markers in
+the rules that stock blocks break, not judged).

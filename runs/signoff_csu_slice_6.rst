@@ -40,4 +40,6 @@ cell area             6,091 um2          6,070 um2
 
 The mutant run leaves the three survivors that the testbench's notes list.
 Design rules were judged on 36 of the die's 143 windows, with no violation,
-and no other draw of the sample was run.
+and a second draw of 36 windows (``signoff run --only drc --seed 2`` on
+the working build's identical layout) found none either (19,130 markers in
+the rules that stock blocks break, not judged).

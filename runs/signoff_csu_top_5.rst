@@ -47,5 +47,6 @@ The drop at the packer's centre fell with the denser M8 and M9 and the M7
 straps beside each stripe (ir_top_grid_1). The top's cell area grew with
 the repeaters of the three line buses east of the packer. The mutant run
 leaves the three survivors that the testbench's notes list. Design rules
-were judged on 318 of the die's 1,587 windows, with no violation, and no
-other draw of the sample was run.
+were judged on 318 of the die's 1,587 windows, with no violation. A second
+draw (``--seed 2``) was started on the working build's identical layout and
+stopped when the disk filled; it was not run again.
