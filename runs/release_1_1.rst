@@ -72,9 +72,35 @@ The other checks of the first run, as read from its log::
 =================
 
 A second fresh clone, of commit 9611dc5 (the recorded figures, the channel
-check's fix and the directed packer bench), is running ``make -k signoff``
-without ``--record``, so that its record item compares every level with
-runs/signoff.csv. Its result is given here once it ends.
+check's fix and the directed packer bench), ran ``make -k signoff`` without
+``--record``, so that the record item compared every level's figures with
+runs/signoff.csv. The slice, the packer and revision A passed::
+
+    SIGNOFF PASS csu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csu_packer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csu_top-A: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The disk of the workplace then filled, and revision B's sign-off stopped on
+``OSError: [Errno 28] No space left on device``, as did the checks behind it.
+Once space was freed, the hand-off folders and revision B's database were
+found equal to the working build's (SHA256SUMS and the database's hash), and
+the rest of make signoff's list was run in the same clone: revision B's
+sign-off and every project check with its bad input (``make -k
+signoff-csu_top-B check-clock-slew signoff-checks`` and the other targets of
+``signoff`` but the three runs that had passed, 43 minutes). It ended with
+rc=0::
+
+    SIGNOFF PASS csu_top-B: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    pass  stripe pitch: 13.248 um, 207.0 tracks
+    pass  flat timing met
+    aligner_error_tb: BENCH PASS
+    ir estimate farthest rev A VSS: 1.6047 % (11.23 mV) at ir_tap_VSS_182 on u_packer, at most 2.0 %
+    floorplan check: failed on two swapped bus pins, as it must
+
+The record item passed at every level (18 or 19 items), so the figures of
+the first run repeat. Every level's sign-off and every check of make signoff
+therefore passed from a clean checkout of 9611dc5, in two make runs on one
+build because of the full disk, not in one.
 
 3  Not run
 ==========

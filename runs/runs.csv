@@ -77,3 +77,5 @@ signoff_csu_slice_6,csu_slice,signoff,5697295 (clean checkout),40.1,0.0,6.2,-,0,
 signoff_csu_packer_6,csu_packer,signoff,5697295 (clean checkout),38.8,0.0,8.7,-,0,7442.8,"SIGNOFF PASS; outline goal 19,194 um2 met; IR 0.53%; 62.3 mW"
 signoff_csu_top_5,csu_top,signoff,5697295 (clean checkout),41.3,0.0,18.0,-,0,3632.6,"SIGNOFF PASS (revision A); IR 0.42% and 0.97%; 195.8 mW"
 signoff_csu_top_b_3,csu_top,signoff,5697295 (clean checkout),37.7,0.0,18.6,-,0,3574.3,"SIGNOFF PASS (revision B); IR 0.49% and 0.97%; 196.0 mW"
+release_1_1,all,signoff,5697295 (clean checkout),-,-,-,-,0,-,"make -k signoff SIGNOFF_ARGS=--record: every level SIGNOFF PASS; channel check misread the cut stripe (fixed in 41060d2); flat timing +40.6 / +9.3 ps"
+release_1_1,all,signoff,9611dc5 (clean checkout),-,-,-,-,0,-,"make -k signoff: every level SIGNOFF PASS with the record compared; revision B and the checks run again after a full disk; rc=0"
