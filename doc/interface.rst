@@ -90,7 +90,8 @@ seq_sgpr_ready        out   1      scalar beat accepted
 seq_done_valid        out   1      one wave saved (one-cycle pulse)
 seq_done_simd         out   2      its SIMD
 seq_done_wave         out   4      its wave slot
-seq_done_error        out   1      the wave was not saved correctly
+seq_done_error        out   1      the wave was not saved correctly, or its
+                                   scalar beats' flags disagree (4.5)
 ===================== ===== ====== ============================================
 
 ``seq_stop_ack`` is high for one cycle per accepted stop and is never high in
@@ -102,7 +103,9 @@ For every accepted stop, disabled SIMDs included, the sequencer sends exactly
 ceil(S/16) scalar beats, in the order in which the stops were accepted, and
 none for S = 0. The last beat of each wave has ``seq_sgpr_last`` high. Beats
 may start in the cycle after the acknowledge. Unused words of the last beat
-are ignored.
+are ignored. From release 1.2 on, the block compares the flag of each beat
+that an enabled wave takes with the beat's place in the wave, and reports a
+wave whose flags disagree with ``seq_done_error`` high (4.5).
 
 ``seq_done_valid`` is high for one cycle for each accepted stop, once the wave
 is in memory (after the B response of its last burst), or at once for a wave
@@ -335,6 +338,83 @@ two misses on one index                     see 4.2, order free
 done reports of several SIMDs in one cycle  reported one per cycle, order free
 ``rst_n`` low during a burst or a fill      see 5
 =========================================== ===================================
+
+4.5  Framing of the scalar beats
+--------------------------------
+
+This section gives the behaviour from release 1.2 on. Release 1.1 frames the
+beats in the same way, and only a simulation assertion reads
+``seq_sgpr_last`` there.
+
+A wave takes its beats by its count alone: the *n*-th wave with S > 0, in
+stop order and disabled SIMDs included, takes the next ceil(S/16) beats
+that the sequencer sends. Its scalar registers are written from those beats,
+whatever their flags. The flag of each beat is sampled in the cycle in which
+the beat transfers.
+
+A beat that an enabled wave takes agrees with its place when
+``seq_sgpr_last`` is high on the wave's final beat and low on each earlier
+one. A wave that takes a beat that disagrees is reported done with
+``seq_done_error`` high; like any other wave reported with an error, it sets
+STATUS ``wave_error``. Its slot is written all the same, and its report comes
+in the same cycle as it would without the error. A wave whose beats all agree
+is handled exactly as in release 1.1.
+
+The cases are given below, for a wave W with S > 0 on an enabled SIMD.
+
+=============================================== ===============================
+case                                            outcome
+=============================================== ===============================
+last early: high on a beat of W before its      W reported with an error; no
+final one, with ceil(S/16) beats sent           other wave is affected
+last missing: low on W's final beat, with       W reported with an error; no
+ceil(S/16) beats sent                           other wave is affected
+last late: one beat more than ceil(S/16) sent   W reported with an error (its
+for W, the last flag on the extra beat          final beat has the flag low);
+                                                the extra beat is the first
+                                                beat of the next wave with
+                                                S > 0, and every later wave's
+                                                beats are one place late
+one beat fewer than ceil(S/16) sent for W       W takes the first beat of the
+                                                next wave with S > 0, and every
+                                                later wave's beats are one
+                                                place early; W waits for that
+                                                beat
+a wave with S = 0                               takes no beat, is never
+                                                reported with a framing error,
+                                                and does not move the beats of
+                                                the waves around it
+=============================================== ===============================
+
+Once beats are a place late or early, each later wave is reported with an
+error exactly when a beat that it takes disagrees with its place there, so
+the outcome follows from the beats sent. A wave of more than one beat whose
+beats are one place late takes as its first beat one whose flag is high (the
+extra beat, or the final beat of the wave before it), and one whose beats are
+one place early takes its own final beat before its final place: either way
+it is reported with an error. A wave of one beat that takes another wave's
+final beat, whose flag is high, shows no error although its scalar registers
+are another wave's. The sequencer must therefore not rely on the flags to
+detect every lost or extra beat.
+
+Beats are taken by count alone, so a shift lasts until ``rst_n`` is asserted,
+across later preemptions too. After a wave is reported with a framing error,
+the sequencer must reset the block to bring the beats back into line.
+
+A wave that is short of a beat holds its SIMD until the beat arrives, since
+its done report and the SIMD's ``seq_stop_ready`` wait for its last beat. If
+the sequencer sends the next beat only after a later stop of that SIMD, that
+stop is never acknowledged and the block hangs until ``rst_n`` is asserted.
+
+A wave on a disabled SIMD takes its beats by its count and discards them, as
+in release 1.1, and is reported with ``seq_done_error`` high in any case. Its
+flags are not compared and leave no record, so a disagreement there changes
+no report; a missing or extra beat sent for it moves the beats of the later
+waves, which the rule above then judges.
+
+The framing check adds no port, register field or cycle. ``seq_sgpr_last``
+was a port of release 1.1 too, so the top level's ports and pins are
+unchanged.
 
 5  Resets
 =========

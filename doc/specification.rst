@@ -348,7 +348,14 @@ bench run ``+test=workload`` averages 4.4 beats per burst.
 ``ctx_release`` pulses in the cycle after the aligner emits a wave's end line.
 The done report follows 3 cycles after the B handshake of the wave's last
 burst, with the error flag set by an error response, a mask fill error or a
-disabled SIMD.
+disabled SIMD, and from release 1.2 on by a framing error of the wave's
+scalar beats (Emblica-CSU interface specification, section 4.5). In the
+cycle after an enabled wave takes a beat, the header engine compares the
+beat's last flag with its place, which is the final one exactly when the
+engine is back in idle. A disagreement sets a flag of the wave's context in
+the aligner, which every line of the context takes into its error bit at the
+input register, and which the context's last line clears there. Only the
+last line's error bit reaches the done report.
 
 3.6  Ring node
 --------------
