@@ -21,7 +21,10 @@ slice's routing, the bench runs and the crossing check), and their fixes are in 
 constraints or the flow. F1 to F11 come from a review of the floorplan of
 release 1.1 (the block specification, sections 8 and 11.2), made against
 the customer's specification before that floorplan's flow changes, by a
-reader who had no part in the plan.
+reader who had no part in the plan. E1 to E10 come from a review of the
+framing change of release 1.2 and its ECO plan, made against the customer's
+specification before the ECO script was written, by a reader who had no part
+in the change.
 
 Severity is high where data are lost or corrupted, the design hangs, or a level
 cannot be built, and medium where a target is missed or a margin is gone. The
@@ -486,6 +489,137 @@ runs, all named as in runs/. The findings are listed below.
      - Sections 8.1, 8.4 and 11.1 to 11.2 kept release 1.0's hub crossing,
        sequencer path and minimum packer height.
      - Corrected in the block specification.
+     - this table
+
+The findings on the framing change of release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - high
+     - Waves A (S = 32) and B (S = 16) on SIMDs 0 and 1 get one beat each.
+       A takes both, and B waits in the engine's beat state for a beat that
+       never comes, so B is never reported and no later descriptor of any
+       SIMD starts until another stop's beat arrives or ``rst_n`` falls.
+       The interface specification, section 4.5, gives this case only as
+       "one place early".
+     - Section 4.5 states that the last wave of a short sequence waits, and
+       every later wave with it, until further beats arrive, and that only
+       ``rst_n`` ends the wait. The bench checks both.
+     - framing bench (release 1.2), a missing beat on the last wave, then a
+       reset
+   * - E2
+     - medium
+     - After one extra beat, every later wave of this and of every later
+       preemption takes its beats one place late, because beats are taken
+       by count alone and only ``rst_n`` empties the scalar entry. Every
+       later wave of two or more beats is then reported with an error, and
+       every wave of one beat saves another wave's registers without one.
+       Section 4.5 does not say how long the shift lasts.
+     - Section 4.5 states that the shift lasts until ``rst_n``, and that the
+       sequencer must reset the block after a framing error to realign the
+       beats.
+     - framing bench (release 1.2), an extra beat, waves of one and two
+       beats, a reset and a clean wave
+   * - E3
+     - medium
+     - In release 1.1 every ``seq_sgpr_data`` bit and ``seq_sgpr_valid``
+       carry an HB1xp67 in the top, which repairs hold to 18 ps there, after
+       flat timing read -1.1 to +3.6 ps of hold at FF on these paths into the
+       scalar slots. ``seq_sgpr_last`` has only its BUFx4f port buffer and
+       now ends on the same slots' clocks through one BUFx2, so it will
+       likely miss hold at FF in both tops. The plan lets a top repair a path
+       into the packer, which its frozen netlist and placement forbid.
+     - The packer's ECO repair gives ``sg_last`` the top's hold target
+       (18 ps at FF in the top's timing, not the packer's own 6 ps), checked
+       in both tops with the new views before the packer is written. The
+       cells-added goal allows for the repair cells, and the tops only time.
+     - the packer's ECO stage record, hold in both tops' release 1.2
+       sign-off, flat timing (release 1.2) of revisions A and B
+   * - E4
+     - medium
+     - The six new registers are DFFHQNx1 on no chain, while every
+       flip-flop of the block is a scan flip-flop and the customer's
+       specification asks for full scan in both partitions. The four framing
+       flags are unknown after every capture, so the D input of
+       ``u_aligner.merge_error`` cannot be observed.
+     - Use SDFHx1 on the packer's scan enable, each linked into the nearest
+       chain of its clock (two SI nets each, at most 6 flip-flops on chains
+       of about 3,240). The nets and chains join the ECO's counts and frozen
+       exceptions.
+     - scan shift simulation of the packer (release 1.2), the packer's
+       release 1.2 sign-off
+   * - E5
+     - medium
+     - Release 1.1 signed off with 57.6 ps of clock slew in the packer at SS
+       against the 60 ps limit. The ECO adds a sink and its wire to one leaf
+       of each scalar slot's gated clock (about 17 sinks a leaf) and to one
+       leaf of the ungated clock, with 2.4 ps of margin at the worst pin.
+     - Attach each new register to the leaf of its clock with the most slew
+       margin near its inputs, and measure every clock pin of the ECO
+       database at each corner.
+     - clock slew check of the packer on the ECO database (release 1.2)
+   * - E6
+     - medium
+     - eco/ holds only the RTL patch, and the locked bench sends agreeing
+       flags only, so no run sets a framing flag and every mutant of the new
+       compare, set, clear and select survives. The tightest case also goes
+       unchecked: a last line granted in the cycle after its wave's final
+       beat reads the framing flag in the first cycle in which it is 1.
+     - A test patch in eco/ adds a framing bench with every row of section
+       4.5, disabled and S = 0 neighbours, back-to-back waves on two SIMDs
+       and on one, a wave with no live register, a spilled last line, and
+       ``rst_n`` in the middle of a wave with a flag set.
+     - framing bench (release 1.2), mutants in the packer's release 1.2
+       sign-off
+   * - E7
+     - low
+     - The plan counts 21 rerouted nets of release 1.1, but its list names
+       20: the port net, 14 register outputs, the old merge error input,
+       three clock leaves and one reset net. The repair and scan links of E3
+       and E4 add to both the net and the cell counts.
+     - The goals are taken from the cell and net changes that the ECO stage
+       writes, not from the plan's totals.
+     - the packer's release 1.2 sign-off, frozen item
+   * - E8
+     - low
+     - The packer's frozen exceptions name only the new registers and the
+       removed fillers, while the ECO also adds 28 gates, the port buffer and
+       repair cells and changes three leaf nets of the frozen clock tree.
+       Timing repair also resizes, clones and swaps pins of existing cells
+       unless they are marked untouchable, although the plan allows only
+       added cells.
+     - Every added cell and the three leaf nets are listed as exceptions,
+       and every release 1.1 instance and untouched net is marked
+       untouchable before repair.
+     - the packer's release 1.2 sign-off, frozen item, and the ECO stage's
+       cell and net changes
+   * - E9
+     - low
+     - The equivalence check compares the ECO netlist with a new synthesis
+       of the changed RTL rather than with the RTL, so a fault of that
+       synthesis would pass on both sides. Register matching also needs the
+       new registers named as synthesis names them (for example
+       ``u_aligner.frame_store[0]``).
+     - Compare the ECO netlist with the patched RTL, and name the new
+       registers after their RTL signals.
+     - the packer's release 1.2 sign-off, equiv item
+   * - E10
+     - low
+     - The block specification, section 3.5, lists the causes of the done
+       report's error flag without the framing error, and the integration
+       notes, section 2.2, say that ``seq_sgpr_last`` reaches no register.
+       The interface specification, section 2.3, calls ``seq_done_error`` a
+       wave not saved correctly, yet a wave with a framing error is saved as
+       usual.
+     - The three sections are brought up to release 1.2.
      - this table
 
 2  Open items
