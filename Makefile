@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -71,12 +72,16 @@ check-floorplan-ci: check-floorplan-csu_packer
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean checkout to GDS and its views, then the sign-off
-# command on each level, partitions first, then the project's own checks on
-# the final layouts. Each sign-off run takes most of the memory, so run this
-# without -j, as make -k signoff, so that every miss is reported.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks check-channels-B
-signoff: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew signoff-checks \
+# Release 1.2 (eco/eco.mk) is the release that make signoff judges. Release
+# 1.1's whole sign-off stays as signoff-1.1: every level from a clean
+# checkout to GDS and its views, the sign-off command on each level,
+# partitions first, then the project's own checks on the final layouts. Each
+# sign-off run takes most of the memory, so run either without -j, as make
+# -k, so that every miss is reported.
+.PHONY: signoff signoff-1.1 $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks check-channels-B
+signoff: signoff-1.2
+
+signoff-1.1: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew signoff-checks \
          $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
          check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
          check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \

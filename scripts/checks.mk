@@ -250,7 +250,8 @@ flat-timing: $(flat_runs)
 # so a missing view or DEF fails.
 VIEW_NAMES   := csu_slice csu_packer csu_top csu_top_revB
 VIEW_BAD_DIR  = $(CHECK_DIR)/views_bad
-view_def      = $(BUILD)/$(if $(filter csu_top_revB,$(1)),csu_top/revB,$(1))/10_finish.def
+VIEW_BUILD   ?= $(BUILD)
+view_def      = $(VIEW_BUILD)/$(if $(filter csu_top_revB,$(1)),csu_top/revB,$(1))/10_finish.def
 view_check    = $(CHECK_PYTHON) scripts/check_views.py check --platform $(PDK_DIR) --pnr "$(PNR)" \
                 $(addprefix --untimed-warning ,$(VIEW_UNTIMED_WARNING))
 

@@ -1,0 +1,178 @@
+# ============================================================================
+# eco.mk: release 1.2, the framing ECO on release 1.1
+# ============================================================================
+# Included after backend.mk. Release 1.1's databases are built by the rules
+# there; every file of release 1.2 is written below build/eco.
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_RTL_DIR := $(ECO_BUILD)/rtl
+ECO_PACKER  := $(ECO_BUILD)/csu_packer
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_SYNTH   := $(ECO_PACKER)/synth/csu_packer.v
+
+eco_top_dir  = $(ECO_BUILD)/csu_top$(if $(filter-out A,$(REV)),/revB)
+
+# ----------------------------------------------------------------------------
+# Changed RTL
+# ----------------------------------------------------------------------------
+# A copy of rtl/ with the patch applied, written again when either changes
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_DIR)/patched
+
+$(ECO_BUILD)/stamps/rtl.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/framing.patch $$(find rtl -type f | sort) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_RTL_DIR)/patched: $(ECO_BUILD)/stamps/rtl.sha256
+	rm -rf $(ECO_BUILD)/patch $(ECO_RTL_DIR)
+	mkdir -p $(ECO_BUILD)/patch
+	cp -r rtl $(ECO_BUILD)/patch/rtl
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/patch < eco/framing.patch
+	mv $(ECO_BUILD)/patch/rtl $(ECO_RTL_DIR) && rmdir $(ECO_BUILD)/patch
+	cp $< $@
+
+$(eval $(call synth_copy,csu_packer,$(ECO_PACKER)/synth,designs/csu_packer_eco.json,$(ECO_RTL_DIR)/patched))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Stage runner: folder, level, script, extra environment, log name. The
+# partitions' views come from release 1.2's hand-off folder.
+define eco_stage
+	$(call lock_check,$(1))
+	@mkdir -p $(1)/logs
+	cd $(1) && FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(ECO_BUILD)) LEVEL=$(2) REV=$(REV) \
+	THREADS=$(BACKEND_THREADS) OUT=$(abspath $(1)) SDC=$(abspath constraints/$(2).func.sdc) $(4) \
+	$(call level_lock,.) /usr/bin/time -f "elapsed %e s, peak %M kB" \
+	$(PNR) $(abspath $(3)) > logs/$(5).log 2>&1 || { tail -20 logs/$(5).log; exit 1; }
+	@grep -h "^eco \|^FLOW" $(1)/logs/$(5).log || true
+	@tail -1 $(1)/logs/$(5).log
+endef
+
+# Finish, timing views, GDS and hand-off of a folder: level, folder, start
+# database, ECO script, hand-off folder, and more of the ECO's environment
+define eco_level
+$(2)/stamps/9_eco.sha256: FORCE $(3) $(if $(filter csu_top,$(1)),$(ECO_HANDOFF)/csu_packer/SHA256SUMS $(ECO_HANDOFF)/csu_slice/SHA256SUMS)
+	$$(call write_stamp,$$@,$(3) $(4) $(BACKEND_SOURCES) $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc \
+	    $(if $(filter csu_top,$(1)),$(ECO_HANDOFF)/csu_packer/SHA256SUMS $(ECO_HANDOFF)/csu_slice/SHA256SUMS))
+$(2)/9_eco.odb: $(2)/stamps/9_eco.sha256
+	$$(call eco_stage,$(2),$(1),$(4),START=$(abspath $(3)) $(6),9_eco)
+
+$(2)/stamps/10_finish.sha256: FORCE $(2)/9_eco.odb
+	$$(call write_stamp,$$@,$(2)/9_eco.odb $(FLOW_DIR)/10_finish.tcl $(BACKEND_SOURCES) \
+	    $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc)
+$(2)/10_finish.odb: $(2)/stamps/10_finish.sha256
+	$$(call eco_stage,$(2),$(1),$(FLOW_DIR)/10_finish.tcl,,10_finish)
+$(addprefix $(2)/10_finish.,def lef v spef): $(2)/10_finish.odb
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(2)/10_finish.$(corner).lib: $(2)/10_finish.odb $(FLOW_DIR)/10_view.tcl
+	$$(call eco_stage,$(2),$(1),$(FLOW_DIR)/10_view.tcl,CORNERS=$(corner),10_view_$(corner)))
+
+$(2)/10_finish.gds: $(2)/10_finish.odb $(FLOW_DIR)/10_gds.py $(if $(filter csu_top,$(1)),$(ECO_HANDOFF)/csu_packer/SHA256SUMS)
+	$$(call lock_check,$(2))
+	$(call level_lock,$(2)) $(PYTHON) $(FLOW_DIR)/10_gds.py --def $(2)/10_finish.def --top $(1) \
+	    --tech $(PDK_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(call eco_lefs,$(1))) \
+	    $(addprefix --gds ,$(call eco_gds,$(1))) --allow-empty 'fakeram.*' --out $$@
+
+$(foreach kind,gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)),
+$(5)/$(1).$(kind): $(2)/10_finish.$(kind)
+	@mkdir -p $$(@D)
+	cp $$< $$@)
+$(foreach mode,func shift,
+$(5)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@)
+$(5)/SHA256SUMS: $(foreach kind,gds lef v spef $(addsuffix .lib,$(HANDOFF_CORNERS)) func.sdc shift.sdc,$(5)/$(1).$(kind))
+	cd $$(@D) && sh -c 'sha256sum $$(notdir $$^) > SHA256SUMS'
+endef
+
+eco_lefs = $(filter-out $(HANDOFF_DIR)/%,$(call backend_lefs,$(1))) \
+           $(if $(filter csu_top,$(1)),$(ECO_HANDOFF)/csu_slice/csu_slice.lef $(ECO_HANDOFF)/csu_packer/csu_packer.lef)
+eco_gds  = $(filter-out $(HANDOFF_DIR)/%,$(call backend_gds,$(1))) \
+           $(if $(filter csu_top,$(1)),$(ECO_HANDOFF)/csu_slice/csu_slice.gds $(ECO_HANDOFF)/csu_packer/csu_packer.gds)
+
+# ----------------------------------------------------------------------------
+# Packer
+# ----------------------------------------------------------------------------
+$(eval $(call eco_level,csu_packer,$(ECO_PACKER),$(BUILD)/csu_packer/10_finish.odb,eco/framing_eco.tcl,$(ECO_HANDOFF)/csu_packer,\
+    START_CHAINS=$(abspath $(BUILD)/csu_packer/scan_chains.tsv)))
+
+# The tops keep their placement and pins, so the packer's abstract must be
+# release 1.1's
+.PHONY: eco-packer check-eco-abstract
+eco-packer: $(ECO_HANDOFF)/csu_packer/SHA256SUMS
+
+check-eco-abstract: $(ECO_HANDOFF)/csu_packer/SHA256SUMS $(HANDOFF_DIR)/csu_packer/SHA256SUMS
+	cmp $(HANDOFF_DIR)/csu_packer/csu_packer.lef $(ECO_HANDOFF)/csu_packer/csu_packer.lef
+	@echo "eco abstract: the packer's abstract is release 1.1's"
+
+# The slice is release 1.1's
+$(ECO_HANDOFF)/csu_slice/SHA256SUMS: $(HANDOFF_DIR)/csu_slice/SHA256SUMS
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(HANDOFF_DIR)/csu_slice/* $(@D)/
+	cd $(@D) && sha256sum -c --quiet SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Tops
+# ----------------------------------------------------------------------------
+$(eval $(call eco_level,csu_top,$(call eco_top_dir),$(call layout_dir,csu_top)/10_finish.odb,eco/top_eco.tcl,$(ECO_HANDOFF)/csu_top$(if $(filter-out A,$(REV)),_revB)))
+
+.PHONY: eco-top
+eco-top: check-eco-abstract $(ECO_HANDOFF)/csu_top$(if $(filter-out A,$(REV)),_revB)/SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+# Every level at the release bars. The slice is release 1.1's layout; the
+# packer is the ECO, and both tops are release 1.1's with it.
+ECO_SIGNOFF_ARGS ?= --release
+
+.PHONY: signoff-1.2 signoff-eco-csu_slice signoff-eco-csu_packer signoff-eco-csu_top signoff-eco-csu_top-B \
+        signoff-eco-checks
+signoff-eco-csu_slice: handoff-csu_slice
+	$(call signoff_lock,$(BUILD)/csu_slice) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_slice.toml \
+	    --out build/signoff/csu_slice.release
+
+signoff-eco-csu_packer: eco-packer
+	$(call signoff_lock,$(ECO_PACKER)) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_packer_eco.toml \
+	    --out build/signoff/csu_packer-eco
+
+signoff-eco-csu_top: eco-packer
+	$(MAKE) REV=A eco-top
+	$(call signoff_lock,$(ECO_BUILD)/csu_top $(ECO_PACKER)) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_top_eco.toml \
+	    --out build/signoff/csu_top-eco-A
+
+signoff-eco-csu_top-B: eco-packer
+	$(MAKE) REV=B eco-top
+	$(call signoff_lock,$(ECO_BUILD)/csu_top/revB $(ECO_PACKER)) \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_top_eco.toml -D rev=B \
+	    --out build/signoff/csu_top-eco-B
+
+# The project's checks that read the changed layouts, run again on release
+# 1.2's: flat timing and the packer's scan chains and reset on its ECO
+# netlist, the partitions inside both tops' GDS, and the new hand-off views
+ECO_CHECKS := CHECK_STAGE=final CHECK_DIR=$(ECO_BUILD)/checks \
+              CHECK_NETLIST_csu_packer=$(ECO_PACKER)/10_finish.v FLAT_SPEF_csu_packer=$(ECO_PACKER)/10_finish.spef \
+              CHECK_NETLIST_csu_top=$(ECO_BUILD)/csu_top/10_finish.v FLAT_SPEF_csu_top=$(ECO_BUILD)/csu_top/10_finish.spef
+
+signoff-eco-checks: eco-packer
+	$(MAKE) REV=A eco-top
+	$(MAKE) REV=B eco-top
+	$(MAKE) check-eco-abstract check-framing check-framing-bad
+	$(MAKE) $(ECO_CHECKS) flat-timing check-scan-csu_packer check-xprop-csu_packer
+	$(MAKE) $(ECO_CHECKS) REV_A_DIR=$(ECO_BUILD)/csu_top REV_B_DIR=$(ECO_BUILD)/csu_top/revB \
+	    PACKER_GDS=$(ECO_PACKER)/10_finish.gds check-revision-gds
+	$(MAKE) $(ECO_CHECKS) HANDOFF_DIR=$(ECO_HANDOFF) VIEW_BUILD=$(ECO_BUILD) \
+	    VIEW_NAMES="csu_packer csu_top csu_top_revB" check-views
+
+# Release 1.2 from a clean checkout: release 1.1's layouts, the ECO, then
+# each level's release run, partitions first, and the checks
+signoff-1.2: signoff-eco-csu_slice signoff-eco-csu_packer signoff-eco-csu_top signoff-eco-csu_top-B signoff-eco-checks
