@@ -18,6 +18,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include eco/framing.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
