@@ -15,24 +15,34 @@ eco_top_dir  = $(ECO_BUILD)/csu_top$(if $(filter-out A,$(REV)),/revB)
 # ----------------------------------------------------------------------------
 # Changed RTL
 # ----------------------------------------------------------------------------
-# A copy of rtl/ with the patch applied, written again when either changes
+# A copy of rtl/ with the patches applied, written again when any changes.
+# The framing check is the change; the stop control's assertions are armed
+# only by a reset seen in two cycles running, since one fired two cycles into
+# a random start of the packer's gate simulation, before any reset.
+ECO_PATCHES := eco/framing.patch eco/arming.patch
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_DIR)/patched
 
 $(ECO_BUILD)/stamps/rtl.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum eco/framing.patch $$(find rtl -type f | sort) > $@.new
+	@sha256sum $(ECO_PATCHES) $$(find rtl -type f | sort) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(ECO_RTL_DIR)/patched: $(ECO_BUILD)/stamps/rtl.sha256
 	rm -rf $(ECO_BUILD)/patch $(ECO_RTL_DIR)
 	mkdir -p $(ECO_BUILD)/patch
 	cp -r rtl $(ECO_BUILD)/patch/rtl
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/patch < eco/framing.patch
+	for file in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/patch < $$file || exit 1; done
 	mv $(ECO_BUILD)/patch/rtl $(ECO_RTL_DIR) && rmdir $(ECO_BUILD)/patch
 	cp $< $@
 
 $(eval $(call synth_copy,csu_packer,$(ECO_PACKER)/synth,designs/csu_packer_eco.json,$(ECO_RTL_DIR)/patched))
+
+# The sign-off command's checks of the changed RTL alone, for CI
+.PHONY: function-eco
+function-eco: eco-rtl
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer_eco.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/csu_packer-eco.function
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)
