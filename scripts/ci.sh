@@ -20,6 +20,10 @@ steps=(
   check-slvt-csu_packer
   check-xprop-rtl
   check-bad
+  check-framing
+  check-framing-bad
+  check-framing-data
+  function-eco
   early-csu_slice
   early-csu_packer
   early-csu_top
