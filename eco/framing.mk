@@ -6,7 +6,7 @@
 # rtl/ with the framing check, built by eco-rtl.
 
 ECO_RTL_DIR   ?= $(BUILD)/eco/rtl
-FRAMING_RUNS  := directed stalled random
+FRAMING_RUNS  := directed stalled random enable
 FRAMING_DATA  := eco/tb/data
 FRAMING_BENCH := tb/csu_tb_pkg.sv eco/tb/framing_tb.sv
 

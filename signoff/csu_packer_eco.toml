@@ -73,7 +73,7 @@ files    = ["build/eco/rtl/csu_sync.sv",
            "tb/csu_tb_pkg.sv",
            "eco/tb/framing_tb.sv"]
 plusargs = ["+test=directed +data=eco/tb/data/directed", "+test=stalled +data=eco/tb/data/stalled",
-            "+test=random +data=eco/tb/data/random"]
+            "+test=random +data=eco/tb/data/random", "+test=enable +data=eco/tb/data/enable"]
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -95,4 +95,10 @@ says    = "BENCH FAIL"
 patch   = "eco/faults/framing_context.patch"
 build   = "make eco-rtl"
 command = "make check-framing-directed"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "eco/faults/framing_drop.patch"
+build   = "make eco-rtl"
+command = "make check-framing-enable"
 says    = "BENCH FAIL"

@@ -19,4 +19,4 @@ top      = "framing_tb"
 files    = ["tb/csu_tb_pkg.sv",
            "eco/tb/framing_tb.sv"]
 plusargs = ["+test=directed +data=eco/tb/data/directed", "+test=stalled +data=eco/tb/data/stalled",
-            "+test=random +data=eco/tb/data/random"]
+            "+test=random +data=eco/tb/data/random", "+test=enable +data=eco/tb/data/enable"]

@@ -19,6 +19,7 @@ module framing_tb;
   localparam logic [23:0] SAVE_BASE    = 24'h51_23f0;
   localparam logic [31:0] MASK_BASE    = 32'h0062_1100;
   localparam logic [4:0]  ENABLE       = 5'b01111;
+  localparam logic [4:0]  ENABLE_ALL   = 5'b11111;
 
   localparam logic [3:0]  R_SAVE_BASE  = 4'd0;
   localparam logic [3:0]  R_MASK_BASE  = 4'd1;
@@ -259,6 +260,7 @@ module framing_tb;
   logic [31:0]  expect_word  [MAX_WORDS];
   logic [63:0]  expect_entry [MAX_STOPS];
   int           stop_count;
+  int           switch_stop;
   int           beat_count;
   int           beat_owner   [MAX_BEATS];
   int           taken_end    [MAX_STOPS];
@@ -278,20 +280,27 @@ module framing_tb;
   function automatic int stop_sent(int k);     return field(k, 12); endfunction
   function automatic int stop_first(int k);    return field(k, 13); endfunction
   function automatic int stop_error(int k);    return field(k, 14); endfunction
+  function automatic int stop_fault(int k);    return field(k, 15) & 255; endfunction
+  function automatic int stop_part(int k);     return field(k, 15) >> 8; endfunction
   function automatic int image_offset(int k);  return int'(expect_entry[k][63:32]); endfunction
   function automatic int image_words(int k);   return int'(expect_entry[k][31:0]); endfunction
   function automatic int image_lines(int k);   return (image_words(k) + 15) / 16; endfunction
 
   function automatic string stop_name(int k);
-    return $sformatf("stop %0d, %s", k, fault_name[field(k, 15) % 5]);
+    return $sformatf("stop %0d, %s", k, fault_name[stop_fault(k) % 5]);
   endfunction
 
   function automatic logic [39:0] slot_base(int k);
     return 40'({SAVE_BASE, 16'h0}) + (40'(stop_simd(k) * 16 + stop_wave(k)) << 16);
   endfunction
 
+  function automatic logic [4:0] part_enable(int k);
+    return stop_part(k) == 0 ? ENABLE : ENABLE_ALL;
+  endfunction
+
   task automatic load_case();
     string folder;
+    int    slot;
     folder = {data_folder, "/"};
     for (int k = 0; k < MAX_STOPS; k++)
       stop_line[k] = '1;
@@ -310,15 +319,25 @@ module framing_tb;
     if (stop_count == 0)
       $fatal(1, "framing_tb: no stops in %sstops.hex", folder);
 
+    // Only the enable run has stops after ENABLE changes. A slot may be used
+    // again only by an enabled wave after a disabled one, and its reads and
+    // writes then belong to the enabled wave.
     for (int s = 0; s < 64; s++)
       slot_stop[s] = -1;
+    switch_stop = stop_count;
     beat_count = 0;
     for (int k = 0; k < stop_count; k++) begin
-      if (slot_stop[stop_simd(k) * 16 + stop_wave(k)] >= 0)
+      if (stop_part(k) > 1 || (k > 0 && stop_part(k) < stop_part(k - 1))
+          || (stop_part(k) == 1 && test_name != "enable"))
+        $fatal(1, "framing_tb: stop %0d in part %0d of run %s", k, stop_part(k), test_name);
+      if (stop_part(k) == 1 && switch_stop == stop_count)
+        switch_stop = k;
+      slot = stop_simd(k) * 16 + stop_wave(k);
+      if (slot_stop[slot] >= 0 && (stop_disabled(slot_stop[slot]) == 0 || stop_disabled(k) != 0))
         $fatal(1, "framing_tb: two stops of SIMD %0d wave %0d", stop_simd(k), stop_wave(k));
-      slot_stop[stop_simd(k) * 16 + stop_wave(k)] = k;
-      if (stop_disabled(k) != ((ENABLE[0] && ENABLE[1 + stop_simd(k)]) ? 0 : 1))
-        $fatal(1, "framing_tb: stop %0d disagrees with ENABLE %b", k, ENABLE);
+      slot_stop[slot] = k;
+      if (stop_disabled(k) != ((part_enable(k)[0] && part_enable(k)[1 + stop_simd(k)]) ? 0 : 1))
+        $fatal(1, "framing_tb: stop %0d disagrees with ENABLE %b", k, part_enable(k));
       for (int b = 0; b < stop_sent(k); b++)
         beat_owner[stop_first(k) + b] = k;
       beat_count += stop_sent(k);
@@ -359,6 +378,7 @@ module framing_tb;
   // A stop is presented half a cycle after the edge, from the ready bits of
   // that cycle, so that stops follow each other as soon as ready allows.
   logic stops_open = 1'b0;
+  int   stop_limit = 0;
 
   always @(negedge clk) begin : stop_present
     int k;
@@ -374,7 +394,7 @@ module framing_tb;
       seq_stop_mask_index = 8'(random_below(256));
       seq_stop_sgpr_count = 8'(random_below(256));
     end
-    if (stops_open && presented < 0 && next_stop < stop_count && seq_stop_ready[stop_simd(next_stop)]) begin
+    if (stops_open && presented < 0 && next_stop < stop_limit && seq_stop_ready[stop_simd(next_stop)]) begin
       k = next_stop;
       next_stop++;
       presented           = k;
@@ -843,12 +863,9 @@ module framing_tb;
     ring_access(1'b0, R_STATUS, 32'h0, value);
   endtask
 
-  task automatic configure();
+  task automatic wait_applied();
     logic [31:0] status;
     int          polls;
-    ring_write(R_SAVE_BASE, {8'h0, SAVE_BASE});
-    ring_write(R_MASK_BASE, MASK_BASE);
-    ring_write(R_ENABLE, {27'h0, ENABLE});
     polls = 0;
     do begin
       read_status(status);
@@ -856,6 +873,13 @@ module framing_tb;
     end while (status[8] && polls < 60);
     if (status[8])
       fail("STATUS.cfg_pending still 1 after 60 reads");
+  endtask
+
+  task automatic configure();
+    ring_write(R_SAVE_BASE, {8'h0, SAVE_BASE});
+    ring_write(R_MASK_BASE, MASK_BASE);
+    ring_write(R_ENABLE, {27'h0, ENABLE});
+    wait_applied();
   endtask
 
   // ==========================================================================
@@ -914,6 +938,13 @@ module framing_tb;
         exokay_pct   = 10;
         random_state = 64'h7a3c_19e5_0b4d_2f61;
       end
+      "enable": begin
+        aw_ready_pct = 60;
+        w_ready_pct  = 75;
+        b_delay_max  = 8;
+        exokay_pct   = 10;
+        random_state = 64'h3e9d_41c7_a5b2_0e83;
+      end
       default: $fatal(1, "framing_tb: unknown run +test=%s", test_name);
     endcase
     load_case();
@@ -927,8 +958,19 @@ module framing_tb;
     repeat (4) @(posedge ring_clk);
     configure();
 
+    stop_limit = switch_stop;
     stops_open = 1'b1;
     last_progress = cycle;
+
+    // Switch of ENABLE with no wave open
+    if (switch_stop < stop_count) begin
+      wait (dones == switch_stop);
+      ring_write(R_ENABLE, {27'h0, ENABLE_ALL});
+      wait_applied();
+      $display("framing_tb: ENABLE %b applied after %0d stops, at cycle %0d", ENABLE_ALL, switch_stop, cycle);
+      stop_limit = stop_count;
+      last_progress = cycle;
+    end
     wait (dones == stop_count);
     repeat (SETTLE) @(posedge clk);
 
