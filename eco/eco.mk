@@ -121,6 +121,17 @@ check-eco-abstract: $(ECO_HANDOFF)/csu_packer/SHA256SUMS $(HANDOFF_DIR)/csu_pack
 	cmp $(HANDOFF_DIR)/csu_packer/csu_packer.lef $(ECO_HANDOFF)/csu_packer/csu_packer.lef
 	@echo "eco abstract: the packer's abstract is release 1.1's"
 
+# Clock tree slew of the changed packer at every corner and mode; the tops'
+# own trees are release 1.1's
+$(ECO_PACKER)/clock_slew/summary.tsv: $(ECO_PACKER)/10_finish.odb scripts/check_clock_slew.py scripts/check_clock_slew.tcl
+	$(PYTHON) scripts/check_clock_slew.py --def $(ECO_PACKER)/10_finish.def --spef $(ECO_PACKER)/10_finish.spef \
+	    $(addprefix --lef ,$(call check_lefs,csu_packer)) $(addprefix --lib ,$(call check_libs,csu_packer)) \
+	    $(foreach mode,func shift,--mode $(mode)=constraints/csu_packer.$(mode).sdc) \
+	    $(addprefix --corner ,$(HANDOFF_CORNERS)) --limit $(CLOCK_SLEW_PS) --out $(ECO_PACKER)/clock_slew
+
+.PHONY: check-eco-clock-slew
+check-eco-clock-slew: $(ECO_PACKER)/clock_slew/summary.tsv
+
 # The slice is release 1.1's
 $(ECO_HANDOFF)/csu_slice/SHA256SUMS: $(HANDOFF_DIR)/csu_slice/SHA256SUMS
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -171,12 +182,13 @@ signoff-eco-csu_top-B: eco-packer
 # netlist, the partitions inside both tops' GDS, and the new hand-off views
 ECO_CHECKS := CHECK_STAGE=final CHECK_DIR=$(ECO_BUILD)/checks \
               CHECK_NETLIST_csu_packer=$(ECO_PACKER)/10_finish.v FLAT_SPEF_csu_packer=$(ECO_PACKER)/10_finish.spef \
+              SCAN_CHAINS_csu_packer=$(ECO_PACKER)/scan_chains.tsv \
               CHECK_NETLIST_csu_top=$(ECO_BUILD)/csu_top/10_finish.v FLAT_SPEF_csu_top=$(ECO_BUILD)/csu_top/10_finish.spef
 
 signoff-eco-checks: eco-packer
 	$(MAKE) REV=A eco-top
 	$(MAKE) REV=B eco-top
-	$(MAKE) check-eco-abstract check-framing check-framing-bad
+	$(MAKE) check-eco-abstract check-eco-clock-slew check-framing check-framing-bad check-framing-data
 	$(MAKE) $(ECO_CHECKS) flat-timing check-scan-csu_packer check-xprop-csu_packer
 	$(MAKE) $(ECO_CHECKS) REV_A_DIR=$(ECO_BUILD)/csu_top REV_B_DIR=$(ECO_BUILD)/csu_top/revB \
 	    PACKER_GDS=$(ECO_PACKER)/10_finish.gds check-revision-gds

@@ -76,11 +76,14 @@ $(CHECK_DIR)/cells/asap7_cells.v: $(CELL_MODELS)
 scan_files_csu_top = $(call check_netlist,csu_slice) $(call check_netlist,csu_packer)
 scan_stubs_csu_top = --stub $(scan_files_csu_top)
 
+# Chain table of a level, another with SCAN_CHAINS_LEVEL
+scan_chains = $(or $(SCAN_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
+
 # Scan run: name, level, netlist, and a leading - where a failure is expected
 define scan_run
 	rm -rf $(CHECK_DIR)/scan_$(1) && mkdir -p $(CHECK_DIR)/scan_$(1)
 	$(CHECK_PYTHON) scripts/scan_shift.py prepare --level $(2) --netlist $(3) \
-	    --chains $(BUILD)/$(2)/scan_chains.tsv --cells $(CHECK_DIR)/cells/asap7_cells.v \
+	    --chains $(call scan_chains,$(2)) --cells $(CHECK_DIR)/cells/asap7_cells.v \
 	    --models $(SRAM_MODELS) $(scan_stubs_$(2)) --work $(CHECK_DIR)/scan_$(1)
 	$(4)$(call sim_gate,scan_tb,$(CHECK_DIR)/scan_$(1)/sources.f) $$(cat $(CHECK_DIR)/scan_$(1)/plusargs) \
 	    > $(CHECK_DIR)/scan_$(1)/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_$(1)/sim.log; exit 1; }
@@ -90,7 +93,7 @@ endef
 
 define scan_rules
 check-scan-$(1): $(CHECK_DIR)/cells/asap7_cells.v
-	$$(call require,$(call check_netlist,$(1)) $(BUILD)/$(1)/scan_chains.tsv $(scan_files_$(1)))
+	$$(call require,$(call check_netlist,$(1)) $(call scan_chains,$(1)) $(scan_files_$(1)))
 	$$(call scan_run,$(1),$(1),$(call check_netlist,$(1)))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
