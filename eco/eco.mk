@@ -146,6 +146,29 @@ $(eval $(call eco_level,csu_top,$(call eco_top_dir),$(call layout_dir,csu_top)/1
 .PHONY: eco-top
 eco-top: check-eco-abstract $(ECO_HANDOFF)/csu_top$(if $(filter-out A,$(REV)),_revB)/SHA256SUMS
 
+# Each top's DEF and netlist are release 1.1's to the byte: cells, places,
+# pins, outline and wiring. The sign-off command refuses a frozen start equal
+# to the final layout, so its frozen table starts from the netlist. The bad
+# input moves one component of revision A's DEF by one unit.
+.PHONY: check-eco-top-unchanged check-eco-top-unchanged-bad
+check-eco-top-unchanged:
+	$(call require,$(foreach dir,csu_top csu_top/revB,$(BUILD)/$(dir)/10_finish.def $(ECO_BUILD)/$(dir)/10_finish.def))
+	for dir in csu_top csu_top/revB; do for kind in def v; do \
+	    cmp $(BUILD)/$$dir/10_finish.$$kind $(ECO_BUILD)/$$dir/10_finish.$$kind || exit 1; done; done
+	@echo "eco tops: both tops' DEF and netlist are release 1.1's"
+
+check-eco-top-unchanged-bad:
+	$(call require,$(BUILD)/csu_top/10_finish.def)
+	@mkdir -p $(ECO_BUILD)/checks/top_bad
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    place = re.search(r"( \+ (?:PLACED|FIXED) \( )(\d+) ", text); \
+	    sys.exit("no placed component") if not place else None; \
+	    open(sys.argv[2], "w").write(text[:place.start(2)] + str(int(place.group(2)) + 1) + text[place.end(2):])' \
+	    $(BUILD)/csu_top/10_finish.def $(ECO_BUILD)/checks/top_bad/10_finish.def
+	if cmp -s $(BUILD)/csu_top/10_finish.def $(ECO_BUILD)/checks/top_bad/10_finish.def; then \
+	    echo "eco tops: a moved component was not seen"; exit 1; fi
+	@echo "eco tops: a component moved by one unit is seen"
+
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
@@ -188,7 +211,8 @@ ECO_CHECKS := CHECK_STAGE=final CHECK_DIR=$(ECO_BUILD)/checks \
 signoff-eco-checks: eco-packer
 	$(MAKE) REV=A eco-top
 	$(MAKE) REV=B eco-top
-	$(MAKE) check-eco-abstract check-eco-clock-slew check-framing check-framing-bad check-framing-data
+	$(MAKE) check-eco-abstract check-eco-clock-slew check-eco-top-unchanged check-eco-top-unchanged-bad \
+	    check-framing check-framing-bad check-framing-data
 	$(MAKE) $(ECO_CHECKS) flat-timing check-scan-csu_packer check-xprop-csu_packer
 	$(MAKE) $(ECO_CHECKS) REV_A_DIR=$(ECO_BUILD)/csu_top REV_B_DIR=$(ECO_BUILD)/csu_top/revB \
 	    PACKER_GDS=$(ECO_PACKER)/10_finish.gds check-revision-gds
