@@ -15,6 +15,22 @@ csu_packer,setup_slack_ns,0.038766
 csu_packer,synth_cells,29262
 csu_packer,timed_endpoints,56016
 csu_packer,wire_length_um,502660
+csu_packer-eco,bench_cycles,4718
+csu_packer-eco,bench_line_rate_pct,97
+csu_packer-eco,bench_one_simd_line_rate_pct,50
+csu_packer-eco,bench_stop_to_read_cycles,5
+csu_packer-eco,cell_area_um2,7448.4
+csu_packer-eco,core_area_um2,18881.1
+csu_packer-eco,die_area_um2,19194.3
+csu_packer-eco,excepted_endpoints,0
+csu_packer-eco,exceptions,4
+csu_packer-eco,hold_slack_ns,0.006218
+csu_packer-eco,period_ns,0.9434
+csu_packer-eco,power_mw,62.3306
+csu_packer-eco,setup_slack_ns,0.039496
+csu_packer-eco,synth_cells,29303
+csu_packer-eco,timed_endpoints,56040
+csu_packer-eco,wire_length_um,503377
 csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
@@ -65,3 +81,37 @@ csu_top-B,setup_slack_ns,0.037721
 csu_top-B,synth_cells,10545
 csu_top-B,timed_endpoints,23174
 csu_top-B,wire_length_um,696947
+csu_top-eco-A,bench_cycles,4718
+csu_top-eco-A,bench_line_rate_pct,97
+csu_top-eco-A,bench_one_simd_line_rate_pct,50
+csu_top-eco-A,bench_stop_to_read_cycles,5
+csu_top-eco-A,cell_area_um2,3632.61
+csu_top-eco-A,core_area_um2,155209
+csu_top-eco-A,die_area_um2,156346
+csu_top-eco-A,excepted_endpoints,642
+csu_top-eco-A,exceptions,18
+csu_top-eco-A,hold_slack_ns,0.014916
+csu_top-eco-A,max_delays_ns,2
+csu_top-eco-A,period_ns,0.9434
+csu_top-eco-A,power_mw,195.786
+csu_top-eco-A,setup_slack_ns,0.041262
+csu_top-eco-A,synth_cells,10545
+csu_top-eco-A,timed_endpoints,23176
+csu_top-eco-A,wire_length_um,706961
+csu_top-eco-B,bench_cycles,4718
+csu_top-eco-B,bench_line_rate_pct,97
+csu_top-eco-B,bench_one_simd_line_rate_pct,50
+csu_top-eco-B,bench_stop_to_read_cycles,5
+csu_top-eco-B,cell_area_um2,3574.35
+csu_top-eco-B,core_area_um2,142668
+csu_top-eco-B,die_area_um2,143733
+csu_top-eco-B,excepted_endpoints,642
+csu_top-eco-B,exceptions,18
+csu_top-eco-B,hold_slack_ns,0.017557
+csu_top-eco-B,max_delays_ns,2
+csu_top-eco-B,period_ns,0.9434
+csu_top-eco-B,power_mw,196.01
+csu_top-eco-B,setup_slack_ns,0.037721
+csu_top-eco-B,synth_cells,10545
+csu_top-eco-B,timed_endpoints,23176
+csu_top-eco-B,wire_length_um,696947
