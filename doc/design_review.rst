@@ -512,9 +512,9 @@ The findings on the framing change of release 1.2 are listed below.
        "one place early".
      - Section 4.5 states that the last wave of a short sequence waits, and
        every later wave with it, until further beats arrive, and that only
-       ``rst_n`` ends the wait. The bench checks both.
-     - framing bench (release 1.2), a missing beat on the last wave, then a
-       reset
+       ``rst_n`` ends the wait.
+     - interface specification, section 4.5; the framing bench's generator
+       refuses such a case, and no run shows the hang or the reset
    * - E2
      - medium
      - After one extra beat, every later wave of this and of every later
@@ -526,8 +526,10 @@ The findings on the framing change of release 1.2 are listed below.
      - Section 4.5 states that the shift lasts until ``rst_n``, and that the
        sequencer must reset the block after a framing error to realign the
        beats.
-     - framing bench (release 1.2), an extra beat, waves of one and two
-       beats, a reset and a clean wave
+     - interface specification, section 4.5; framing bench runs directed
+       and enable (extra beats, waves of one and two beats, the shift
+       brought back by a beat fewer); no run asserts ``rst_n`` after a
+       shift
    * - E3
      - medium
      - In release 1.1 every ``seq_sgpr_data`` bit and ``seq_sgpr_valid``
@@ -537,12 +539,14 @@ The findings on the framing change of release 1.2 are listed below.
        now ends on the same slots' clocks through one BUFx2, so it will
        likely miss hold at FF in both tops. The plan lets a top repair a path
        into the packer, which its frozen netlist and placement forbid.
-     - The packer's ECO repair gives ``sg_last`` the top's hold target
-       (18 ps at FF in the top's timing, not the packer's own 6 ps), checked
-       in both tops with the new views before the packer is written. The
-       cells-added goal allows for the repair cells, and the tops only time.
-     - the packer's ECO stage record, hold in both tops' release 1.2
-       sign-off, flat timing (release 1.2) of revisions A and B
+     - The ECO gives ``sg_last`` the packer's own hold at FF on its scalar
+       data inputs (25 ps, against 26.0 ps on ``sg_data[0]``) with one
+       HB1xp67, so the tops read +13.2 ps (A) and +16.9 ps (B), short of the
+       top flow's 18 ps margin but met. The tops only time, and fail rather
+       than repair; the cells-added goal allows for the repair cells.
+     - eco_csu_packer_1 (25.1 ps at FF on ``sg_last``, the tops +13.2 and
+       +16.9 ps), the tops' sign-off and flat timing of revision A in
+       release_1_2; revision B is not timed flat
    * - E4
      - medium
      - The six new registers are DFFHQNx1 on no chain, while every
@@ -550,22 +554,23 @@ The findings on the framing change of release 1.2 are listed below.
        specification asks for full scan in both partitions. The four framing
        flags are unknown after every capture, so the D input of
        ``u_aligner.merge_error`` cannot be observed.
-     - Use SDFHx1 on the packer's scan enable, each linked into the nearest
-       chain of its clock (two SI nets each, at most 6 flip-flops on chains
-       of about 3,240). The nets and chains join the ECO's counts and frozen
-       exceptions.
-     - scan shift simulation of the packer (release 1.2), the packer's
-       release 1.2 sign-off
+     - The six registers are SDFHx1 on their neighbours' scan enable nets,
+       linked at the end of the packer's chain 2 (3,291 flip-flops), whose
+       scan output buffer moves to the last of them. The ECO writes its own
+       chain table, and the links join the net count.
+     - eco_csu_packer_1 (SDFHx1 at the end of chain 2); scan shift of the
+       changed packer with its own chain table, which fails on release
+       1.1's table (release_1_2)
    * - E5
      - medium
      - Release 1.1 signed off with 57.6 ps of clock slew in the packer at SS
        against the 60 ps limit. The ECO adds a sink and its wire to one leaf
        of each scalar slot's gated clock (about 17 sinks a leaf) and to one
        leaf of the ungated clock, with 2.4 ps of margin at the worst pin.
-     - Attach each new register to the leaf of its clock with the most slew
-       margin near its inputs, and measure every clock pin of the ECO
-       database at each corner.
-     - clock slew check of the packer on the ECO database (release 1.2)
+     - Each new register joins the leaf of the register nearest it on the
+       same clock, and every clock pin of the changed packer is measured at
+       each corner: 57.6 ps at SS, as in release 1.1.
+     - check-eco-clock-slew on the changed packer (release_1_2)
    * - E6
      - medium
      - eco/ holds only the RTL patch, and the locked bench sends agreeing
@@ -573,12 +578,15 @@ The findings on the framing change of release 1.2 are listed below.
        compare, set, clear and select survives. The tightest case also goes
        unchecked: a last line granted in the cycle after its wave's final
        beat reads the framing flag in the first cycle in which it is 1.
-     - A test patch in eco/ adds a framing bench with every row of section
-       4.5, disabled and S = 0 neighbours, back-to-back waves on two SIMDs
-       and on one, a wave with no live register, a spilled last line, and
-       ``rst_n`` in the middle of a wave with a flag set.
-     - framing bench (release 1.2), mutants in the packer's release 1.2
-       sign-off
+     - A framing bench of the whole block in eco/ runs every row of section
+       4.5 on enabled and disabled waves beside waves with S = 0, at full
+       beat rate, with a stalled write port, and with the disabled SIMD
+       enabled part way. Four mutants of the check are faults of the
+       packer's sign-off.
+     - framing bench, four runs; four mutants of the check as faults of
+       the packer's sign-off, each caught; the command's own mutants
+       (release_1_2). No run grants a last line in the cycle after the
+       final beat on purpose, and no run asserts ``rst_n`` with a flag set
    * - E7
      - low
      - The plan counts 21 rerouted nets of release 1.1, but its list names
@@ -587,7 +595,8 @@ The findings on the framing change of release 1.2 are listed below.
        and E4 add to both the net and the cell counts.
      - The goals are taken from the cell and net changes that the ECO stage
        writes, not from the plan's totals.
-     - the packer's release 1.2 sign-off, frozen item
+     - eco_csu_packer_1 (24 nets of release 1.1, 35 new); the packer's
+       frozen item and goals (release_1_2)
    * - E8
      - low
      - The packer's frozen exceptions name only the new registers and the
@@ -596,11 +605,13 @@ The findings on the framing change of release 1.2 are listed below.
        Timing repair also resizes, clones and swaps pins of existing cells
        unless they are marked untouchable, although the plan allows only
        added cells.
-     - Every added cell and the three leaf nets are listed as exceptions,
-       and every release 1.1 instance and untouched net is marked
-       untouchable before repair.
-     - the packer's release 1.2 sign-off, frozen item, and the ECO stage's
-       cell and net changes
+     - The six registers are the clock tree's exceptions, and every
+       instance of release 1.1 is kept from resizing and removal during the
+       repair; the ECO stage fails if one moved, changed master or was
+       removed.
+     - the packer's frozen item and goals (release_1_2), 9_eco.changes of
+       eco_csu_packer_1. Added cells need no exception: the frozen placement
+       counts only moved and removed cells of release 1.1
    * - E9
      - low
      - The equivalence check compares the ECO netlist with a new synthesis
@@ -608,9 +619,10 @@ The findings on the framing change of release 1.2 are listed below.
        synthesis would pass on both sides. Register matching also needs the
        new registers named as synthesis names them (for example
        ``u_aligner.frame_store[0]``).
-     - Compare the ECO netlist with the patched RTL, and name the new
-       registers after their RTL signals.
-     - the packer's release 1.2 sign-off, equiv item
+     - The rtl item compares the ECO netlist with the patched RTL too, and
+       the new registers carry the names that synthesis gives them.
+     - the packer's equiv item (against the changed RTL synthesized) and
+       rtl item (against the changed RTL), release_1_2
    * - E10
      - low
      - The block specification, section 3.5, lists the causes of the done
