@@ -222,3 +222,12 @@ signoff-eco-checks: eco-packer
 # Release 1.2 from a clean checkout: release 1.1's layouts, the ECO, then
 # each level's release run, partitions first, and the checks
 signoff-1.2: signoff-eco-csu_slice signoff-eco-csu_packer signoff-eco-csu_top signoff-eco-csu_top-B signoff-eco-checks
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The cells that the ECO added, highlighted on release 1.2's packer
+doc/images/csu_packer_eco.png: $(ECO_PACKER)/10_finish.def $(ECO_PACKER)/9_eco.odb eco/image_eco.tcl
+	cd $(ECO_PACKER) && QT_QPA_PLATFORM=offscreen OUT=$(abspath $(ECO_PACKER)) IMAGE=$(abspath $@) \
+	    $(IMAGE_TOOL) $(abspath eco/image_eco.tcl) > logs/image_eco.log 2>&1 || { tail -20 logs/image_eco.log; exit 1; }
+	@test -s $@ || { echo "eco: no picture written to $@"; exit 1; }
