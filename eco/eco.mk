@@ -173,7 +173,9 @@ check-eco-top-unchanged-bad:
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
 # Every level at the release bars. The slice is release 1.1's layout; the
-# packer is the ECO, and both tops are release 1.1's with it.
+# packer is the ECO, and both tops are release 1.1's with it. The ECO's
+# layout needs no RTL, but its sign-off reads the changed copy and its
+# netlist.
 ECO_SIGNOFF_ARGS ?= --release
 
 .PHONY: signoff-1.2 signoff-eco-csu_slice signoff-eco-csu_packer signoff-eco-csu_top signoff-eco-csu_top-B \
@@ -183,18 +185,18 @@ signoff-eco-csu_slice: handoff-csu_slice
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_slice.toml \
 	    --out build/signoff/csu_slice.release
 
-signoff-eco-csu_packer: eco-packer
+signoff-eco-csu_packer: eco-packer eco-rtl $(ECO_SYNTH)
 	$(call signoff_lock,$(ECO_PACKER)) \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_packer_eco.toml \
 	    --out build/signoff/csu_packer-eco
 
-signoff-eco-csu_top: eco-packer
+signoff-eco-csu_top: eco-packer eco-rtl
 	$(MAKE) REV=A eco-top
 	$(call signoff_lock,$(ECO_BUILD)/csu_top $(ECO_PACKER)) \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_top_eco.toml \
 	    --out build/signoff/csu_top-eco-A
 
-signoff-eco-csu_top-B: eco-packer
+signoff-eco-csu_top-B: eco-packer eco-rtl
 	$(MAKE) REV=B eco-top
 	$(call signoff_lock,$(ECO_BUILD)/csu_top/revB $(ECO_PACKER)) \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) signoff/csu_top_eco.toml -D rev=B \
