@@ -79,3 +79,9 @@ signoff_csu_top_5,csu_top,signoff,5697295 (clean checkout),41.3,0.0,18.0,-,0,363
 signoff_csu_top_b_3,csu_top,signoff,5697295 (clean checkout),37.7,0.0,18.6,-,0,3574.3,"SIGNOFF PASS (revision B); IR 0.49% and 0.97%; 196.0 mW"
 release_1_1,all,signoff,5697295 (clean checkout),-,-,-,-,0,-,"make -k signoff SIGNOFF_ARGS=--record: every level SIGNOFF PASS; channel check misread the cut stripe (fixed in 41060d2); flat timing +40.6 / +9.3 ps"
 release_1_1,all,signoff,9611dc5 (clean checkout),-,-,-,-,0,-,"make -k signoff: every level SIGNOFF PASS with the record compared; revision B and the checks run again after a full disk; rc=0"
+eco_csu_packer_1,csu_packer,9_eco,release 1.1 routed packer with eco/framing.patch (820d898 clean checkout),33.6,0.0,6.5,0 edges,0,-,"35 patch and 3 repair cells; 0 cells of release 1.1 moved, resized or removed; 24 start nets and 35 new nets rerouted; sg_last hold FF +25.1 ps"
+signoff_csu_slice_7,csu_slice,signoff,820d898 (clean checkout),40.1,0.0,6.2,-,0,6069.8,"SIGNOFF PASS, release run; IR 0.41%; 27.3 mW"
+signoff_csu_packer_eco_1,csu_packer,signoff,820d898 (clean checkout),39.5,0.0,6.2,-,0,7448.4,"SIGNOFF PASS, release run; frozen and goals met (38 added, 0 moved, resized or removed); IR 0.53%; 62.3 mW"
+signoff_csu_top_eco_1,csu_top,signoff,820d898 (clean checkout),41.3,0.0,14.9,-,0,3632.6,"SIGNOFF PASS, release run (revision A); frozen met; IR 0.42% and 0.97%; 195.8 mW"
+signoff_csu_top_eco_b_1,csu_top,signoff,820d898 (clean checkout),37.7,0.0,17.6,-,0,3574.3,"SIGNOFF PASS, release run (revision B); frozen met; IR 0.49% and 0.97%; 196.0 mW"
+release_1_2,all,signoff,820d898 (clean checkout),-,-,-,-,0,-,"make -k signoff: every level SIGNOFF PASS as a release run; every check passed and every bad input failed; flat timing +40.6 / +4.8 ps; rc=0"
