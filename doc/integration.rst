@@ -16,25 +16,32 @@ Revision A is the full outline. Revision B is 55.296 um narrower and leaves
 the east strip of the shader core to the texture unit. Both revisions hold
 the same partitions at the same coordinates.
 
-These notes describe release 1.1. Each figure below names the run that made
-it. The layout figures come from the final layouts of route_csu_slice_6,
-route_csu_packer_8 and route_csu_top_6 (both revisions). The sign-off
-figures come from signoff_csu_slice_6, signoff_csu_packer_6,
-signoff_csu_top_5 (revision A) and signoff_csu_top_b_3 (revision B). The
-clock figures are measured by clock_report_4 across the whole hierarchy of
-the final layouts (section 5). All of these runs belong to release_1_1, in
-which make signoff rebuilt every level from a clean checkout of commit
-5697295. Its layouts are those of the routing runs to the byte.
+These notes describe release 1.2. It is release 1.1 with the framing check
+of the scalar beats (interface specification, section 4.5) added to the
+packer as an ECO on its routed layout (eco_csu_packer_1). Both tops keep
+every cell, place, pin and wire of release 1.1, and only the packer inside
+them changes. The packer's abstract is release 1.1's to the byte, so the
+outlines, pins, layers and grid of sections 2 to 4.1 are unchanged. Each
+figure below names the run that made it. The layout figures of sections 2
+and 3 come from release 1.1's final layouts (route_csu_slice_6,
+route_csu_packer_8 and route_csu_top_6, both revisions), which release 1.2
+keeps, and the packer's changes from eco_csu_packer_1. The sign-off figures
+come from the release runs of release_1_2: signoff_csu_slice_7,
+signoff_csu_packer_eco_1, signoff_csu_top_eco_1 (revision A) and
+signoff_csu_top_eco_b_1 (revision B), in which make signoff built every
+level from a clean checkout of commit 820d898. The clock figures of section
+5 are release 1.1's (clock_report_4). The tops' trees are unchanged, and the
+packer's gains six sinks (section 5.2).
 
-The sign-off runs gave the verdicts below.
+The release runs gave the verdicts below.
 
 =========== ================ ==================================================
 level       verdict          run
 =========== ================ ==================================================
-csu_slice   SIGNOFF PASS     signoff_csu_slice_6, 27 items passed
-csu_packer  SIGNOFF PASS     signoff_csu_packer_6, 27 items passed
-csu_top, A  SIGNOFF PASS     signoff_csu_top_5, 28 items passed
-csu_top, B  SIGNOFF PASS     signoff_csu_top_b_3, 28 items passed
+csu_slice   SIGNOFF PASS     signoff_csu_slice_7
+csu_packer  SIGNOFF PASS     signoff_csu_packer_eco_1
+csu_top, A  SIGNOFF PASS     signoff_csu_top_eco_1
+csu_top, B  SIGNOFF PASS     signoff_csu_top_eco_b_1
 =========== ================ ==================================================
 
 In each run every other item was not applicable. The lock item is among
@@ -54,11 +61,13 @@ Liberty         timing models at SS, TT and FF, ``func`` mode
 SDC             constraints of the ``func`` and ``shift`` modes
 =============== ===========================================================
 
-The view check (make check-views) reads every hand-off folder back beside
-the PDK and holds it against its final DEF. Each folder holds 10 files, its
-LEF pins lie within 0 nm of the DEF pins, its Liberty views at SS, TT and FF
-are read, and its netlist has one port for each signal pin. The results of
-release_1_1 are listed below.
+Release 1.2's views stand in ``build/eco/handoff``. The slice's folder is a
+copy of release 1.1's, checked against its SHA256SUMS list. The view check
+(make check-views) reads every hand-off folder back beside the PDK and holds
+it against its final DEF. Each folder holds 10 files, its LEF pins lie
+within 0 nm of the DEF pins, its Liberty views at SS, TT and FF are read,
+and its netlist has one port for each signal pin. The results are listed
+below, the slice's from release_1_1 and the others from release_1_2.
 
 =============== ====== ==================== =========== ========================
 folder          result die                  signal pins untimed outputs tied off
@@ -69,7 +78,10 @@ csu_top         PASS   685.440 x 228.096 um 3,741       55
 csu_top_revB    PASS   630.144 x 228.096 um 3,741       55
 =============== ====== ==================== =========== ========================
 
-In the same run the check failed, as it must, on three damaged copies of the
+The packer's Liberty views of release 1.2 differ from release 1.1's in
+``sg_last``, which now has setup and hold arcs to ``clk``.
+
+In release_1_1 the check failed, as it must, on three damaged copies of the
 slice's folder, with ``ln_data[0]`` moved by 5 nm, ``tg_valid`` removed and
 the FF view missing.
 
@@ -156,8 +168,11 @@ cells (route_csu_top_6). They are ``axw_awid``,
 ``axw_awlen[7:4]`` and ``axw_awaddr[5:0]``, with ``axr_arid``,
 ``axr_arsize``, ``axr_arburst``, ``axr_arcache``, ``axr_arprot``,
 ``axr_arlen`` and ``axr_araddr[4:0]``. The inputs ``axw_bid``, ``axr_rid``,
-``axw_bresp[0]`` and ``axr_rresp[0]`` are ignored. ``seq_sgpr_last`` is
-checked by an assertion in simulation only and reaches no register.
+``axw_bresp[0]`` and ``axr_rresp[0]`` are ignored. From release 1.2 on,
+``seq_sgpr_last`` reaches two registers of the packer's scalar entry, and a
+wave whose flags disagree with its count is reported with
+``seq_done_error`` high (interface specification, section 4.5). In release
+1.1 it reached no register.
 
 2.3  Revision B
 ---------------
@@ -324,10 +339,10 @@ typical corner and gives each as a share of its 0.70 V analysis supply.
 =========== ========== ========== ========= ================ ===============================
 level       VDD drop   VSS drop   share     sign-off, worst  run
 =========== ========== ========== ========= ================ ===============================
-slice       2.84 mV    2.80 mV    6.3 mV    0.41%            signoff_csu_slice_6
-packer      3.68 mV    3.54 mV    6.3 mV    0.53%            signoff_csu_packer_6
-top, A      2.92 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_5
-top, B      3.40 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_b_3
+slice       2.84 mV    2.80 mV    6.3 mV    0.41%            signoff_csu_slice_7
+packer      3.68 mV    3.54 mV    6.3 mV    0.53%            signoff_csu_packer_eco_1
+top, A      2.92 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_eco_1
+top, B      3.40 mV    6.77 mV    12.6 mV   0.97%            signoff_csu_top_eco_b_1
 =========== ========== ========== ========= ================ ===============================
 
 The drops of the levels add. In both revisions the worst sum, the top's
@@ -346,6 +361,8 @@ straps, at each strap's middle as sign-off feeds it, or in the middle of the
 widest gap between the net's straps on the layer above, which lies under the
 worst reservation stripe (the stress case). The limit is 2.0% of 0.70 V on
 each rail. The estimates of release_1_1 are listed below, in % of 0.70 V.
+They were not run again for release 1.2, whose top grid is release 1.1's and
+whose packer draws 62.331 mW against 62.312 mW.
 
 ============================================ ======= ======= ======= =======
 feed of the partitions' current              A, VDD  A, VSS  B, VDD  B, VSS
@@ -375,10 +392,10 @@ The block's figure covers the top with all its partitions and SRAMs.
 level       power      energy     supply        run
                                   current
 =========== ========== ========== ============= ============================
-slice       27.3 mW    121.7 nJ   39.0 mA       signoff_csu_slice_6
-packer      62.3 mW    277.5 nJ   89.0 mA       signoff_csu_packer_6
-block, A    195.8 mW   871.9 nJ   279.7 mA      signoff_csu_top_5
-block, B    196.0 mW   872.9 nJ   280.0 mA      signoff_csu_top_b_3
+slice       27.3 mW    121.7 nJ   39.0 mA       signoff_csu_slice_7
+packer      62.3 mW    277.6 nJ   89.0 mA       signoff_csu_packer_eco_1
+block, A    195.8 mW   872.0 nJ   279.7 mA      signoff_csu_top_eco_1
+block, B    196.0 mW   873.0 nJ   280.0 mA      signoff_csu_top_eco_b_1
 =========== ========== ========== ============= ============================
 
 The SRAMs' power is that of their Liberty views and the specification's
@@ -417,7 +434,10 @@ the first cell behind the port. Skew is the maximum less the minimum of the
 group. Clock gates and SRAMs are left out.
 
 The figures of revision A are listed below (clock_report_4, make
-clock-report in release_1_1), in ps.
+clock-report in release_1_1), in ps. They were not measured again for
+release 1.2. Its packer adds six registers to three leaves of its own tree
+(eco_csu_packer_1), and its clock tree slew stays 57.6 ps at SS
+(check-eco-clock-slew in release_1_2).
 
 ========= ====================== ========= ======= ======= ======= ======= ======= ======= ======= =======
 clock     group                  registers SS min  SS max  SS mean SS skew FF min  FF max  FF mean FF skew
@@ -545,7 +565,7 @@ Every flip-flop is a scan flip-flop, and there are 23 chains. Chain *k* runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the first stage of a
 synchronizer never ends a chain. The chains are listed below with the
 flip-flop counts of each level's scan chain table (route_csu_slice_6,
-route_csu_packer_8 and route_csu_top_6).
+eco_csu_packer_1 and route_csu_top_6).
 
 =============== ========= ======= ============ ============================
 ``scan_in`` bit level     chains  clock        flip-flops
@@ -554,14 +574,15 @@ route_csu_packer_8 and route_csu_top_6).
 7:4             slice 1   0 to 3  ``clk``      the same
 11:8            slice 2   0 to 3  ``clk``      the same
 15:12           slice 3   0 to 3  ``clk``      the same
-19:16           packer    0 to 3  ``clk``      3,284, 3,285, 3,285, 3,285
+19:16           packer    0 to 3  ``clk``      3,284, 3,285, 3,291, 3,285
 21:20           top       20, 21  ``clk``      1,312, 1,313
 22              top       22      ``ring_clk`` 211
 =============== ========= ======= ============ ============================
 
 Revision B has chains of the same lengths, with other first and last
-flip-flops in the top. The longest chain takes 3,285 shift cycles, 16.4 us
-at 200 MHz. The PDK's scan flip-flop has only an inverted output, so the
+flip-flops in the top. The ECO of release 1.2 put its six registers at the
+end of the packer's chain 2, six longer than in release 1.1. The longest
+chain takes 3,291 shift cycles, 16.5 us at 200 MHz. The PDK's scan flip-flop has only an inverted output, so the
 pattern generator must take each chain's polarity from the netlist.
 
 8  Timing models
@@ -583,8 +604,8 @@ FF      0.77 V  0 C         setup and hold, the hold sign-off
 ======= ======= =========== ===================================
 
 Every corner is timed with 5% OCV on cells and nets. One extraction serves
-every corner (104.8 pF of wire capacitance in signoff_csu_top_5 and
-104.6 pF in signoff_csu_top_b_3, at SS, TT and FF alike).
+every corner (104.8 pF of wire capacitance in signoff_csu_top_eco_1 and
+104.6 pF in signoff_csu_top_eco_b_1, at SS, TT and FF alike).
 
 8.2  Port budgets
 -----------------
@@ -634,25 +655,31 @@ figures of section 5 do not involve the SRAMs.
 
 The flat timing reads the final netlists and extracted parasitics of the
 top of revision A and of both partitions as one design, with the top's
-constraints. It met in both modes at both corners in release_1_1, as listed
-below (make checks).
+constraints, with release 1.2's packer. It met in both modes at both
+corners in release_1_2, as listed below (make signoff-eco-checks).
 
-====== ====== ============ ==========
-corner mode   worst setup  worst hold
-====== ====== ============ ==========
-SS     func   +40.6 ps     +25.1 ps
-SS     shift  +144.6 ps    +25.1 ps
-FF     func   +224.2 ps    +9.3 ps
-FF     shift  +1002.2 ps   +9.3 ps
-====== ====== ============ ==========
+====== ====== ============ ========== ==========================
+corner mode   worst setup  worst hold worst hold in release_1_1
+====== ====== ============ ========== ==========================
+SS     func   +40.6 ps     +24.3 ps   +25.1 ps
+SS     shift  +144.6 ps    +24.3 ps   +25.1 ps
+FF     func   +224.2 ps    +4.8 ps    +9.3 ps
+FF     shift  +1002.2 ps   +4.8 ps    +9.3 ps
+====== ====== ============ ========== ==========================
 
-The total negative slack was 0 in every case.
+The total negative slack was 0 in every case. The worst hold at FF is the
+new path from ``seq_sgpr_last`` to the scalar slots' last flags, which the
+top's sign-off reads as +14.9 ps (signoff_csu_top_eco_1) and the top flow's
+timing as +13.2 ps; the top has no hold cell on that
+port, and the packer gives the flag one delay cell (eco_csu_packer_1).
 
 9  Open items
 =============
 
-The pending list of sign-off holds no item. The four targets that release
-1.0 missed are met by the layouts of release 1.1, as listed below.
+The pending list of sign-off holds no item. Release 1.2 changes no target
+of release 1.1: the outline, the packer's starting utilization and area
+goal, and the top grid's drop estimate are those of release 1.1's layouts,
+as listed below.
 
 ================================= ================================ ============================
 item                              figure                           run
@@ -660,32 +687,34 @@ item                              figure                           run
 outline, about 3:1                3.005:1 (B 2.763:1)              route_csu_top_6
 packer starting utilization,      44.5%, within the floorplan      route_csu_packer_8
 45%                               check's 5% either way
-packer area goal, 18,150 to       19,194 um2                       signoff_csu_packer_6
+packer area goal, 18,150 to       19,194 um2                       signoff_csu_packer_eco_1
 19,800 um2
 top grid drop, stress case,       1.495% VDD, 1.605% VSS, both     release_1_1, make
 at most 2% (estimate)             revisions                        ir-estimate
 ================================= ================================ ============================
 
-The project's checks of release_1_1 passed after the sign-off of both tops,
-the channel check only when it was run again with commit 41060d2 (section
-3.2). Its misreading of the clipped stripe was the only reason that make
-signoff of release_1_1 ended with an error.
-
 The figure that is reported only, the line rate of one SIMD saving dense
-registers alone, stays at 50% (bench run ``+test=dense_one`` in
-signoff_csu_top_5), because eight lanes per pass bound it near 53%.
+registers alone, stays at 50% (bench run ``+test=dense_one``), because
+eight lanes per pass bound it near 53%.
+
+The framing check of release 1.2 has the limits given in the interface
+specification, section 4.5: a wave of one beat that takes another wave's
+final beat after a lost or extra beat reports no error, a wave short of a
+beat holds its SIMD until the next beat arrives, and a shift lasts until
+``rst_n``.
 
 The following were not run, or were covered only in part:
 
 - Revision B was not timed flat.
 - Power and static drop at the slow corner were not run.
+- The clock report of section 5 and the top grid's drop estimate were not
+  run again for release 1.2, whose tops and grid are release 1.1's.
 - Clock latency is measured in ``func`` mode only. The ``shift`` mode uses
   the same trees with every clock gate enabled.
-- Sign-off judged design rules on a sample of the windows (36 of 143 in
-  signoff_csu_slice_6, 44 of 220 in signoff_csu_packer_6, 318 of 1,587 in
-  signoff_csu_top_5, 295 of 1,472 in signoff_csu_top_b_3). A second draw
-  of the slice's and the packer's windows found no violation either; the
-  tops' second draw was not completed.
+- Sign-off judged design rules on a sample of the windows in every run.
+  Release 1.2's tops passed a second draw (seed 2), and its packer draws
+  with seeds 2 and 3, on the clean build of release_1_2; release 1.1's slice
+  and packer passed a second draw.
 - West of the packer the top grid holds one VSS strap of 0.032 um on M7
-  (section 4.1). LVS passed with it, and the DRC sample may not have
+  (section 4.1). LVS passed with it, and the DRC samples may not have
   covered it.
