@@ -16,9 +16,9 @@ Four earlier runs on intermediate tops failed and led to the last changes
 of route_csu_top_3; the last two runs passed, the final one on the top as
 signed off:
 
-============================================ ============================ ========
-top                                          worst                        verdict
-============================================ ============================ ========
+============================================= ============================= ========
+top                                           worst                         verdict
+============================================= ============================= ========
 packer clock +31 ps, hold margin 6 ps         FF hold -1.1 ps, seq_sgpr     fail
                                               into the packer
 the same, hold margin 12 ps on global routes  FF hold -2.2 ps, the same     fail
@@ -28,7 +28,7 @@ packer clock +15.5 ps                         SS setup -22.1 ps, packer to  fail
                                               axw_wdata[442]
 the same, ECO to 35 ps of setup               +4.1 ps, +6.7 ps              pass
 the same, on the reworked spine grid          +13.4 ps, +6.7 ps             pass
-============================================ ============================ ========
+============================================= ============================= ========
 
 Flat timing counts the port budgets from the register nearest the mean
 clock arrival of all registers, which is a slice register here, while the

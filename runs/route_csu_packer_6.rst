@@ -2,9 +2,9 @@
 ..  route_csu_packer_6.rst: packer with the ECO stage on the routed database
 ..  ===========================================================================
 
-===============================================
+================================================
 Packer routed, run 6: ECO on the routed database
-===============================================
+================================================
 
 Sign-off run 2 of the packer failed on two pins over the 0.32 ns slew limit
 at SS (0.3385 and 0.323 ns), and the project's clock slew check read

@@ -31,8 +31,8 @@ figure after the tree              chain order  leaf order
 =================================  ===========  ===========
 endpoints under the hold margin    8,313        1,392
 hold buffers                       8,707 (cap)  2,856
-setup, SS                          -           +10.7 ps
-hold, SS and FF                    -           +23.0, +6.8 ps
+setup, SS                          -            +10.7 ps
+hold, SS and FF                    -            +23.0, +6.8 ps
 =================================  ===========  ===========
 
 Global routing left 75 tracks on 72 gcell edges over the adjusted capacity

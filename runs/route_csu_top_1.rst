@@ -2,9 +2,9 @@
 ..  route_csu_top_1.rst: top clock tree and global route, trial
 ..  ===========================================================================
 
-=====================================
+======================================
 Top clock tree and global route, trial
-=====================================
+======================================
 
 The packer has no routed views yet, so the top's back half was tried on
 stand-in views, to find its own faults early. The slices came in as their

@@ -2,9 +2,9 @@
 ..  route_csu_top_3.rst: top rebuilt for the misses of its first sign-off
 ..  ===========================================================================
 
-========================================
+=========================================
 Top routed, run 3: the first run's misses
-========================================
+=========================================
 
 The top's first whole sign-off (signoff_csu_top_1) failed on IR drop,
 one input without a port buffer, six unconstrained ends, three unlisted

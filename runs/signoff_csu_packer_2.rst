@@ -46,5 +46,5 @@ hold slack, FF                  +8.1 ps
 clock skew, port skew           40.5, 20.5 ps
 power (workload)                68.2 mW
 static IR drop (limit 1%)       0.70%
-cells in the synthesized netlist 29,262
+synthesized cells               29,262
 =============================== ===============

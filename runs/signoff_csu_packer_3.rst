@@ -43,7 +43,7 @@ setup slack, SS                 +5.8 ps
 hold slack, FF                  +5.1 ps
 power (workload)                68.2 mW
 static IR drop (limit 1%)       0.70%
-cells in the synthesized netlist 29,262
+synthesized cells               29,262
 cell area                       8,122.2 um2
 =============================== ===============
 

@@ -37,7 +37,7 @@ setup slack, shift, SS          +2,152 ps
 clock skew, port skew           20.1 ps, 7.5 ps
 power (workload)                27.1 mW, 18.2 mW of it SRAMs
 static IR drop                  0.42% (limit 1%)
-cells in the synthesized netlist 25,291
+synthesized cells               25,291
 utilization (sign-off's count)  74.2% of the core
 =============================== ============================
 
