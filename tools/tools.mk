@@ -30,7 +30,7 @@ build/%/synth/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@files="$(call rtl_files,$*)"; \
 	if [ -z "$$files" ]; then echo "synthesis: no RTL files for $* in $(call design_json,$*)"; exit 1; fi; \
-	{ $(GATESYN) --version; echo "parameters: $(SYNTH_PARAMS_$*)"; \
+	{ $(GATESYN) --version; echo "parameters: $(SYNTH_PARAMS_$*), grade $(CSU_GRADE)"; \
 	  sha256sum $(SYNTH_SCRIPT) constraints/$*.func.sdc $(call design_json,$*) $$files; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
@@ -54,7 +54,7 @@ json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 define synth_copy
 $(2)/inputs.sha256: FORCE $(4)
 	@mkdir -p $$(@D)
-	@{ $(GATESYN) --version; echo "parameters: $(SYNTH_PARAMS_$(1))"; \
+	@{ $(GATESYN) --version; echo "parameters: $(SYNTH_PARAMS_$(1)), grade $(CSU_GRADE)"; \
 	  sha256sum $(SYNTH_SCRIPT) constraints/$(1).func.sdc $(3) $$(call json_files,$(3)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
