@@ -154,13 +154,54 @@ proc side_slots {layers begin count} {
     return [lrange [lsort -real -index 0 $slots] 0 [expr {$count - 1}]]
 }
 
-set pin_source ""
-if {$level eq "csu_top" && $rev ne "A"} {
-    set pin_source $env(BUILD)/csu_top/pins.tsv
-}
-
 set dbu [$block getDbUnitsPerMicron]
-if {$pin_source eq ""} {
+if {[info exists pin_table]} {
+    # Every signal pin at its place in the committed table, shape for shape,
+    # so that the top keeps release 1.2's pins on every edge in both
+    # revisions. The supply pins come with the grid.
+    set stream [open $env(FLOW_DIR)/$pin_table]
+    set units 0
+    set placed {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^# release=.* units=([0-9]+) } $line -> units]} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {[string match "#*" $line] || [lindex $fields 0] eq "name"} {
+            continue
+        }
+        lassign $fields name direction use port kind layer_name x1 y1 x2 y2
+        if {$use ne "SIGNAL"} {
+            continue
+        }
+        if {!$units || $kind ne "rect"} {
+            flow_fail "pin table $pin_table: no units line, or a shape that is not a rectangle ($name)"
+        }
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            flow_fail "pin table $pin_table: no port $name or no layer $layer_name"
+        }
+        if {![dict exists $placed $name]} {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
+        set pin [odb::dbBPin_create $bterm]
+        set scale [expr {double($dbu) / $units}]
+        odb::dbBox_create $pin $layer [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
+            [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]
+        $pin setPlacementStatus FIRM
+        dict incr placed $name
+    }
+    close $stream
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+            flow_fail "pin table $pin_table: no place for port [$bterm getName]"
+        }
+    }
+    puts "pins: [dict size $placed] ports placed from $pin_table"
+} else {
     # Buses at exact positions: along the north and south edges on the bus
     # layer at the bus pitch, along the east and west edges on both
     # horizontal pin layers
@@ -265,22 +306,9 @@ if {$pin_source eq ""} {
         flow_fail "ports with no edge: [lrange $unplaced 0 20]"
     }
     place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -min_distance 2 -min_distance_in_tracks
-} else {
-    # Revision B: north, south and west pins at revision A's coordinates,
-    # east pins moved with the edge
-    set shift [expr {$die_width_A - $die_width}]
-    set stream [open $pin_source]
-    while {[gets $stream line] >= 0} {
-        lassign $line name layer x y
-        if {$x >= $die_width_A - 0.5} {
-            set x [expr {$x - $shift}]
-        }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-    }
-    close $stream
 }
 
-# Pin list for the later revision and for the floorplan check
+# Pin list for the floorplan check
 set dbu [$block getDbUnitsPerMicron]
 set stream [open $out_dir/pins.tsv w]
 foreach bterm [$block getBTerms] {

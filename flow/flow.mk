@@ -41,7 +41,7 @@ define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@for file in $(2); do test -f $$$$file || { echo "layout: missing input $$$$file"; exit 1; }; done
-	@{ $(PNR) -version; echo "threads $(LAYOUT_THREADS)$(if $(findstring csu_top,$(1)), rev $(REV))"; sha256sum $(2); } > $$@.new
+	@{ $(PNR) -version; echo "threads $(LAYOUT_THREADS)$(if $(findstring csu_top,$(1)), rev $(REV)), grade $(CSU_GRADE)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
@@ -112,9 +112,7 @@ endef
 
 $(eval $(call level_rules,csu_slice,))
 $(eval $(call level_rules,csu_packer,))
-$(eval $(call level_rules,csu_top,$(if $(filter-out A,$(REV)),$(BUILD)/csu_top/pins.tsv)))
-
-$(BUILD)/csu_top/pins.tsv: $(BUILD)/csu_top/1_floorplan.odb
+$(eval $(call level_rules,csu_top,$(FLOW_DIR)/pins/csu_top.$(REV).tsv))
 
 # Two bits of a bus on the packer's east edge swapped must fail
 FLOORPLAN_BAD_DIR := $(BUILD)/checks/floorplan_bad

@@ -94,6 +94,10 @@ set aligned_pins      {u_packer {axw_*}}
 set strip_ports       {seq_*}
 set pin_layers_hor    {M4 M6}
 set pin_layers_ver    {M3 M5}
+# Release 1.2's pins, every edge and both revisions, from the committed
+# table. The rules above made that table, and the floorplan check still
+# reads them.
+set pin_table         pins/csu_top.$::env(REV).tsv
 
 # ----------------------------------------------------------------------------
 # Routing and power
