@@ -8,6 +8,12 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 PYTHON        ?= python3
 
+# Speed grade of the layout. Every level is synthesized, placed and repaired
+# at 1.15 GHz, and the same layouts are signed off at 1.15 and 1.06 GHz. The
+# functional constraints read the grade from CSU_GRADE, which a check that
+# times the other grade sets for its own command only.
+override export CSU_GRADE := 1.15
+
 .PHONY: all test
 
 all: synth
@@ -17,6 +23,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+include scripts/pins.mk
 include eco/eco.mk
 include eco/framing.mk
 
@@ -73,51 +80,70 @@ check-floorplan-ci: check-floorplan-csu_packer
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Release 1.2 (eco/eco.mk) is the release that make signoff judges. Release
-# 1.1's whole sign-off stays as signoff-1.1: every level from a clean
-# checkout to GDS and its views, the sign-off command on each level,
-# partitions first, then the project's own checks on the final layouts. Each
-# sign-off run takes most of the memory, so run either without -j, as make
-# -k, so that every miss is reported.
-.PHONY: signoff signoff-1.1 $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B signoff-checks check-channels-B
-signoff: signoff-1.2
+# One layout of every level, built at 1.15 GHz, is signed off at both speed
+# grades: each partition and both revisions of the top with the 1.15 GHz
+# configurations (NAME_fast) and with the 1.06 GHz ones, partitions first,
+# then the project's own checks on the final layouts. Each sign-off run takes
+# most of the memory, so run it without -j, as make -k, so that every miss
+# is reported. No run starts without the free disk that a whole sign-off
+# has needed.
+SIGNOFF_MIN_FREE_GB ?= 80
+SIGNOFF_RUNS := csu_slice-fast csu_packer-fast csu_top-fast csu_top-fast-B \
+                csu_slice csu_packer csu_top csu_top-B
+SIGNOFF_BAD  := check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad \
+                clock-report-bad ir-estimate-bad check-floorplan-bad check-pins-bad check-framing-bad
 
-signoff-1.1: $(addprefix signoff-,$(LEVELS)) signoff-csu_top-B check-clock-slew signoff-checks \
-         $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-csu_top-B check-revision \
-         check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
-         check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad clock-report-bad \
-         ir-estimate-bad check-floorplan-bad
+.PHONY: signoff check-disk $(addprefix signoff-,$(SIGNOFF_RUNS)) signoff-checks check-channels-B \
+        flat-timing-grades
+signoff: check-disk $(addprefix signoff-,$(SIGNOFF_RUNS)) signoff-checks
+
+check-disk:
+	@mkdir -p $(BUILD)
+	@free=$$(df --output=avail -BG $(BUILD)/ | tail -1 | tr -dc 0-9); \
+	 test -n "$$free" || { echo "sign-off: free disk under $(BUILD) not read"; exit 1; }; \
+	 echo "sign-off: $$free GB free under $(BUILD), $(SIGNOFF_MIN_FREE_GB) GB needed"; \
+	 test $$free -ge $(SIGNOFF_MIN_FREE_GB)
 
 # Each run holds the locks of the levels that it reads, and fails at once
 # if a layout rule is writing one of them
 signoff_lock = $(foreach dir,$(1),flock --exclusive --nonblock $(dir)/.signoff.lock)
 PARTITION_DIRS := $(BUILD)/csu_slice $(BUILD)/csu_packer
 
+# Sign-off run: make target, configuration, output folder, revision, levels read
+define signoff_run
+signoff-$(1): | check-disk
+	$$(if $(filter csu_top,$(firstword $(subst -, ,$(1)))),$$(MAKE) REV=$(4) handoff-csu_slice handoff-csu_packer handoff-csu_top,\
+	    $$(MAKE) handoff-$(firstword $(subst -, ,$(1))))
+	$$(call signoff_lock,$(5)) \
+	    $$(SIGNOFF) run -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS) signoff/$(2).toml $(if $(filter B,$(4)),-D rev=B) \
+	    --out build/signoff/$(3)
+endef
+$(eval $(call signoff_run,csu_slice-fast,csu_slice_fast,csu_slice_fast,A,$(BUILD)/csu_slice))
+$(eval $(call signoff_run,csu_packer-fast,csu_packer_fast,csu_packer_fast,A,$(BUILD)/csu_packer))
+$(eval $(call signoff_run,csu_top-fast,csu_top_fast,csu_top_fast,A,$(BUILD)/csu_top $(PARTITION_DIRS)))
+$(eval $(call signoff_run,csu_top-fast-B,csu_top_fast,csu_top_fast-B,B,$(BUILD)/csu_top/revB $(PARTITION_DIRS)))
+$(eval $(call signoff_run,csu_slice,csu_slice,csu_slice,A,$(BUILD)/csu_slice))
+$(eval $(call signoff_run,csu_packer,csu_packer,csu_packer,A,$(BUILD)/csu_packer))
+$(eval $(call signoff_run,csu_top,csu_top,csu_top,A,$(BUILD)/csu_top $(PARTITION_DIRS)))
+$(eval $(call signoff_run,csu_top-B,csu_top,csu_top-B,B,$(BUILD)/csu_top/revB $(PARTITION_DIRS)))
+
 # The project's checks, read again by a make of their own once every layout
 # is finished, so that each takes the final netlists, DEFs and SPEFs: their
 # rules choose the files when make reads them, which in a clean checkout is
 # before any layout exists
-signoff-checks: $(addprefix handoff-,$(LEVELS))
-	$(MAKE) CHECK_STAGE=final checks
-
-signoff-csu_slice: handoff-csu_slice
-	$(call signoff_lock,$(BUILD)/csu_slice) \
-	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_slice.toml --out build/signoff/csu_slice
-
-signoff-csu_packer: handoff-csu_packer
-	$(call signoff_lock,$(BUILD)/csu_packer) \
-	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_packer.toml --out build/signoff/csu_packer
-
-signoff-csu_top: handoff-csu_top
-	$(call signoff_lock,$(BUILD)/csu_top $(PARTITION_DIRS)) \
-	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_top.toml --out build/signoff/csu_top
-
-# Revision B: the top refitted to an outline 8% narrower, on the same
-# partitions
-signoff-csu_top-B: handoff-csu_slice handoff-csu_packer
+signoff-checks: | check-disk
+	$(MAKE) REV=A handoff
 	$(MAKE) REV=B handoff-csu_top
-	$(call signoff_lock,$(BUILD)/csu_top/revB $(PARTITION_DIRS)) \
-	    $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/csu_top.toml -D rev=B --out build/signoff/csu_top-B
+	$(MAKE) -k CHECK_STAGE=final checks flat-timing-grades check-clock-slew check-floorplan-csu_slice \
+	    check-floorplan-csu_packer check-floorplan-csu_top check-floorplan-csu_top-B check-revision \
+	    check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
+	    check-pins check-framing check-framing-data check-bad $(SIGNOFF_BAD)
+
+# Flat timing across the levels at both grades and in both revisions
+flat-timing-grades:
+	$(MAKE) CHECK_STAGE=final REV=A FLAT_GRADE=1.06 flat-timing
+	$(MAKE) CHECK_STAGE=final REV=B FLAT_GRADE=1.15 flat-timing
+	$(MAKE) CHECK_STAGE=final REV=B FLAT_GRADE=1.06 flat-timing
 
 .PHONY: check-floorplan-csu_top-B clock-report-B ir-estimate-B
 check-floorplan-csu_top-B:

@@ -5,7 +5,10 @@
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 943.4 [get_ports clk]
+# One layout serves both speed grades. CSU_GRADE names the grade that is
+# timed, and a run without it stops here.
+set grade_period [dict get {1.06 943.4 1.15 869.5} $::env(CSU_GRADE)]
+create_clock -name clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -34,13 +37,14 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# A path between levels is a flop, a wire and a flop. The outside gets 566 ps
-# (60% of the period), and the AXI write port the top's 500 ps plus 100 ps to
-# cross the hub (Emblica-CSU block specification, section 11.2).
+# A path between levels is a flop, a wire and a flop. The outside gets 60% of
+# the period (566 ps at 1.06 GHz, 522 ps at 1.15 GHz), and the AXI write port
+# the top's budget plus 100 ps to cross the hub (Emblica-CSU block
+# specification, section 11.2).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget  566
-set axi_budget 600
+set budget  [expr {round(0.6 * $grade_period)}]
+set axi_budget [expr {[dict get {1.06 500 1.15 460} $::env(CSU_GRADE)] + 100}]
 
 # Slice line buses
 set slice_inputs [get_ports {sl0_valid sl0_data sl0_words sl0_last sl0_error

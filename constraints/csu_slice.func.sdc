@@ -5,7 +5,10 @@
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 943.4 [get_ports clk]
+# One layout serves both speed grades. CSU_GRADE names the grade that is
+# timed, and a run without it stops here.
+set grade_period [dict get {1.06 943.4 1.15 869.5} $::env(CSU_GRADE)]
+create_clock -name clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -34,12 +37,12 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# A path between levels is a flop, a wire and a flop. The outside gets 566 ps
-# (60% of the period) and 349 ps remain inside (Emblica-CSU block
+# A path between levels is a flop, a wire and a flop. The outside gets 60% of
+# the period, 566 ps at 1.06 GHz and 522 ps at 1.15 GHz (Emblica-CSU block
 # specification, section 11.2).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget  566
+set budget  [expr {round(0.6 * $grade_period)}]
 
 # Register-file read data
 set rf_inputs [get_ports {rf_rd_valid rf_rd_data}]

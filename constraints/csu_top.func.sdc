@@ -5,7 +5,14 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk      -period 943.4 [get_ports clk]
+# One layout serves both speed grades. CSU_GRADE names the grade that is
+# timed, and a run without it stops here. The port budgets of the 1.15 GHz
+# grade are those of 1.06 GHz scaled with the period and rounded down.
+set grade [dict get {
+    1.06 {period 943.4 rf 380 seq 470 axi 500}
+    1.15 {period 869.5 rf 350 seq 433 axi 460}
+} $::env(CSU_GRADE)]
+create_clock -name clk      -period [dict get $grade period] [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
@@ -45,9 +52,9 @@ set rf_outputs [get_ports {rf0_req_valid rf0_req_wave rf0_req_index rf0_req_half
                            rf1_req_valid rf1_req_wave rf1_req_index rf1_req_half
                            rf2_req_valid rf2_req_wave rf2_req_index rf2_req_half
                            rf3_req_valid rf3_req_wave rf3_req_index rf3_req_half}]
-set_input_delay  {*}$outside -max 380 $rf_inputs
+set_input_delay  {*}$outside -max [dict get $grade rf] $rf_inputs
 set_input_delay  {*}$outside -min 0   $rf_inputs
-set_output_delay {*}$outside -max 380 $rf_outputs
+set_output_delay {*}$outside -max [dict get $grade rf] $rf_outputs
 set_output_delay {*}$outside -min 0   $rf_outputs
 
 # ----------------------------------------------------------------------------
@@ -58,9 +65,9 @@ set seq_inputs  [get_ports {seq_stop_valid seq_stop_simd seq_stop_wave seq_stop_
                             seq_sgpr_valid seq_sgpr_data seq_sgpr_last}]
 set seq_outputs [get_ports {seq_stop_ready seq_stop_ack seq_sgpr_ready
                             seq_done_valid seq_done_simd seq_done_wave seq_done_error}]
-set_input_delay  {*}$outside -max 470 $seq_inputs
+set_input_delay  {*}$outside -max [dict get $grade seq] $seq_inputs
 set_input_delay  {*}$outside -min 0   $seq_inputs
-set_output_delay {*}$outside -max 470 $seq_outputs
+set_output_delay {*}$outside -max [dict get $grade seq] $seq_outputs
 set_output_delay {*}$outside -min 0   $seq_outputs
 
 # ----------------------------------------------------------------------------
@@ -73,9 +80,9 @@ set axi_outputs [get_ports {axw_awvalid axw_awid axw_awaddr axw_awlen axw_awsize
                             axw_bready
                             axr_arvalid axr_arid axr_araddr axr_arlen axr_arsize axr_arburst
                             axr_arcache axr_arprot axr_rready}]
-set_input_delay  {*}$outside -max 500 $axi_inputs
+set_input_delay  {*}$outside -max [dict get $grade axi] $axi_inputs
 set_input_delay  {*}$outside -min 0   $axi_inputs
-set_output_delay {*}$outside -max 500 $axi_outputs
+set_output_delay {*}$outside -max [dict get $grade axi] $axi_outputs
 set_output_delay {*}$outside -min 0   $axi_outputs
 
 # ----------------------------------------------------------------------------
@@ -89,7 +96,7 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # ----------------------------------------------------------------------------
-# Scan chains, half the period of their clock outside
+# Scan chains, half the 1.06 GHz period of their clock outside
 # ----------------------------------------------------------------------------
 # Bits 21:0 are chains on clk and bit 22 is the chain on ring_clk
 set scan_inputs  {}

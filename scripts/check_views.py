@@ -15,6 +15,7 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).with_suffix(".tcl")
 CORNERS = ("SS", "TT", "FF")
+GRADES = ("1g06", "1g15")
 TOLERANCE_NM = 1.0
 READ_TIMEOUT_S = 900
 SHOWN = 8
@@ -51,7 +52,8 @@ def level_of(folder):
 
 def view_names(level):
     return [f"{level}.gds", f"{level}.lef"] + [f"{level}.{corner}.lib" for corner in CORNERS] + \
-           [f"{level}.v", f"{level}.spef", f"{level}.func.sdc", f"{level}.shift.sdc"]
+           [f"{level}.v", f"{level}.spef"] + \
+           [f"{level}.{mode}.{grade}.sdc" for mode in ("func", "shift") for grade in GRADES]
 
 
 def counted(number, noun):

@@ -23,14 +23,14 @@ SRAM_MODELS    := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv
 # placed one.
 CHECK_STAGE ?= auto
 ifeq ($(CHECK_STAGE),final)
-check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/10_finish.v)
-check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/10_finish.def)
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(call layout_dir,$(1))/10_finish.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(call layout_dir,$(1))/10_finish.def)
 else ifeq ($(CHECK_STAGE),placed)
-check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/$(1)/6_place.v)
-check_def       = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/6_place.def)
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(call layout_dir,$(1))/6_place.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(call layout_dir,$(1))/6_place.def)
 else ifeq ($(CHECK_STAGE),auto)
-check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.v),$(BUILD)/$(1)/6_place.v)
-check_def       = $(or $(CHECK_DEF_$(1)),$(wildcard $(BUILD)/$(1)/10_finish.def),$(BUILD)/$(1)/6_place.def)
+check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(wildcard $(call layout_dir,$(1))/10_finish.v),$(call layout_dir,$(1))/6_place.v)
+check_def       = $(or $(CHECK_DEF_$(1)),$(wildcard $(call layout_dir,$(1))/10_finish.def),$(call layout_dir,$(1))/6_place.def)
 else
 $(error CHECK_STAGE is final, placed or auto, not $(CHECK_STAGE))
 endif
@@ -189,25 +189,26 @@ check-channels-bad:
 # ----------------------------------------------------------------------------
 # Each level's SPEF is the extracted one of its final layout where that
 # exists (always with CHECK_STAGE = final), else estimated from its placed
-# database.
-FLAT_DIR        := $(CHECK_DIR)/flat
+# database. One run times one grade and one revision of the top.
+FLAT_GRADE      ?= $(CSU_GRADE)
+FLAT_DIR        := $(CHECK_DIR)/flat$(if $(filter-out A,$(REV)),_rev$(REV))$(if $(filter-out 1.15,$(FLAT_GRADE)),_$(FLAT_GRADE))
 FLAT_CORNERS    := SS FF
 FLAT_MODES      := func shift
 FLAT_FINAL      := $(if $(filter final,$(CHECK_STAGE)),yes,$(if $(filter placed,$(CHECK_STAGE)),,$(and \
-                     $(foreach level,$(CHECK_LEVELS),$(wildcard $(BUILD)/$(level)/10_finish.spef)),yes)))
+                     $(foreach level,$(CHECK_LEVELS),$(wildcard $(call layout_dir,$(level))/10_finish.spef)),yes)))
 FLAT_PARASITICS ?= $(if $(FLAT_FINAL),extracted from the final layouts,estimated from placement)
-flat_spef        = $(or $(FLAT_SPEF_$(1)),$(if $(FLAT_FINAL),$(BUILD)/$(1)/10_finish.spef,$(FLAT_DIR)/$(1).estimated.spef))
+flat_spef        = $(or $(FLAT_SPEF_$(1)),$(if $(FLAT_FINAL),$(call layout_dir,$(1))/10_finish.spef,$(FLAT_DIR)/$(1).estimated.spef))
 flat_runs        = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(corner)-$(mode)))
 
 .PHONY: $(addprefix flat-parasitics-,$(CHECK_LEVELS)) $(flat_runs)
 
 define flat_spef_rule
 flat-parasitics-$(1):
-	$$(call require,$(BUILD)/$(1)/6_place.odb)
+	$$(call require,$(call layout_dir,$(1))/6_place.odb)
 	@mkdir -p $(FLAT_DIR)/logs
 	$$(if $(or $(FLAT_SPEF_$(1)),$(FLAT_FINAL)),@echo "flat timing: $(1) takes $(call flat_spef,$(1))",\
 	STEP=parasitics FLOW_DIR=$(abspath $(FLOW_DIR)) BUILD=$(abspath $(BUILD)) LEVEL=$(1) REV=A \
-	THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) DATABASE=$(abspath $(BUILD)/$(1)/6_place.odb) \
+	THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) DATABASE=$(abspath $(call layout_dir,$(1))/6_place.odb) \
 	SPEF=$(abspath $(FLAT_DIR)/$(1).estimated.spef) $(PNR) scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/logs/$(1).parasitics.log 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(1).parasitics.log; exit 1; })
 endef
@@ -217,7 +218,7 @@ define flat_run_rule
 flat-run-$(1)-$(2): $(addprefix flat-parasitics-,$(CHECK_LEVELS))
 	$$(call require,$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) $(call flat_spef,$(level))))
 	@rm -f $(FLAT_DIR)/$(1).$(2).summary
-	STEP=timing CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) ROUTED=$(if $(FLAT_FINAL),1,0) \
+	CSU_GRADE=$(FLAT_GRADE) STEP=timing CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) OUT=$(abspath $(FLAT_DIR)) ROUTED=$(if $(FLAT_FINAL),1,0) \
 	NETLISTS="$(foreach level,$(CHECK_LEVELS),$(abspath $(call check_netlist,$(level))))" \
 	SDC=$(abspath constraints/csu_top.$(2).sdc) PARASITICS="$(FLAT_PARASITICS)" \
 	$(foreach level,$(CHECK_LEVELS),SPEF_$(level)=$(abspath $(call flat_spef,$(level)))) \
@@ -240,7 +241,7 @@ flat-timing: $(flat_runs)
 	              printf "%-7s %-6s %10s %12s %10s %12s\n", value[run, "corner"], value[run, "mode"], \
 	                     value[run, "wns_ps"], value[run, "tns_ps"], value[run, "whs_ps"], value[run, "ths_ps"]; \
 	              if (value[run, "wns_ps"] < 0 || value[run, "whs_ps"] < 0) bad = 1 } \
-	            print "parasitics: " source; \
+	            print "parasitics: " source; print "grade $(FLAT_GRADE) GHz, revision $(REV)"; \
 	            if (bad) { print "FAIL  flat timing has negative slack"; exit 1 } \
 	            print "pass  flat timing met" }' $(FLAT_SUMMARIES) > $(FLAT_DIR)/flat_timing.txt; \
 	status=$$?; cat $(FLAT_DIR)/flat_timing.txt; exit $$status

@@ -1,17 +1,6 @@
 # ============================================================================
-# csu_packer.common.toml: modes, budgets and macros of the packer
+# csu_packer.common.toml: scan, macros and structure of the packer
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/csu_packer.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/csu_packer.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -23,25 +12,8 @@ modes          = ["shift"]
 uncertainty_ns = [0.008, 0.028]
 
 # ----------------------------------------------------------------------------
-# Port budgets
+# Port budgets in shift
 # ----------------------------------------------------------------------------
-# The outside takes 60% of the period at every packer port, and the top's
-# 500 ps and 100 ps more to cross the hub at the AXI write port (Emblica-CSU
-# block specification, section 11.2).
-[[timing.port]]
-name      = ["axw_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.566]
-output_ns = [0.0, 0.566]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 4
-
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

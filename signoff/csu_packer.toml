@@ -1,5 +1,5 @@
 # ============================================================================
-# csu_packer.toml: sign-off configuration of the packer partition
+# csu_packer.toml: packer partition sign-off at 1.06 GHz
 # ============================================================================
 
 include = ["signoff/csu_packer.limits.toml", "signoff/csu_packer.common.toml"]
@@ -14,9 +14,33 @@ def   = "build/csu_packer/10_finish.def"
 gds   = "build/csu_packer/10_finish.gds"
 
 # ----------------------------------------------------------------------------
-# Structure
+# Modes
 # ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["sg_last"]
-reason = "the header engine counts ceil(S/16) beats, so the last flag is only checked by an assertion"
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_packer.func.sdc"]
+vars = { CSU_GRADE = "1.06" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_packer.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The outside takes 60% of the period at every packer port, and the top's
+# AXI budget and 100 ps more to cross the hub at the AXI write port
+# (Emblica-CSU block specification, section 11.2).
+[[timing.port]]
+name      = ["axw_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4

@@ -1,17 +1,6 @@
 # ============================================================================
-# csu_top.common.toml: modes, budgets and crossings of the top
+# csu_top.common.toml: budgets, crossings and macros of the top
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/csu_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/csu_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Clocks

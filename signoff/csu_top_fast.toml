@@ -1,0 +1,28 @@
+# ============================================================================
+# csu_top_fast.toml: sign-off of the CSU top level at 1.15 GHz
+# ============================================================================
+
+include = ["signoff/csu_top_fast.limits.toml", "signoff/csu_top.common.toml", "signoff/csu_top.$views.toml",
+           "signoff/csu_top.rev$rev.toml"]
+design  = "design.json"
+name    = "csu_top_fast-$rev"
+
+# The partitions as routed blocks, or as boxes with their RTL's ports for an
+# early run before they are laid out (-D views=boxes). Revision A, or the
+# narrower revision B (-D rev=B), whose layout files stand in its own file.
+[vars]
+views     = "partitions"
+rev       = "A"
+grade_run = "_fast"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_top.func.sdc"]
+vars = { CSU_GRADE = "1.15" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_top.shift.sdc"]
