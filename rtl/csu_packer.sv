@@ -143,6 +143,9 @@ module csu_packer (
   logic [511:0] chain_3;
   logic [511:0] chain_east;
 
+  // The slice entries leave the popped line's outputs open: only the header's
+  // scalar entry reads them
+  // verilator lint_off PINCONNECTEMPTY
   csu_packer_entry #(
     .TAG_BITS (7)
   ) u_entry_0 (
@@ -157,6 +160,8 @@ module csu_packer (
     .claim_drop (1'b0),
     .available  (slice_available[1:0]),
     .next_tag   (slice_tag[0]),
+    .popped     (),
+    .popped_tag (),
     .chain_in   ('0),
     .chain_out  (chain_0)
   );
@@ -175,6 +180,8 @@ module csu_packer (
     .claim_drop (1'b0),
     .available  (slice_available[3:2]),
     .next_tag   (slice_tag[1]),
+    .popped     (),
+    .popped_tag (),
     .chain_in   (chain_0),
     .chain_out  (chain_west)
   );
@@ -193,6 +200,8 @@ module csu_packer (
     .claim_drop (1'b0),
     .available  (slice_available[5:4]),
     .next_tag   (slice_tag[2]),
+    .popped     (),
+    .popped_tag (),
     .chain_in   (chain_3),
     .chain_out  (chain_east)
   );
@@ -211,9 +220,12 @@ module csu_packer (
     .claim_drop (1'b0),
     .available  (slice_available[7:6]),
     .next_tag   (slice_tag[3]),
+    .popped     (),
+    .popped_tag (),
     .chain_in   ('0),
     .chain_out  (chain_3)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -240,6 +252,8 @@ module csu_packer (
   logic [1:0]   discard_simd;
   logic [3:0]   discard_wave;
   logic [3:0]   discard_release;
+  logic         frame_error;
+  logic [1:0]   frame_ctx;
 
   csu_packer_header u_header (
     .clk             (clk),
@@ -270,7 +284,9 @@ module csu_packer (
     .header_line     (header_line),
     .discard_done    (discard_done),
     .discard_simd    (discard_simd),
-    .discard_wave    (discard_wave)
+    .discard_wave    (discard_wave),
+    .frame_error     (frame_error),
+    .frame_ctx       (frame_ctx)
   );
 
   // ==========================================================================
@@ -333,6 +349,8 @@ module csu_packer (
     .token_words   (token_words),
     .token_last    (token_last),
     .token_error   (token_error),
+    .frame_error   (frame_error),
+    .frame_ctx     (frame_ctx),
     .line_in       (chain_west | chain_east | header_line),
     .context_write (context_write),
     .context_index (beat_ctx),

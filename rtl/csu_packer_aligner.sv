@@ -11,6 +11,8 @@ module csu_packer_aligner (
   input  logic [4:0]   token_words,
   input  logic         token_last,
   input  logic         token_error,
+  input  logic         frame_error,
+  input  logic [1:0]   frame_ctx,
   input  logic [511:0] line_in,
 
   input  logic         context_write,
@@ -29,12 +31,15 @@ module csu_packer_aligner (
   output logic [3:0]   end_emit
 );
 
-  // Assertions are armed by the first reset, because the state before it is
-  // arbitrary. Synthesis drops this register, which only they read.
+  // Assertions are armed by a reset seen in two cycles running, because a
+  // random power-up state can read as a single cycle of reset. Synthesis
+  // drops these registers, which only the assertions read.
   logic checks_armed = 1'b0;
+  logic reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
@@ -60,11 +65,30 @@ module csu_packer_aligner (
     end
   end
 
+  // A framing error of a context's scalar beats is kept until its wave's
+  // last line has passed the input register, and every line of the context
+  // takes it on its way in. Only the wave's last line sets the error of its
+  // done report; a context's next wave has its descriptor granted after
+  // that line, so it starts clear.
+  logic [3:0] frame_store;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        frame_store[c] <= 1'b0;
+      end else if (merge_valid && merge_last && (merge_ctx == 2'(c))) begin
+        frame_store[c] <= 1'b0;
+      end else if (frame_error && (frame_ctx == 2'(c))) begin
+        frame_store[c] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     merge_ctx   <= token_ctx;
     merge_words <= token_words;
     merge_last  <= token_last;
-    merge_error <= token_error;
+    merge_error <= token_error || frame_store[token_ctx];
   end
 
   csu_clock_gate u_line_gate (

@@ -17,17 +17,22 @@ module csu_packer_entry #(
   input  logic                claim_drop,
   output logic [1:0]          available,
   output logic [TAG_BITS-1:0] next_tag,
+  output logic                popped,
+  output logic [TAG_BITS-1:0] popped_tag,
 
   input  logic [511:0]        chain_in,
   output logic [511:0]        chain_out
 );
 
-  // Assertions are armed by the first reset, because the state before it is
-  // arbitrary. Synthesis drops this register, which only they read.
+  // Assertions are armed by a reset seen in two cycles running, because a
+  // random power-up state can read as a single cycle of reset. Synthesis
+  // drops these registers, which only the assertions read.
   logic checks_armed = 1'b0;
+  logic reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
@@ -119,6 +124,11 @@ module csu_packer_entry #(
   endgenerate
 
   assign next_tag = next_index ? slot_tag[1] : slot_tag[0];
+
+  // The line that leaves its slot in this cycle, unless it was dropped: its
+  // slot is the head until the cycle ends
+  assign popped     = pop && !pop_drop;
+  assign popped_tag = head ? slot_tag[1] : slot_tag[0];
 
   // ==========================================================================
   // Chain stage

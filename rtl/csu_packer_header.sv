@@ -36,15 +36,21 @@ module csu_packer_header (
 
   output logic         discard_done,
   output logic [1:0]   discard_simd,
-  output logic [3:0]   discard_wave
+  output logic [3:0]   discard_wave,
+
+  output logic         frame_error,
+  output logic [1:0]   frame_ctx
 );
 
-  // Assertions are armed by the first reset, because the state before it is
-  // arbitrary. Synthesis drops this register, which only they read.
+  // Assertions are armed by a reset seen in two cycles running, because a
+  // random power-up state can read as a single cycle of reset. Synthesis
+  // drops these registers, which only the assertions read.
   logic checks_armed = 1'b0;
+  logic reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
@@ -166,7 +172,8 @@ module csu_packer_header (
   logic          scalar_claim;
   logic          drop_claim;
   logic [1:0]    scalar_available;
-  logic          scalar_last;
+  logic          scalar_popped;
+  logic          popped_last;
   logic          start;
   logic          finish;
   logic [3:0]    start_beats;
@@ -308,6 +315,7 @@ module csu_packer_header (
   // ==========================================================================
   // Scalar beats
   // ==========================================================================
+  // verilator lint_off PINCONNECTEMPTY
   csu_packer_entry #(
     .TAG_BITS (1)
   ) u_scalar (
@@ -321,19 +329,31 @@ module csu_packer_header (
     .claim      (scalar_claim),
     .claim_drop (drop_claim),
     .available  (scalar_available),
-    .next_tag   (scalar_last),
+    .next_tag   (),
+    .popped     (scalar_popped),
+    .popped_tag (popped_last),
     .chain_in   (desc_line),
     .chain_out  (header_line)
   );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // ==========================================================================
+  // Framing check
+  // ==========================================================================
+  // A wave takes its beats by its count alone. In the cycle after an enabled
+  // wave takes a beat, the beat's last flag is compared with its place: the
+  // engine is back in idle exactly when the beat was the wave's final one.
+  // The context is the wave's SIMD, which the engine keeps until this cycle
+  // ends. Beats dropped for a disabled wave are not compared, as that wave
+  // is reported with an error in any case.
+  assign frame_error = scalar_popped && (popped_last != (state == ENGINE_IDLE));
+  assign frame_ctx   = cur_simd;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   descriptor_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     hd_valid |-> !desc_valid[desc_tail]);
-
-  scalar_last_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    scalar_claim |-> (scalar_last == (beats_left == 4'd1)));
 
   release_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (release_count != 2'd0) |-> desc_release[desc_head]);

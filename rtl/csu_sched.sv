@@ -29,12 +29,15 @@ module csu_sched
   output logic         req_error
 );
 
-  // Assertions are armed by the first reset, because the state before it is
-  // arbitrary. Synthesis drops this register, which only they read.
+  // Assertions are armed by a reset seen in two cycles running, because a
+  // random power-up state can read as a single cycle of reset. Synthesis
+  // drops these registers, which only the assertions read.
   logic checks_armed = 1'b0;
+  logic reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
