@@ -47,25 +47,6 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 
-# Synthesis of a changed copy of a level's RTL: level, output folder, design
-# file, and the rule that writes the copy
-json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-
-define synth_copy
-$(2)/inputs.sha256: FORCE $(4)
-	@mkdir -p $$(@D)
-	@{ $(GATESYN) --version; echo "parameters: $(SYNTH_PARAMS_$(1)), grade $(CSU_GRADE)"; \
-	  sha256sum $(SYNTH_SCRIPT) constraints/$(1).func.sdc $(3) $$(call json_files,$(3)); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
-
-$(2)/$(1).v: $(2)/inputs.sha256
-	$(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_PARAMS_$(1)) $$(call json_files,$(3)) \
-	    > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-	@if grep "Warning: \[SDC-" $(2)/synth.log; then \
-	    echo "synthesis: constraints of $(1) that could not be applied"; rm -f $$@; exit 1; fi
-	@cat $(2)/$(1).counts
-endef
-
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
