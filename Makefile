@@ -24,8 +24,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
 include scripts/pins.mk
-include eco/eco.mk
-include eco/framing.mk
+include scripts/framing.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -37,8 +36,9 @@ test:
 # Sign-off checks before layout
 # ----------------------------------------------------------------------------
 # function: the lock, the design files, the testbench, coverage and mutants.
-# early: each level's constraints, on the packer's placed layout and on the
-# other levels' synthesized netlists, the top with its partitions as boxes.
+# early: each level's constraints at the 1.15 GHz grade, on the packer's
+# placed layout and on the other levels' synthesized netlists, the top with
+# its partitions as boxes.
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
@@ -49,13 +49,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_function,$(level))))
 
 early-csu_slice: build/csu_slice/synth/csu_slice.v
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice.toml --early $< --out build/signoff/csu_slice.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_slice_fast.toml --early $< --out build/signoff/csu_slice_fast.early
 
 early-csu_packer: build/csu_packer/6_place.odb
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer.toml --early build/csu_packer/6_place.def --out build/signoff/csu_packer.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_packer_fast.toml --early build/csu_packer/6_place.def --out build/signoff/csu_packer_fast.early
 
 early-csu_top: build/csu_top/synth/csu_top.v
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top.toml -D views=boxes --early $< --out build/signoff/csu_top.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/csu_top_fast.toml -D views=boxes --early $< --out build/signoff/csu_top_fast.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration

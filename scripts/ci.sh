@@ -23,7 +23,6 @@ steps=(
   check-framing
   check-framing-bad
   check-framing-data
-  function-eco
   early-csu_slice
   early-csu_packer
   early-csu_top

@@ -1,5 +1,5 @@
 # ============================================================================
-# csu_packer.common.toml: scan, macros and structure of the packer
+# csu_packer.common.toml: scan, macros, framing bench and faults
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -56,3 +56,66 @@ reason = "bursts start on a 64-byte line, so the low six address bits are 0"
 what   = "unread_input"
 names  = ["axw_bresp[0]"]
 reason = "BRESP bit 0 only tells OKAY from EXOKAY, both passes"
+
+# ----------------------------------------------------------------------------
+# Framing bench
+# ----------------------------------------------------------------------------
+# The scalar beats' framing check runs through the whole block (Emblica-CSU
+# interface specification, section 4.5)
+[[extra_bench]]
+top      = "framing_tb"
+files    = ["rtl/csu_sync.sv",
+           "rtl/csu_reset_sync.sv",
+           "rtl/csu_sram_256x128.sv",
+           "rtl/csu_sched_pick.sv",
+           "rtl/csu_sched.sv",
+           "rtl/csu_stop_ctrl.sv",
+           "rtl/csu_mask_cache.sv",
+           "rtl/csu_fill_engine.sv",
+           "rtl/csu_hub.sv",
+           "rtl/csu_req_stage.sv",
+           "rtl/csu_ring_node.sv",
+           "rtl/csu_cfg_cross.sv",
+           "rtl/csu_status_cross.sv",
+           "rtl/csu_slice_input.sv",
+           "rtl/csu_slice_compress.sv",
+           "rtl/csu_slice_compact.sv",
+           "rtl/csu_slice_builder.sv",
+           "rtl/csu_slice_staging.sv",
+           "rtl/csu_slice.sv",
+           "rtl/csu_top.sv",
+           "rtl/models/fakeram_256x128.sv",
+           "tb/csu_tb_pkg.sv",
+           "tb/framing/framing_tb.sv"]
+plusargs = ["+test=directed +data=tb/framing/data/directed",
+            "+test=stalled +data=tb/framing/data/stalled",
+            "+test=random +data=tb/framing/data/random",
+            "+test=enable +data=tb/framing/data/enable",
+            "+test=extra +data=tb/framing/data/extra",
+            "+test=enable_open +data=tb/framing/data/enable_open",
+            "+test=reset +data=tb/framing/data/reset"]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Four faults of the framing check, each caught by the framing bench
+
+[[fault]]
+patch   = "tests/faults/framing_popped_tag.patch"
+command = "make check-framing-directed"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/framing_clear.patch"
+command = "make check-framing-directed"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/framing_context.patch"
+command = "make check-framing-directed"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/framing_drop.patch"
+command = "make check-framing-enable"
+says    = "BENCH FAIL"

@@ -154,3 +154,20 @@ reason = "fixed AXI attributes (ID 0, INCR, normal non-cacheable), 32-byte align
 what   = "unread_input"
 names  = ["axr_rid", "axw_bid", "axr_rresp[0]"]
 reason = "every transfer uses ID 0 and responses return in order; RRESP bit 0 only tells OKAY from EXOKAY, both passes"
+
+# ----------------------------------------------------------------------------
+# Framing bench
+# ----------------------------------------------------------------------------
+# The scalar beats' framing check through the whole block (Emblica-CSU
+# interface specification, section 4.5)
+[[extra_bench]]
+top      = "framing_tb"
+files    = ["tb/csu_tb_pkg.sv",
+            "tb/framing/framing_tb.sv"]
+plusargs = ["+test=directed +data=tb/framing/data/directed",
+            "+test=stalled +data=tb/framing/data/stalled",
+            "+test=random +data=tb/framing/data/random",
+            "+test=enable +data=tb/framing/data/enable",
+            "+test=extra +data=tb/framing/data/extra",
+            "+test=enable_open +data=tb/framing/data/enable_open",
+            "+test=reset +data=tb/framing/data/reset"]

@@ -14,6 +14,11 @@ module framing_tb;
   localparam int          MAX_CYCLES   = 100000;
   localparam int          IDLE_LIMIT   = 4000;
   localparam int          SETTLE       = 300;
+  localparam int          HANG_CYCLES  = 600;
+  localparam int          RESET_DELAY  = 8;
+  localparam real         SHIFT_PERIOD = 5.0;
+  // A scan load longer than the longest chain (3,291 flip-flops)
+  localparam int          SHIFT_CYCLES = 3300;
 
   localparam logic [5:0]  RING_ID      = 6'd19;
   localparam logic [23:0] SAVE_BASE    = 24'h51_23f0;
@@ -30,6 +35,12 @@ module framing_tb;
   localparam int          PRESENTED    = 1;
   localparam int          ACKED        = 2;
   localparam int          DONE         = 3;
+  localparam int          DROPPED      = 4;
+  localparam int          WITHDRAWN    = 5;
+
+  localparam int          SWITCH       = 0;
+  localparam int          RESET        = 1;
+  localparam int          SHIFT_RESET  = 2;
 
   // ==========================================================================
   // Ports
@@ -38,6 +49,9 @@ module framing_tb;
   logic         rst_n      = 1'b0;
   logic         ring_clk   = 1'b0;
   logic         ring_rst_n = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [22:0]  scan_in    = '0;
   logic [22:0]  scan_out;
 
   logic         rf_req_valid [4];
@@ -114,9 +128,9 @@ module framing_tb;
     .rst_n               (rst_n),
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
-    .test_mode           (1'b0),
-    .scan_en             (1'b0),
-    .scan_in             (23'd0),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
     .scan_out            (scan_out),
     .rf0_req_valid       (rf_req_valid[0]),
     .rf0_req_wave        (rf_req_wave[0]),
@@ -208,11 +222,26 @@ module framing_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // Both clocks run at 200 MHz in a scan shift
+  logic slow_clocks = 1'b0;
+
+  always begin
+    if (slow_clocks)
+      #(SHIFT_PERIOD / 2);
+    else
+      #(CLK_PERIOD / 2);
+    clk = ~clk;
+  end
 
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      if (slow_clocks)
+        #(SHIFT_PERIOD / 2);
+      else
+        #5.0;
+      ring_clk = ~ring_clk;
+    end
   end
 
   // ==========================================================================
@@ -254,53 +283,95 @@ module framing_tb;
   // ==========================================================================
   // Case files
   // ==========================================================================
+  localparam int MAX_PARTS = 4;
+
   logic [511:0] stop_line    [MAX_STOPS];
   logic [515:0] beat_line    [MAX_BEATS];
   logic [255:0] mask_line    [256];
   logic [31:0]  expect_word  [MAX_WORDS];
   logic [63:0]  expect_entry [MAX_STOPS];
   int           stop_count;
-  int           switch_stop;
   int           beat_count;
   int           beat_owner   [MAX_BEATS];
   int           taken_end    [MAX_STOPS];
   int           slot_stop    [64];
-  string        fault_name   [5] = '{"ok", "early", "missing", "late", "fewer"};
+  string        fault_name   [6] = '{"ok", "early", "missing", "late", "fewer", "extra"};
+
+  int           part_count;
+  int           part_end        [MAX_PARTS];
+  int           part_beat_start [MAX_PARTS];
+  int           part_beat_end   [MAX_PARTS];
+  int           part_dones      [MAX_PARTS];
+  int           part_acks       [MAX_PARTS];
 
   function automatic int field(int k, int w);
     return int'(stop_line[k][32*w +: 32]);
   endfunction
 
-  function automatic int stop_simd(int k);     return field(k, 0); endfunction
-  function automatic int stop_wave(int k);     return field(k, 1); endfunction
-  function automatic int stop_index(int k);    return field(k, 2); endfunction
-  function automatic int stop_sgprs(int k);    return field(k, 3); endfunction
-  function automatic int stop_seed(int k);     return field(k, 7); endfunction
-  function automatic int stop_disabled(int k); return field(k, 11) & 1; endfunction
-  function automatic int stop_sent(int k);     return field(k, 12); endfunction
-  function automatic int stop_first(int k);    return field(k, 13); endfunction
-  function automatic int stop_error(int k);    return field(k, 14); endfunction
-  function automatic int stop_fault(int k);    return field(k, 15) & 255; endfunction
-  function automatic int stop_part(int k);     return field(k, 15) >> 8; endfunction
-  function automatic int image_offset(int k);  return int'(expect_entry[k][63:32]); endfunction
-  function automatic int image_words(int k);   return int'(expect_entry[k][31:0]); endfunction
-  function automatic int image_lines(int k);   return (image_words(k) + 15) / 16; endfunction
+  function automatic int stop_simd(int k);      return field(k, 0); endfunction
+  function automatic int stop_wave(int k);      return field(k, 1); endfunction
+  function automatic int stop_index(int k);     return field(k, 2); endfunction
+  function automatic int stop_sgprs(int k);     return field(k, 3); endfunction
+  function automatic int stop_seed(int k);      return field(k, 7); endfunction
+  function automatic int stop_disabled(int k);  return field(k, 11) & 1; endfunction
+  function automatic int stop_sent(int k);      return field(k, 12); endfunction
+  function automatic int stop_first(int k);     return field(k, 13); endfunction
+  function automatic int stop_error(int k);     return field(k, 14); endfunction
+  function automatic int stop_fault(int k);     return field(k, 15) & 255; endfunction
+  function automatic int stop_part(int k);      return (field(k, 15) >> 8) & 255; endfunction
+  function automatic int stop_held(int k);      return (field(k, 15) >> 16) & 1; endfunction
+  function automatic int stop_dropped(int k);   return (field(k, 15) >> 17) & 1; endfunction
+  function automatic int stop_withdrawn(int k); return (field(k, 15) >> 18) & 1; endfunction
+  function automatic int image_offset(int k);   return int'(expect_entry[k][63:32]); endfunction
+  function automatic int image_words(int k);    return int'(expect_entry[k][31:0]); endfunction
+  function automatic int image_lines(int k);    return (image_words(k) + 15) / 16; endfunction
 
   function automatic string stop_name(int k);
-    return $sformatf("stop %0d, %s", k, fault_name[stop_fault(k) % 5]);
+    return $sformatf("stop %0d, %s", k, fault_name[stop_fault(k) % 6]);
   endfunction
 
   function automatic logic [39:0] slot_base(int k);
     return 40'({SAVE_BASE, 16'h0}) + (40'(stop_simd(k) * 16 + stop_wave(k)) << 16);
   endfunction
 
-  function automatic logic [4:0] part_enable(int k);
-    return stop_part(k) == 0 ? ENABLE : ENABLE_ALL;
+  // Parts of each run, their ENABLE and the event that ends each
+  function automatic int run_parts();
+    case (test_name)
+      "enable":      return 2;
+      "enable_open": return 4;
+      "reset":       return 3;
+      default:       return 1;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] part_enable(int part);
+    if (test_name == "enable")
+      return part == 0 ? ENABLE : ENABLE_ALL;
+    if (test_name == "enable_open")
+      case (part)
+        0:       return ENABLE;
+        1:       return 5'b10111;
+        2:       return 5'b11110;
+        default: return ENABLE_ALL;
+      endcase
+    return ENABLE;
+  endfunction
+
+  function automatic int part_event(int part);
+    if (test_name == "reset")
+      return part == 0 ? RESET : SHIFT_RESET;
+    return SWITCH;
+  endfunction
+
+  function automatic logic [4:0] stop_enable(int k);
+    return part_enable(stop_part(k));
   endfunction
 
   task automatic load_case();
     string folder;
     int    slot;
+    int    part;
+    int    marked;
     folder = {data_folder, "/"};
     for (int k = 0; k < MAX_STOPS; k++)
       stop_line[k] = '1;
@@ -319,30 +390,62 @@ module framing_tb;
     if (stop_count == 0)
       $fatal(1, "framing_tb: no stops in %sstops.hex", folder);
 
-    // Only the enable run has stops after ENABLE changes. A slot may be used
-    // again only by an enabled wave after a disabled one, and its reads and
-    // writes then belong to the enabled wave.
+    // A slot may be used again only by an enabled wave after a disabled one,
+    // and its reads and writes then belong to the enabled wave
     for (int s = 0; s < 64; s++)
       slot_stop[s] = -1;
-    switch_stop = stop_count;
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      part_end[p]   = 0;
+      part_dones[p] = 0;
+      part_acks[p]  = 0;
+    end
+    part_count = 1;
     beat_count = 0;
     for (int k = 0; k < stop_count; k++) begin
-      if (stop_part(k) > 1 || (k > 0 && stop_part(k) < stop_part(k - 1))
-          || (stop_part(k) == 1 && test_name != "enable"))
-        $fatal(1, "framing_tb: stop %0d in part %0d of run %s", k, stop_part(k), test_name);
-      if (stop_part(k) == 1 && switch_stop == stop_count)
-        switch_stop = k;
+      part = stop_part(k);
+      if (part >= run_parts() || (k == 0 ? part != 0 : part != stop_part(k - 1) && part != stop_part(k - 1) + 1))
+        $fatal(1, "framing_tb: stop %0d in part %0d of run %s", k, part, test_name);
+      if (part == part_count) begin
+        part_count++;
+        part_dones[part] = part_dones[part - 1];
+        part_acks[part]  = part_acks[part - 1];
+      end
       slot = stop_simd(k) * 16 + stop_wave(k);
       if (slot_stop[slot] >= 0 && (stop_disabled(slot_stop[slot]) == 0 || stop_disabled(k) != 0))
         $fatal(1, "framing_tb: two stops of SIMD %0d wave %0d", stop_simd(k), stop_wave(k));
       slot_stop[slot] = k;
-      if (stop_disabled(k) != ((part_enable(k)[0] && part_enable(k)[1 + stop_simd(k)]) ? 0 : 1))
-        $fatal(1, "framing_tb: stop %0d disagrees with ENABLE %b", k, part_enable(k));
+      if (stop_disabled(k) != ((stop_enable(k)[0] && stop_enable(k)[1 + stop_simd(k)]) ? 0 : 1))
+        $fatal(1, "framing_tb: stop %0d disagrees with ENABLE %b", k, stop_enable(k));
+      marked = stop_held(k) + stop_dropped(k) + stop_withdrawn(k);
+      if (marked > 1 || (marked == 1 && part == run_parts() - 1)
+          || (stop_held(k) != 0 && part_event(part) != SWITCH)
+          || (stop_dropped(k) + stop_withdrawn(k) != 0 && part_event(part) == SWITCH))
+        $fatal(1, "framing_tb: stop %0d is marked for an event that its part does not end with", k);
+
+      // Beats restart after a reset
+      if (k == 0 || part != stop_part(k - 1)) begin
+        part_beat_start[part] = beat_count;
+        if (k == 0 || part_event(part - 1) != SWITCH)
+          taken_end[k] = beat_count;
+        else
+          taken_end[k] = taken_end[k - 1];
+      end else begin
+        taken_end[k] = taken_end[k - 1];
+      end
+      if (stop_withdrawn(k) == 0)
+        taken_end[k] += (stop_sgprs(k) + 15) / 16;
       for (int b = 0; b < stop_sent(k); b++)
         beat_owner[stop_first(k) + b] = k;
       beat_count += stop_sent(k);
-      taken_end[k] = (k > 0 ? taken_end[k - 1] : 0) + (stop_sgprs(k) + 15) / 16;
+      part_beat_end[part] = beat_count;
+      part_end[part] = k + 1;
+      if (stop_dropped(k) == 0 && stop_withdrawn(k) == 0)
+        part_dones[part]++;
+      if (stop_withdrawn(k) == 0)
+        part_acks[part]++;
     end
+    if (part_count != run_parts())
+      $fatal(1, "framing_tb: %0d parts in run %s, expected %0d", part_count, test_name, run_parts());
     if (taken_end[stop_count - 1] != beat_count)
       $fatal(1, "framing_tb: %0d beats sent, %0d taken by count", beat_count, taken_end[stop_count - 1]);
     $display("framing_tb: run %s, %0d stops, %0d scalar beats", test_name, stop_count, beat_count);
@@ -357,9 +460,12 @@ module framing_tb;
   int     next_stop  = 0;
   int     presented  = -1;
   int     beat_head  = 0;
+  int     acks       = 0;
   int     dones      = 0;
   int     error_dones = 0;
+  int     released   = 0;
   logic   ack_last   = 1'b0;
+  logic   shifting   = 1'b0;
 
   function automatic logic [255:0] live_mask(int k);
     return mask_line[stop_index(k)];
@@ -394,8 +500,11 @@ module framing_tb;
       seq_stop_mask_index = 8'(random_below(256));
       seq_stop_sgpr_count = 8'(random_below(256));
     end
-    if (stops_open && presented < 0 && next_stop < stop_limit && seq_stop_ready[stop_simd(next_stop)]) begin
+    if (stops_open && !shifting && rst_n && presented < 0 && next_stop < stop_limit
+        && seq_stop_ready[stop_simd(next_stop)]) begin
       k = next_stop;
+      if (stop_withdrawn(k) != 0)
+        fail($sformatf("SIMD %0d ready while a wave of it waits for a beat (%s)", stop_simd(k), stop_name(k)));
       next_stop++;
       presented           = k;
       state[k]            = PRESENTED;
@@ -419,6 +528,7 @@ module framing_tb;
       end else begin
         k = presented;
         state[k] = ACKED;
+        acks++;
         next_read[k] = 2 * first_live(k, 0);
         open_q[stop_simd(k)].push_back(k);
         last_progress = cycle;
@@ -431,7 +541,14 @@ module framing_tb;
   // Sequencer: scalar beats
   // ==========================================================================
   // Beats go out back to back, each once the stop that it is sent for has
-  // been acknowledged.
+  // been acknowledged. The beats of a held stop wait until its part's switch
+  // of ENABLE is applied.
+  function automatic logic beat_due(int b);
+    int k;
+    k = beat_owner[b];
+    return (state[k] == ACKED || state[k] == DONE) && (stop_held(k) == 0 || released > stop_part(k));
+  endfunction
+
   task automatic beat_step();
     logic moved;
     moved = seq_sgpr_valid && seq_sgpr_ready;
@@ -440,7 +557,7 @@ module framing_tb;
       last_progress = cycle;
     end
     if (!seq_sgpr_valid || moved) begin
-      if (beat_head < beat_count && state[beat_owner[beat_head]] >= ACKED) begin
+      if (beat_head < beat_count && beat_due(beat_head)) begin
         seq_sgpr_valid <= 1'b1;
         seq_sgpr_data  <= beat_line[beat_head][511:0];
         seq_sgpr_last  <= beat_line[beat_head][512];
@@ -533,6 +650,9 @@ module framing_tb;
       fail($sformatf("done of SIMD %0d wave %0d before wave %0d, out of stop order", s, seq_done_wave,
                      stop_wave(open_q[s][0])));
     k = open_q[s][place];
+    if (stop_dropped(k) != 0)
+      fail($sformatf("done of SIMD %0d wave %0d, which waits for a beat until the reset (%s)", s, seq_done_wave,
+                     stop_name(k)));
     open_q[s].delete(place);
     state[k] = DONE;
     dones++;
@@ -798,7 +918,7 @@ module framing_tb;
   // Ordered monitors
   // ==========================================================================
   always @(posedge clk) begin : monitors
-    if (rst_n) begin
+    if (rst_n && !shifting) begin
       cycle++;
       stop_step();
       done_step();
@@ -875,11 +995,215 @@ module framing_tb;
       fail("STATUS.cfg_pending still 1 after 60 reads");
   endtask
 
-  task automatic configure();
+  task automatic configure(logic [4:0] enable);
     ring_write(R_SAVE_BASE, {8'h0, SAVE_BASE});
     ring_write(R_MASK_BASE, MASK_BASE);
-    ring_write(R_ENABLE, {27'h0, ENABLE});
+    ring_write(R_ENABLE, {27'h0, enable});
     wait_applied();
+  endtask
+
+  // ==========================================================================
+  // Resets and scan shift
+  // ==========================================================================
+  logic run_reset   = 1'b0;
+  int   reset_edges = 0;
+  int   saved_base  = 0;
+  int   error_base  = 0;
+
+  // Every output idle from 8 cycles into rst_n
+  always @(posedge clk) begin : reset_outputs
+    logic active;
+    if (run_reset && !rst_n) begin
+      reset_edges++;
+      active = seq_stop_ack || seq_sgpr_ready || seq_done_valid || seq_stop_ready != 4'b0 || axw_awvalid
+               || axw_wvalid || axw_bready || axr_arvalid || axr_rready;
+      for (int s = 0; s < 4; s++)
+        active = active || rf_req_valid[s];
+      if (reset_edges > RESET_DELAY && active)
+        fail($sformatf("an output is active %0d cycles into rst_n", reset_edges));
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // The sequencer, the register files and the fabric share rst_n, so every
+  // transfer in flight is dropped with the block's waves
+  function automatic void drop_waves(int part);
+    for (int k = 0; k < stop_count; k++) begin
+      if (state[k] == ACKED) begin
+        if (stop_dropped(k) == 0)
+          fail($sformatf("SIMD %0d wave %0d still open at rst_n (%s)", stop_simd(k), stop_wave(k), stop_name(k)));
+        state[k] = DROPPED;
+      end else if (stop_part(k) == part && state[k] <= PRESENTED) begin
+        state[k] = WITHDRAWN;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      open_q[s].delete();
+      rf_q[s].delete();
+      rf_last_due[s] = cycle;
+      rf_rd_valid[s] = 1'b0;
+    end
+    next_stop      = part_end[part];
+    presented      = -1;
+    seq_stop_valid = 1'b0;
+    seq_sgpr_valid = 1'b0;
+    beat_head      = part_beat_start[part + 1];
+    ack_last       = 1'b0;
+    aw_q.delete();
+    w_q.delete();
+    b_q.delete();
+    paired_beats = 0;
+    aw_wait      = 1'b0;
+    w_wait       = 1'b0;
+    fill_active  = 1'b0;
+    axw_awready  = 1'b0;
+    axw_wready   = 1'b0;
+    axw_bvalid   = 1'b0;
+    axr_arready  = 1'b0;
+    axr_rvalid   = 1'b0;
+  endfunction
+
+  task automatic core_reset(int part, logic with_ring);
+    @(posedge clk);
+    #(CLK_PERIOD * 0.3);
+    rst_n      = 1'b0;
+    ring_rst_n = !with_ring;
+    run_reset  = 1'b1;
+    shifting   = 1'b0;
+    drop_waves(part);
+    $display("framing_tb: rst_n%s low after part %0d, at cycle %0d", with_ring ? " and ring_rst_n" : "", part,
+             cycle);
+    fork
+      begin
+        repeat (6) @(posedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES + 8) @(posedge clk);
+        #(CLK_PERIOD * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+    run_reset = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // Shift mode: both clocks at 200 MHz, every clock gate open and the reset
+  // synchronizers bypassed, with rst_n held high as in a scan load. The
+  // sequencer and the fabric hold their valids low, and their data and the
+  // scan inputs toggle.
+  task automatic scan_shift();
+    @(negedge clk);
+    shifting       = 1'b1;
+    seq_stop_valid = 1'b0;
+    seq_sgpr_valid = 1'b0;
+    axw_awready    = 1'b0;
+    axw_wready     = 1'b0;
+    axw_bvalid     = 1'b0;
+    axr_arready    = 1'b0;
+    axr_rvalid     = 1'b0;
+    for (int s = 0; s < 4; s++)
+      rf_rd_valid[s] = 1'b0;
+    test_mode = 1'b1;
+    @(negedge clk);
+    scan_en     = 1'b1;
+    slow_clocks = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in       = 23'(random_word());
+      seq_sgpr_data = {16{random_word()}};
+      seq_sgpr_last = random_below(2) == 1;
+      axr_rdata     = {4{random_word()}};
+      for (int s = 0; s < 4; s++)
+        rf_rd_data[s] = {16{random_word()}};
+    end
+    scan_en = 1'b0;
+    @(negedge clk);
+    test_mode   = 1'b0;
+    slow_clocks = 1'b0;
+    scan_in     = '0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Ends of the parts
+  // ==========================================================================
+  // ENABLE is written once every stop of the part is acknowledged, and with
+  // no wave open where the part holds no beats
+  task automatic switch_enable(int part);
+    int held;
+    int open_waves;
+    held = 0;
+    for (int k = 0; k < stop_count; k++)
+      if (stop_part(k) == part)
+        held += stop_held(k);
+    if (held == 0)
+      wait (dones == part_dones[part]);
+    else
+      wait (acks == part_acks[part]);
+    ring_write(R_ENABLE, {27'h0, part_enable(part + 1)});
+    wait_applied();
+    open_waves = 0;
+    for (int k = 0; k < stop_count; k++) begin
+      if (stop_held(k) != 0 && stop_part(k) == part && stop_sgprs(k) > 0 && state[k] != ACKED)
+        fail($sformatf("SIMD %0d wave %0d done before its beats were sent (%s)", stop_simd(k), stop_wave(k),
+                       stop_name(k)));
+      if (state[k] == ACKED)
+        open_waves++;
+    end
+    $display("framing_tb: ENABLE %b applied after %0d stops, at cycle %0d, %0d waves open", part_enable(part + 1),
+             part_end[part], cycle, open_waves);
+    released = part + 1;
+  endtask
+
+  // Beats of the part that the block must have taken before a reset: all
+  // that its waves take by count, or all sent where a wave is short
+  function automatic void check_part_beats(int part);
+    int wanted;
+    wanted = taken_end[part_end[part] - 1];
+    if (wanted > part_beat_end[part])
+      wanted = part_beat_end[part];
+    if (beat_head < wanted)
+      fail($sformatf("%0d scalar beats taken before the reset, expected %0d", beat_head, wanted));
+    $display("framing_tb: %0d of %0d scalar beats of part %0d taken before the reset", beat_head
+             - part_beat_start[part], part_beat_end[part] - part_beat_start[part], part);
+  endfunction
+
+  // rst_n alone once every wave of the part is done, the beats still one
+  // place late
+  task automatic reset_after(int part);
+    wait (dones == part_dones[part]);
+    repeat (SETTLE) @(posedge clk);
+    check_part_beats(part);
+    core_reset(part, 1'b0);
+  endtask
+
+  // The part ends with a wave short of a beat, which holds its SIMD, so the
+  // SIMD's next stop is never presented. Then a scan shift, and both resets,
+  // since the shift loads the flip-flops of both domains.
+  task automatic shift_after_hang(int part);
+    logic [31:0] status;
+    logic [3:0]  busy;
+    wait (dones >= part_dones[part] && acks >= part_acks[part]);
+    repeat (HANG_CYCLES) @(posedge clk);
+    busy = '0;
+    for (int k = 0; k < stop_count; k++)
+      if (state[k] == ACKED)
+        busy[stop_simd(k)] = 1'b1;
+    check_part_beats(part);
+    read_status(status);
+    if (status[3:0] != busy || status[8])
+      fail($sformatf("STATUS %08h while the block waits, expected busy %b", status, busy));
+    if (status[4] != (error_dones > 0) || int'(status[31:16]) != dones % 65536)
+      fail($sformatf("STATUS %08h while the block waits, expected wave_error %0d and saved %0d", status,
+                     error_dones > 0, dones));
+    scan_shift();
+    $display("framing_tb: %0d scan shift cycles after part %0d", SHIFT_CYCLES, part);
+    core_reset(part, 1'b1);
+    saved_base = part_dones[part];
+    error_base = part_end[part];
+    configure(part_enable(part + 1));
   endtask
 
   // ==========================================================================
@@ -905,6 +1229,7 @@ module framing_tb;
   initial begin : main
     logic [31:0] status;
     int          expected_errors;
+    int          status_errors;
 
     for (int s = 0; s < 4; s++) begin
       rf_rd_valid[s] = 1'b0;
@@ -945,6 +1270,27 @@ module framing_tb;
         exokay_pct   = 10;
         random_state = 64'h3e9d_41c7_a5b2_0e83;
       end
+      "extra": begin
+        aw_ready_pct = 80;
+        w_ready_pct  = 85;
+        b_delay_max  = 6;
+        exokay_pct   = 10;
+        random_state = 64'h51c8_0f2e_9b73_a4d6;
+      end
+      "enable_open": begin
+        aw_ready_pct = 50;
+        w_ready_pct  = 65;
+        b_delay_max  = 16;
+        exokay_pct   = 15;
+        random_state = 64'hc2a7_6d19_3e05_f8b1;
+      end
+      "reset": begin
+        aw_ready_pct = 70;
+        w_ready_pct  = 80;
+        b_delay_max  = 10;
+        exokay_pct   = 10;
+        random_state = 64'h8f36_d2c4_17ab_5e09;
+      end
       default: $fatal(1, "framing_tb: unknown run +test=%s", test_name);
     endcase
     load_case();
@@ -956,22 +1302,21 @@ module framing_tb;
     #(CLK_PERIOD * 0.3);
     rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
-    configure();
+    configure(part_enable(0));
 
-    stop_limit = switch_stop;
+    // Parts, each ended by its event
     stops_open = 1'b1;
-    last_progress = cycle;
-
-    // Switch of ENABLE with no wave open
-    if (switch_stop < stop_count) begin
-      wait (dones == switch_stop);
-      ring_write(R_ENABLE, {27'h0, ENABLE_ALL});
-      wait_applied();
-      $display("framing_tb: ENABLE %b applied after %0d stops, at cycle %0d", ENABLE_ALL, switch_stop, cycle);
-      stop_limit = stop_count;
+    for (int part = 0; part < part_count; part++) begin
+      stop_limit = part_end[part];
       last_progress = cycle;
+      if (part < part_count - 1)
+        case (part_event(part))
+          RESET:       reset_after(part);
+          SHIFT_RESET: shift_after_hang(part);
+          default:     switch_enable(part);
+        endcase
     end
-    wait (dones == stop_count);
+    wait (dones == part_dones[part_count - 1]);
     repeat (SETTLE) @(posedge clk);
 
     // Final state
@@ -980,17 +1325,23 @@ module framing_tb;
     if (aw_q.size() > 0 || w_q.size() > 0 || b_q.size() > 0)
       fail($sformatf("%0d AW, %0d W and %0d B left at the end", aw_q.size(), w_q.size(), b_q.size()));
     expected_errors = 0;
-    for (int k = 0; k < stop_count; k++)
+    status_errors   = 0;
+    for (int k = 0; k < stop_count; k++) begin
       expected_errors += stop_error(k);
+      if (k >= error_base)
+        status_errors += stop_error(k);
+    end
     if (error_dones != expected_errors)
       fail($sformatf("%0d done reports with an error, expected %0d", error_dones, expected_errors));
+
+    // STATUS counts from the last ring reset
     read_status(status);
     if (status[3:0] != 4'b0 || status[8])
       fail($sformatf("STATUS %08h busy or pending at the end", status));
-    if (status[4] != (expected_errors > 0) || status[5])
-      fail($sformatf("STATUS error bits %b%b, expected 0%b", status[5], status[4], expected_errors > 0));
-    if (int'(status[31:16]) != stop_count)
-      fail($sformatf("STATUS.saved is %0d after %0d stops", status[31:16], stop_count));
+    if (status[4] != (status_errors > 0) || status[5])
+      fail($sformatf("STATUS error bits %b%b, expected 0%b", status[5], status[4], status_errors > 0));
+    if (int'(status[31:16]) != part_dones[part_count - 1] - saved_base)
+      fail($sformatf("STATUS.saved is %0d, expected %0d", status[31:16], part_dones[part_count - 1] - saved_base));
 
     $display("framing_tb: %0d done reports, %0d with an error, %0d bursts, %0d W beats, %0d cycles", dones,
              error_dones, bursts, w_beats, cycle);

@@ -1,0 +1,55 @@
+# ============================================================================
+# framing.mk: framing bench of the scalar beats
+# ============================================================================
+# Included after scripts/checks.mk, whose CHECK_DIR, CHECK_PYTHON,
+# SRAM_MODELS and cell model rule it uses.
+
+FRAMING_RUNS  := directed stalled random enable extra enable_open reset
+FRAMING_DATA  := tb/framing/data
+FRAMING_BENCH := tb/csu_tb_pkg.sv tb/framing/framing_tb.sv
+
+.PHONY: check-framing check-framing-bad check-framing-data $(addprefix check-framing-,$(FRAMING_RUNS))
+
+# The case files are committed, so that the sign-off command's runs of the
+# bench find them; the generator must write them again unchanged
+check-framing-data:
+	rm -rf $(CHECK_DIR)/framing/data && mkdir -p $(CHECK_DIR)/framing/data
+	$(CHECK_PYTHON) tb/framing/gen_framing.py $(CHECK_DIR)/framing/data
+	diff -r $(FRAMING_DATA) $(CHECK_DIR)/framing/data
+	@echo "framing data: the committed case files are the generator's"
+
+# Sources from an RTL folder that stands in for rtl/
+framing_sources = $(CHECK_DIR)/cells/asap7_cells.v \
+                  $(patsubst rtl/%,$(1)/%,$(call rtl_files,csu_top) $(SRAM_MODELS)) $(FRAMING_BENCH)
+
+# Framing run: output folder, RTL folder, run name, and a leading - where a
+# failure is expected
+define framing_run
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(call framing_sources,$(2)) > $(1)/sources.f
+	$(4)$(call sim_rtl,framing_tb,$(1)/sources.f) +test=$(3) +data=$(FRAMING_DATA)/$(3) \
+	    > $(1)/sim.log 2>&1; status=$$?; tail -3 $(1)/sim.log; \
+	    grep -q 'BENCH PASS' $(1)/sim.log && exit $$status; exit 1
+endef
+
+define framing_rules
+check-framing-$(1): $(CHECK_DIR)/cells/asap7_cells.v
+	$$(call framing_run,$(CHECK_DIR)/framing/$(1),rtl,$(1))
+endef
+$(foreach run,$(FRAMING_RUNS),$(eval $(call framing_rules,$(run))))
+
+check-framing: $(addprefix check-framing-,$(FRAMING_RUNS))
+
+# Release 1.1's RTL, which never reports a framing error, must fail at its
+# first wave with an early flag. tests/checks/release_1_1_rtl.patch turns a
+# copy of rtl/ into it.
+FRAMING_BAD_DIR := $(CHECK_DIR)/framing_bad
+check-framing-bad: $(CHECK_DIR)/cells/asap7_cells.v
+	rm -rf $(FRAMING_BAD_DIR) && mkdir -p $(FRAMING_BAD_DIR)
+	cp -r rtl $(FRAMING_BAD_DIR)/rtl
+	patch -s -d $(FRAMING_BAD_DIR) -p1 < tests/checks/release_1_1_rtl.patch
+	$(call framing_run,$(FRAMING_BAD_DIR)/run,$(FRAMING_BAD_DIR)/rtl,directed,-)
+	@grep -m1 '^framing_tb: FAIL' $(FRAMING_BAD_DIR)/run/sim.log \
+	    | grep -q '^framing_tb: FAIL done of SIMD 2 wave 0 with error 0, expected 1' || \
+	 { echo "framing check: release 1.1 was not caught"; exit 1; }
+	@echo "framing check: release 1.1 caught"
