@@ -17,8 +17,9 @@ registers (32 lanes of 32 bits) from the register file of the wave's SIMD,
 compresses each one into a variable-length record and writes a save slot over
 a 512-bit AXI4 write port. The GPU has 48 shader cores, each with one CSU.
 
-The block is built in the ASAP7 PDK at 1.06 GHz as three hardened levels,
-which are listed below with the customer's estimate of their cells, the
+The block is built in the ASAP7 PDK as three hardened levels for two speed
+grades, 1.06 GHz and 1.15 GHz, with one layout of each level for both. The
+levels are listed below with the customer's estimate of their cells, the
 planned cells at ``LANES`` = 8 and the cells of their first synthesis (runs
 synth-s8, synth-p1 and synth-t1 in runs/). The synthesized counts include
 each level's SRAMs, and the top's also its five partition instances.
@@ -48,9 +49,9 @@ liveness-mask cache, the four register-file read schedulers, the stop control
 and header path, and the register ring node with its two clock-domain
 crossings.
 
-The sustained output is one 512-bit line per ``clk`` cycle (68 GB/s). The
-slice is sized by its parameter ``LANES``, the lanes compacted in one pass
-(16 planned, 8 to 16 accepted). ``LANES`` was set to 8 after the first
+The sustained output is one 512-bit line per ``clk`` cycle (68 GB/s at
+1.06 GHz, 74 GB/s at 1.15 GHz). The slice is sized by its parameter
+``LANES``, the lanes compacted in one pass (16 planned, 8 to 16 accepted). ``LANES`` was set to 8 after the first
 synthesis, because 8 brings the slice nearest 21,000 cells (25,205 cells at 8
 in synth-s8, 27,062 at 16 in synth-s16). At 8 a slice takes a half register
 every two cycles. One SIMD saving dense registers alone therefore reaches
@@ -399,15 +400,18 @@ The block has two clocks, which are listed below.
 ============ ============ ============================================================
 clock        period       use
 ============ ============ ============================================================
-``clk``      0.9434 ns    all logic except the ring node (1.06 GHz)
+``clk``      0.9434 ns    all logic except the ring node, 1.06 GHz grade
+             0.8695 ns    the same, 1.15 GHz grade
 ``ring_clk`` 10 ns        ring node, its registers and the ring side of both crossings
 ============ ============ ============================================================
 
 The clocks are asynchronous to each other. There are two modes. In ``func``
 ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and both clock
 ports are driven at 5 ns (200 MHz). Setup uncertainty is 28 ps and hold
-uncertainty 8 ps. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on
-cells and nets, and hold also at FF.
+uncertainty 8 ps at both grades. Timing is signed off at SS (0.63 V, 100 C)
+with 5% OCV on cells and nets, and hold also at FF. One layout of each level
+is signed off at both grades, and the 1.15 GHz grade changes only the clock
+period, the port budgets (11) and the SRAM powers (9).
 
 6  Resets
 =========
@@ -451,7 +455,9 @@ The minimum length of each reset is given below.
 reset          minimum          reason
 ============== ================ ============================================
 ``rst_n``      64 ``clk``       the ``ring_clk`` side must see the ``clk``
-               cycles (60.4 ns) side in reset and drop an open transfer
+               cycles (60.4 ns, side in reset and drop an open transfer
+               55.6 ns at 1.15
+               GHz)
 ``ring_rst_n`` 4 ``ring_clk``   the ring synchronizer must assert, and the
                cycles (40 ns)   ``clk`` side must see the ring side in reset
 ============== ================ ============================================
@@ -474,7 +480,8 @@ ring side that it is out of reset by a level. The ring side needs up to three
 drop must reach the ``clk`` side within the 2.0 ns bound before that side
 leaves reset, about 32 ns in all. Otherwise the ``clk`` side would take the
 transfer held from before the reset as a new copy. The level is low for at
-least *L* - 1 ``clk`` cycles, which at *L* = 64 is 63 x 0.9434 = 59.4 ns. The 64-cycle minimum also covers the longest pipeline
+least *L* - 1 ``clk`` cycles, which at *L* = 64 is 63 x 0.9434 = 59.4 ns, or
+54.8 ns at 1.15 GHz. The 64-cycle minimum also covers the longest pipeline
 of the block (the stop-to-read path, 6 cycles) with ample margin.
 
 For ``ring_rst_n`` the ring synchronizer takes at least 2 clean low samples in
@@ -905,7 +912,7 @@ west 92 um, less its straps.
 8.6  Plan figures that are estimates
 ------------------------------------
 
-The track budgets, the 70% track factor, the wire delays of 11.2 and the
+The track budgets, the 70% track factor, the repeater delays of 11.4 and the
 currents of section 9 are estimates. The layout runs named in 8.1 measured
 congestion, timing and drop; the budgets were not read back as track
 counts. Timing through the SRAMs rests on their typical-only views and is
@@ -948,17 +955,21 @@ flow/2_pdn.tcl and flow/settings/csu_top.tcl.
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared out
 between the levels, because their drops add. The shares are listed below.
 
-============ ======== ======= ================================================
-level        share    drop    current estimate
-============ ======== ======= ================================================
-top grid     2%       12.6 mV whole block, about 370 mA
-slice        1%       6.3 mV  about 60 mA each (2 SRAMs at 6 mW, logic 25 mW)
-packer       1%       6.3 mV  about 85 mA (4 SRAMs at 6 mW, logic 30 mW)
-============ ======== ======= ================================================
+============ ======== ======= ==============================================
+level        share    drop    current at TT, 1.06 / 1.15 GHz
+============ ======== ======= ==============================================
+top grid     2%       12.6 mV whole block, 280 / 303 mA
+slice        1%       6.3 mV  39 / 42 mA each
+packer       1%       6.3 mV  89 / 97 mA
+============ ======== ======= ==============================================
 
-The SRAMs are taken at the specification's figures (6 mW per fakeram7_64x256
-and 4 mW per fakeram_256x128), 80 mW in all. The logic power is an estimate
-of about 150 mW until the workload run gives its activity.
+The currents are the powers at the end of this section at the 0.70 V of
+sign-off's analysis. The SRAMs are taken at the specification's figures,
+which scale with the clock, 6 mW per fakeram7_64x256 and 4 mW per
+fakeram_256x128 at 1.06 GHz and 6.51 and 4.34 mW at 1.15 GHz, 80 and
+86.8 mW in all. Sign-off adds each figure to the power that the macro's own
+Liberty gives at the workload's activity, 2.98 to 3.14 mW a macro at
+1.06 GHz, of which 0.129 mW is leakage.
 
 At the top, the line buses keep M5 out of the spine over half its length,
 so the grid stage draws, for each net, M3 straps across the rails under
@@ -1012,6 +1023,58 @@ The first VDD strap of each free span is 0.288 um wide, so that the VSS
 strap beside it keeps a piece in the 2.5 um between the die's west edge and
 the first whole stripe. That piece is 0.032 um wide.
 
+The power of each level at TT and SS is listed below for both grades. The
+TT figures at 1.06 GHz are release 1.2's sign-off. The others are estimates
+(fast-grade power estimate). The activity of release 1.2's workload runs was
+applied again with the SS Liberty, the dynamic power of cells and SRAMs was
+scaled with the clock (8.5% more at 869.5 ps), the leakage was kept, and the
+SRAM figures of each grade were added. The top's own row holds its mask
+cache, and the whole block adds four slices and the packer.
+
+=============== ========== ========== ========== ========== ===============
+level           TT         TT         SS         SS         cell leakage
+                1.06 GHz   1.15 GHz   1.06 GHz   1.15 GHz   TT / SS
+=============== ========== ========== ========== ========== ===============
+slice           27.32 mW   29.62 mW   26.09 mW   28.25 mW   0.051 / 0.486
+packer          62.33 mW   67.58 mW   58.05 mW   62.89 mW   0.057 / 0.554
+top, own        24.18 mW   26.21 mW   22.53 mW   24.39 mW   0.036 / 0.346
+whole block     195.79 mW  212.25 mW  184.95 mW  200.28 mW  0.296 / 2.846
+=============== ========== ========== ========== ========== ===============
+
+Leakage is in mW and does not change with the clock. At SS the cells'
+dynamic power is 0.81 times TT's, the square of 0.63 V over 0.70 V, and
+their leakage 9.5 to 9.7 times TT's, more than the factor of about 7 often
+taken for the kit. The SRAMs have typical views only, so their Liberty
+power, 0.129 mW of leakage a macro and 1.80 mW for the fourteen, is the
+same at both corners. SLVT leaks 10.1 times as much as LVT at TT and 6.4
+times at SS (median over 169 cells of the Liberty), so the 25% cap of
+section 13 would raise the cells' leakage at most 3.3 times at TT and 2.3
+times at SS, to 0.97 and 6.66 mW for the whole block.
+
+The static drop follows the current, P / V. Scaled from release 1.2's
+sign-off drops, which feed TT power at the 0.70 V analysis supply, the
+estimates are listed below in % of the corner's supply (0.70 V at TT,
+0.63 V at SS) and in mV.
+
+=============== ====== ============ ============ ============ ============
+level           share  TT 1.06 GHz  TT 1.15 GHz  SS 1.06 GHz  SS 1.15 GHz
+=============== ====== ============ ============ ============ ============
+slice           1%     0.406%       0.440%       0.479%       0.518%
+                       2.84 mV      3.08 mV      3.02 mV      3.27 mV
+packer          1%     0.526%       0.570%       0.605%       0.655%
+                       3.68 mV      3.99 mV      3.81 mV      4.13 mV
+top grid        2%     0.967%       1.048%       1.128%       1.221%
+                       6.77 mV      7.34 mV      7.10 mV      7.69 mV
+packer and top  3%     1.49%        1.62%        1.73%        1.88%
+=============== ====== ============ ============ ============ ============
+
+The 1.06 GHz TT column is sign-off's (signoff_csu_slice_7,
+signoff_csu_packer_eco_1, signoff_csu_top_eco_1). Every level meets its
+share at both grades and both corners, and the SLVT cap would add at most
+0.03 points. The estimates keep release 1.2's pattern of drop, with every
+current scaled alike, and leave out the metal's higher resistance at 100 C,
+which sign-off does not model either.
+
 10  Clock distribution
 ======================
 
@@ -1054,39 +1117,65 @@ build was not run through the clock slew check.
 Port budgets are the delay outside the block, against the mean clock arrival
 at the registers. The inside share is what remains of the period after the
 outside delay and the 28 ps setup uncertainty. The budgets of the top ports
-are listed below.
+are listed below for both speed grades. Those of 1.15 GHz are the 1.06 GHz
+budgets scaled with the period and rounded down.
 
-============================== ====== ======== ======== ========== ==========================
-ports                          mode   outside  inside   status     longest path inside
-============================== ====== ======== ======== ========== ==========================
-``rfN_rd_*``, ``rfN_req_*``    func   380 ps   535 ps   locked     port buffer, 4 um, slice
-                                                                   input (about 250 ps)
-``seq_*``                      func   470 ps   445 ps   locked     port buffer, 110 um of M7
-                                                                   over the packer, hub
-                                                                   register
-``axw_*``, ``axr_*``           func   500 ps   415 ps   locked     packer output, 4 um
-                                                                   across the west port
-                                                                   strip, port buffer
-``ring_*``                     func   5.0 ns   5.0 ns   proposed   east strip only
-``scan_*``, ``test_mode``      shift  2.5 ns   2.5 ns   proposed   450 um along the spine
-============================== ====== ======== ======== ========== ==========================
+============================== ====== ========== ========== ======== ==========================
+ports                          mode   outside    inside     status   longest path inside
+                                      1.06 /     1.06 /
+                                      1.15 GHz   1.15 GHz
+============================== ====== ========== ========== ======== ==========================
+``rfN_rd_*``, ``rfN_req_*``    func   380 /      535 /      locked   port buffer, 4 um, slice
+                                      350 ps     491 ps              input (about 250 ps)
+``seq_*``                      func   470 /      445 /      locked   port buffer, 110 um of M7
+                                      433 ps     408 ps              over the packer, hub
+                                                                     register
+``axw_*``, ``axr_*``           func   500 /      415 /      locked   packer output, 4 um
+                                      460 ps     381 ps              across the west port
+                                                                     strip, port buffer
+``ring_*``                     func   5.0 ns     5.0 ns     proposed east strip only
+``scan_*``, ``test_mode``      shift  2.5 ns     2.5 ns     proposed 450 um along the spine
+============================== ====== ========== ========== ======== ==========================
 
 The minimum outside delay is 0 for every port. ``rst_n`` and ``ring_rst_n``
-are asynchronous and bounded as in 7.4.
+are asynchronous and bounded as in 7.4. The ring clock stays at 100 MHz and
+the shift mode at 200 MHz in both grades.
 
 In ``func`` the scan ports have no setup check, and their hold stays checked.
 In that mode ``scan_en`` is 0, so no flip-flop takes data from ``scan_in``,
 and nothing outside reads ``scan_out``. The shift mode times them at
-200 MHz. Timed in ``func`` against 472 ps outside, they left the top about
-94 ps for 400 to 550 um of wire to the partitions' scan pins, which no
-layout meets (-189.7 ps in place_csu_top_4, where they were the only failing
-paths).
+200 MHz. Timed in ``func`` against 472 ps outside, half the 1.06 GHz period,
+which both grades keep, they left the top about 94 ps for 400 to 550 um of
+wire to the partitions' scan pins, which no layout meets (-189.7 ps in
+place_csu_top_4, where they were the only failing paths).
 
-The AXI write nets cross the hub in two buffers each. In place_csu_top_2 the
-crossing took 129 ps from ``axw_awready`` to the packer pin and 133 ps from
-the packer pin to ``axw_wdata[100]``, against the 100 ps that the packer's
-budget sets aside, and every AXI path met with the packer of
-place_csu_packer_7 (place_csu_top_3 and place_csu_top_4).
+The worst path of each port group in release 1.2's top at SS, in the top's
+own timing through the partitions' views, is listed below (fast-grade
+estimate on release 1.2's layouts, 11.5).
+
+=============================== ============ ============ ========================================
+ports                           slack at     slack at     worst path
+                                1.06 GHz     1.15 GHz
+=============================== ============ ============ ========================================
+``rfN_rd_*`` in                 +156.6 ps    +112.7 ps    ``rf2_rd_valid`` to slice 2
+``rfN_req_*`` out               +189.1 ps    +145.2 ps    ``u_req2.rf_req_index[1]``
+``seq_*`` in                    +66.2 ps     +29.3 ps     ``seq_stop_valid`` to the stop clock
+                                                          gate
+``seq_*`` out                   +196.9 ps    +160.0 ps    ``u_hub.u_stop.seq_done_valid``
+``axw_*`` in                    +58.1 ps     +24.2 ps     ``axw_wready`` to the packer
+``axw_*`` out                   +127.3 ps    +93.4 ps     the packer's ``axw_wdata[261]``
+``axr_*`` in                    +42.6 ps     +8.7 ps      ``axr_rvalid`` to ``u_hub.u_fill.state``
+``axr_*`` out                   +253.1 ps    +219.2 ps    ``u_hub.u_fill.fill_address[14]``
+=============================== ============ ============ ========================================
+
+The AXI write nets cross the west port strip, no longer the hub. Inputs take
+68.6 ps from ``axw_wready`` to the packer's pin (port buffer and one hold
+buffer). The write data bit with the worst slack, ``axw_wdata[261]``,
+takes 159.2 ps from the packer's pin to the die pin, 128 ps of it in four
+hold buffers, since the packer's registers are clocked earlier than the
+top's mean arrival. That is more than the 100 ps that the packer's budget
+sets aside for the crossing, and the packer's short inside paths on those
+outputs make up for it (+93.4 ps at 1.15 GHz above).
 
 11.2  Partition ports
 ---------------------
@@ -1097,101 +1186,302 @@ is one flip-flop, a wire and one flip-flop. The exceptions are the slice's
 the output registers in the cycle in which they arrive, and ``rst_n``, which
 arrives retimed from the top. The period is shared as follows:
 
-================================== ========= ===================================
-share                              time      basis
-================================== ========= ===================================
-period                             943.4 ps  1.06 GHz
-setup uncertainty                  28.0 ps   the specification's
-OCV on the clock paths apart       30.0 ps   5% late and early on about 300 ps
-                                             of insertion each
-inside the launching partition     349.4 ps  clock-to-output 98 ps, output
-                                             buffer and wire about 30 ps
-wire between partitions            up to     slice line bus across the spine,
-                                   186.6 ps  about 5 ps
-inside the capturing partition     349.4 ps  input buffer, wire and hold buffers
-                                             about 60 ps, setup 30 ps
-================================== ========= ===================================
+================================== ========== ========== ===========================
+share                              1.06 GHz   1.15 GHz   basis
+================================== ========== ========== ===========================
+period                             943.4 ps   869.5 ps
+setup uncertainty                  28.0 ps    28.0 ps    the specification's
+OCV on the clock paths apart       30.0 ps    30.0 ps    5% late and early on about
+                                                         300 ps of insertion each
+inside the launching partition     349.4 ps   319.5 ps   clock-to-output 98 ps,
+                                                         output buffer and wire
+                                                         about 30 ps
+wire between partitions            up to      up to      slice line bus across the
+                                   186.6 ps   172.5 ps   spine, about 5 ps
+inside the capturing partition     349.4 ps   319.5 ps   input buffer, wire and hold
+                                                         buffers about 60 ps, setup
+                                                         30 ps
+================================== ========== ========== ===========================
 
 The figures are for an SDFHx2 flip-flop in LVT at SS with the 5% derate, from
 the PDK's Liberty and the platform's layer resistance and capacitance
 (M6 11.9 ohm/um and 0.176 fF/um). Every partition port therefore gets an
-outside delay of 566 ps (60% of the period) against the mean clock arrival at
-the partition's registers, and 349 ps inside, of which a registered port
-needs about 130 ps. The packer's AXI write ports get 600 ps outside, the
-top's 500 ps plus 100 ps, which release 1.0 needed to cross the hub and
-which the west port strip now leaves almost unused. The packer's ``axw_wready`` reaches
-the output staging registers through about 280 ps of logic, 11 ps inside its
-budget in the synthesis estimate of synth-p1, and the slice's ``ln_ready``
-has 29 ps to spare.
+outside delay of 60% of the period to the nearest ps, 566 ps at 1.06 GHz and
+522 ps at 1.15 GHz, against the mean clock arrival at the partition's
+registers. A registered port needs about 130 ps of the inside share. The
+packer's AXI write ports get the top's budget plus the 100 ps that release
+1.0 needed to cross the hub, 600 ps and 560 ps, which leaves 315.4 ps and
+281.5 ps inside. The
+shares and the worst path of each port group in the level's own timing at
+SS are listed below (fast-grade estimate on release 1.2's layouts).
 
-The packer's ``rst_n`` fans out over its whole length within the 349 ps
-inside. It was the packer's worst path in place_csu_packer_7 (+21.6 ps to
-``u_entry_3.slot_valid[1]``), and it failed by 65.4 ps at the planned
-height (place_csu_packer_5).
+================================ ========== ========== ========== ==================================
+ports                            outside    slack at   slack at   worst path
+                                 1.06 /     1.06 GHz   1.15 GHz
+                                 1.15 GHz
+================================ ========== ========== ========== ==================================
+slice ``rf_rd_*``                566 / 522  +66.9 ps   +37.0 ps   ``rf_rd_valid`` to the beat clock
+                                                                  gate
+slice ``tg_*``                   566 / 522  +133.4 ps  +103.5 ps  ``tg_index[7]`` to the tag word
+slice ``cr_return``              566 / 522  +227.5 ps  +197.6 ps
+slice ``ln_*``                   566 / 522  +100.1 ps  +70.2 ps   ``u_staging.ln_data[30]``
+slice ``ln_ready``               566 / 522  +40.2 ps   +10.3 ps   to the wait clock gate, +16.5 ps
+                                                                  at 1.15 GHz to the staging SRAM
+                                                                  address
+slice ``rst_n``                  566 / 522  +161.2 ps  +131.3 ps  to the unit reset registers
+packer ``slN_*`` in              566 / 522  +69.7 ps   +39.8 ps   ``sl3_data[163]`` to its entry slot
+packer ``slN_ready``             566 / 522  +131.6 ps  +101.7 ps
+packer ``hd_*``                  566 / 522  +67.9 ps   +38.0 ps   ``hd_valid`` to the descriptor
+                                                                  clock gate
+packer ``sg_*``                  566 / 522  +87.1 ps   +57.2 ps   ``sg_data[129]`` to its slot
+packer ``dn_*``, ``ctx_release`` 566 / 522  +107.2 ps  +77.3 ps
+packer ``rst_n``                 566 / 522  +110.0 ps  +80.1 ps   to the unit reset registers
+packer ``axw_*`` in              600 / 560  +38.6 ps   +4.7 ps    ``axw_awready`` to the burst
+                                                                  address count
+packer ``axw_*`` out             600 / 560  +131.1 ps  +97.2 ps   ``u_response.axw_bready``
+================================ ========== ========== ========== ==================================
+
+Outside delays are in ps. The inside shares are 349.4 ps and 319.5 ps, and
+315.4 ps and 281.5 ps at the AXI write ports. The clock gates that
+``ln_ready``, ``axw_wready``, ``hd_valid``, ``rf_rd_valid`` and
+``seq_stop_valid`` enable check the enable against their own clock pin,
+which the tree reaches early (the slice's wait gate at 119 ps against
+276 ps at the reference register of the budgets), so these gates end most
+of the worst paths from ports at both grades.
 
 Between a partition and the top's own registers the top side needs only its
 setup time, so the wire may take up to about 500 ps. Between two
-partitions the 186.6 ps share above holds when both use their whole
-budgets. A registered port uses less: about 130 ps from the launching
+partitions the 186.6 ps and 172.5 ps shares above hold when both use their
+whole budgets. A registered port uses less: about 130 ps from the launching
 clock to the pin and about 90 ps from the pin through the input buffer and
-hold buffers to the capturing register's setup, which leaves about 665 ps
-of the period, less uncertainty and OCV, for the wire between them. The
-top's timing reads the partitions' timing views, so it checks that sum and
-not the shares. The longest wires of the floorplan of 8.1 are listed below
-(planned lengths).
+hold buffers to the capturing register's setup, which leaves about 665 ps at
+1.06 GHz and 591 ps at 1.15 GHz, less uncertainty and OCV, for the wire
+between them. The top's timing reads the partitions' timing views, so it
+checks that sum and not the shares.
 
-=============================== ======== ====== =================== ============
-path                            length   layer  repeaters           delay at SS
-=============================== ======== ====== =================== ============
-slice 0 line bus to packer      about 10 M5     none                about 5 ps
-                                um
-slice 1 line bus to packer      about    M5,    placement repair    about 80 ps
-                                143 um   M4, M6
-slice 2 line bus to packer      about    M5,    placement repair    about 170 ps
-                                305 um   M4, M6
-slice 3 line bus to packer      about    M5,    placement repair    about 250 to
-                                466 um   M4, M6                     290 ps
-packer's ``slN_ready`` to       as its   as its as its bus          as its bus
-slice N                         bus      bus
-hub to packer (descriptor)      about 10 M3, M5 none                under 5 ps
-                                um
-sequencer pins to hub           about    M7     one port buffer     about 55 ps
-                                110 um
-slice 3 credit to hub           about    M6     placement repair    about 300 ps
-                                550 um
-hub pick to the request         about    M6     placement repair    about 300 ps
-register above slice 3          550 um
-=============================== ======== ====== =================== ============
+11.3  Long nets of the top
+--------------------------
 
-The delays are estimates from the PDK's SS Liberty and the platform's layer
-resistance and capacitance: a BUFx4f driving 100 um of M6 (1.19 kohm,
-17.6 fF, 19 fF with the next input) takes about 46 ps and the wire about
-8 ps more, 54 ps per 100 um; a BUFx12f over the same length about 45 ps,
-and a BUFx4f every 60 um about 62 ps per 100 um. Slice 3's bus, at its
-worst bit about 466 um from the slice's pin to the packer's, therefore
-takes about 250 to 290 ps, more than the 186.6 ps share but well inside
-the 665 ps that its registered ports leave. Its ready returns over the
-same distance into the slice's ``ln_ready``, which uses about 320 ps of
-logic inside the slice: 130 + 290 + 320 ps and the 58 ps of uncertainty
-and OCV leave about 146 ps. The line buses are therefore
-repeated in the top and not registered there, since neither partition's
-port budget needs a register. About 6,250 repeaters (about 730
-um\ :sup:`2`, the three buses cut every 60 um) stand in the region east
-of the packer. Without repeaters a 450 um wire takes about
-230 ps with an 800 ps slew. Placement repair cuts every net longer than
-60 um since place_csu_top_2.
+The longest nets of release 1.2's top are listed below with their
+repeaters, the delay from the driving pin to the receiving pin at SS with
+the 5% derate on sign-off's extraction, and the worst slack of the paths
+through them in the top's own timing (bus measurement on release 1.2's top,
+fast-grade estimate on release 1.2's layouts). Lengths are from pin to pin
+along x and y. The counts of a line bus are summed over its 520 bits.
 
-For hold the outside delay is 0 on every partition port, so each partition's own
-input delay covers the skew between levels up to about 40 ps, because the
-fastest launch gives 45 ps at FF and the flip-flops need about 5 ps of hold.
-In the routed slice this makes each input need about 55 ps of hold at SS,
-because the port's early launch at the mean arrival meets the register's late
-capture with the 5% derates and no common clock path. Hold repair covers it
-with buffers that are counted in the level's cells (2,856 in
-route_csu_slice_1), and the slice keeps +23.7 ps of hold at SS and +9.9 ps
-at FF after extraction (route_csu_slice_2). Every partition input is also
-buffered at the port before the tree, because sign-off requires a buffer
-between a port and its logic.
+=============================================== ====== ===================== ===== ===============
+path                                            length repeaters             delay slack at 1.06 /
+                                                (um)                         (ps)  1.15 GHz (ps)
+=============================================== ====== ===================== ===== ===============
+slice 1 line bus to packer                      144    524, BUFx2 and BUFx3  147   +376.8 / +302.9
+slice 2 line bus to packer                      309    2,100, mostly BUFx2   306   +193.4 / +119.5
+slice 3 line bus to packer                      474    3,825, mostly BUFx3   424   +120.0 / +46.1
+                                                       and BUFx2
+``sl1_ready`` to slice 1                        144    1 BUFx2               73    +318.9 / +245.0
+``sl2_ready`` to slice 2                        309    2 BUFx2, 1 BUFx3      185   +190.7 / +116.8
+``sl3_ready`` to slice 3                        474    7 BUFx6f              245   +115.0 / +41.1
+slice 3 ``cr_return`` to its credit register    380    8 buffers, one gate   453   +255.2 / +181.3
+hub pick to the index register of SIMD 3        466    9 buffers, one gate   507   +237.0 / +163.1
+``seq_stop_valid`` to the stop clock gate       104    port buffer, 2        119   +66.2 / +29.3
+                                                       repeaters
+``seq_stop_pc[40]`` to its hub register         at pin 5 hold cells, port    259   +107.9 / +71.0
+                                                       buffer
+=============================================== ====== ===================== ===== ===============
+
+Slice 3's longest bit (``ln_data[389]``, 455 um) takes 423.5 ps, against
+451 ps on estimated parasitics in route_csu_top_6, through eight BUFx2 and
+one BUFx4 that placement repair placed every 60 um or less. Of slice 3's
+226,900 um of bus wire, 30% lies on M2 and 29% on M4, 20% on M6 and 14% on
+M5. The worst slack of the bus is on ``ln_data[163]``, whose path inside the
+packer is longer. All these nets meet at 1.15 GHz as release 1.2 routed
+them. The worst are the ready return of slice 3 and the bus itself, 41.1
+and 46.1 ps.
+
+Section 3.3 has each request and tag bundle registered in the spine above
+its slice. In release 1.2's top only the valid, half and tag registers of
+SIMD 3 stand there. Its credit register stands at x 207 um, 378 um west of
+slice 3's ``cr_return`` pin, its index registers in the gap west of slice 3
+and in the south port strip, and its wave registers 250 to 330 um west of
+slice 3 in the south port strip. No placement region holds them.
+
+Every SRAM read path ends in one cycle with room to spare except the mask
+cache's, which is listed below with the others (fast-grade estimate on
+release 1.2's layouts). Their figures rest on the SRAMs' typical views with
+the 10% derate and are estimates.
+
+=========================================== ===== ============ ============
+SRAM read                                   cells slack at     slack at
+                                                  1.06 GHz     1.15 GHz
+=========================================== ===== ============ ============
+slice staging, to the fetch register        1     +616.0 ps    +542.1 ps
+packer staging, to the read register        1     +607.2 ps    +533.3 ps
+mask cache, to a scheduler's group index    15    +114.7 ps    +40.8 ps
+=========================================== ===== ============ ============
+
+11.4  Repeater plan
+-------------------
+
+From the 1.15 GHz layouts on, the top buffers its long nets itself at the
+sizes and pitches below, and placement repair, which cuts every other net
+longer than 60 um, leaves them alone, as it leaves the sequencer nets (8.3).
+The delay of a long chain of LVT buffers at SS with the 5% derate, from the
+PDK's Liberty and the platform's layer resistance and capacitance (M4
+20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and 0.176 fF/um), is listed
+below in ps per 100 um, on M4 and on M6 (repeater chain estimate).
+
+======= ======= ============ ============ ============ ============
+buffer  area    60 um pitch  100 um pitch 120 um pitch 140 um pitch
+        (um2)   M4 / M6      M4 / M6      M4 / M6      M4 / M6
+======= ======= ============ ============ ============ ============
+BUFx2   0.073   116 / 107    103 / 92     100 / 89     98 / 87
+BUFx3   0.087   91 / 84      80 / 72      78 / 69      78 / 67
+BUFx4f  0.117   80 / 73      70 / 62      68 / 59      68 / 57
+BUFx6f  0.146   68 / 60      61 / 50      60 / 48      61 / 47
+BUFx12f 0.262   61 / 53      56 / 44      56 / 42      56 / 42
+======= ======= ============ ============ ============ ============
+
+At pitches under 100 um every buffer is slower a micrometre, and the BUFx2
+and BUFx3 that repair chose at 60 um take 50 to 120% more delay a
+micrometre than a BUFx6f at 120 um. The plan is listed below. Each chain
+starts with a repeater within 10 um of the driving partition's pin, at the
+top of the spine for a line bus, so that the partition's output drives a
+short net, as the 60 um rule intends. The delays run from that repeater's
+input to the receiving pin, for a whole path on M4 and on M6 (repeater
+chain estimate).
+
+=============================== ======== ====== ===== ============ ==========
+nets                            repeater most   per   delay        release
+                                         pitch  net   M4 / M6      1.2
+=============================== ======== ====== ===== ============ ==========
+slice 1 line bus, 520 bits      BUFx6f   120 um 2     87 / 79 ps   147 ps
+slice 2 line bus, 520 bits      BUFx6f   120 um 3     173 / 147 ps 306 ps
+slice 3 line bus, 520 bits      BUFx6f   120 um 4     266 / 218 ps 424 ps
+``sl1_ready``                   BUFx12f  120 um 2     70 ps (M6)   73 ps
+``sl2_ready``                   BUFx12f  120 um 3     130 ps (M6)  185 ps
+``sl3_ready``                   BUFx12f  120 um 4     193 ps (M6)  245 ps
+hub and spine above slice 3     BUFx6f   120 um 5     325 / 266 ps 507 ps
+=============================== ======== ====== ===== ============ ==========
+
+The three buses take 4,680 BUFx6f (682 um\ :sup:`2`), against the 6,449
+repeaters (541 um\ :sup:`2`) of release 1.2. Each bus runs on M4 and M6 as
+the packer's pins alternate, and never along M2, since M2's 46 ohm/um would
+undo the plan. The ready returns run on M6. Slice 3's worst bus bit then
+gains its lost wire delay, about +84 ps at 1.15 GHz against +46.1 ps in
+release 1.2, and the ready return of slice 3 about +93 ps against +41.1 ps
+(estimates from the measured paths less the planned delays). The request,
+tag and credit registers of each SIMD stand in a placement region over the
+spine above their slice, so that the hub's pick and the credit each cross
+the die in one registered hop of at most 550 um. The pick then has about
+266 ps of wire after the hub's register and the credit about 266 ps before
+the scheduler's credit count, where release 1.2 has 507 and 453 ps.
+
+The sequencer's nets behind their port buffers cross the packer on M7
+unrepeated, since nothing can stand over the packer. In release 1.2 the
+104 um from ``seq_stop_valid``'s port buffer to the spine take 13.9 ps at
+SS.
+
+11.5  Release 1.2 at 1.15 GHz
+-----------------------------
+
+Release 1.2's layouts were timed at 869.5 ps before any layout of the
+1.15 GHz grade was made (fast-grade estimate on release 1.2's layouts).
+Each level was read from its sign-off netlist and sign-off's extraction at
+SS, with the PDK's SS Liberty and the level's functional constraints with
+the clock at 869.5 ps and the port budgets of 1.15 GHz. The top read the
+partitions' SS views, and flat timing read every level's netlist with the
+flow's extraction. At 943.4 ps the same runs read each level within 1.3 ps
+of its sign-off figure and flat timing at its release figure (+40.6 ps). The
+results at SS are listed below.
+
+========== ========== ========== ========= ==================================== =====
+level      setup at   setup at   ends      worst path at 1.15 GHz               cells
+           1.06 GHz   1.15 GHz   under
+                                 20 ps
+========== ========== ========== ========= ==================================== =====
+slice      +40.2 ps   +2.0 ps    10        ``u_input.slot_count[0]`` to         18
+                                           ``u_input.half_equal``, the uniform
+                                           check of a beat
+packer     +38.6 ps   +4.7 ps    7         ``axw_awready`` to                   8
+                                           ``u_burst.u_addresses.count[2]``
+top        +42.6 ps   +8.7 ps    5         ``axr_rvalid`` to                    9
+                                           ``u_hub.u_fill.state[1]``
+flat       +40.6 ps   -7.5 ps    4 fail,   ``u_input.half_equal`` in every      18
+                                 -30.1 ps  slice
+                                 in all
+========== ========== ========== ========= ==================================== =====
+
+No level misses in its own timing on sign-off's extraction, and none has
+the 10 ps that setup repair aims for. Between registers the worst paths are
+the slice's above, the top's scheduler find-first
+(``u_hub.g_sched[0].u_sched.first_group[9]`` to ``req_index[0]``, 17 cells,
++14.8 ps) and the packer's header (``u_header.cur_simd[1]`` to
+``u_header.beats_left[3]``, 12 cells, +45.2 ps). The slice's path misses by
+7.1 ps on the flow's own extraction, and flat timing reads it 7.5 ps short
+in each slice. Its launching flip-flop is clocked 36 ps after the capturing
+one, so it is the first path for SLVT (13) or for a clock skew in its
+favour. With the 1.06 GHz port budgets kept and only the period changed,
+the levels miss by 33.7, 35.3 and 31.3 ps, at 30, 32 and 47 ends, all on
+paths from or to ports and most from ``ln_ready``, ``axw_wready`` and
+``axr_rvalid``. The 60% share and the scaled top budgets remove those
+misses.
+
+11.6  Hold
+----------
+
+Hold does not depend on the period, so one plan serves both grades. The
+fast-grade estimate read the same hold at 869.5 ps as at 943.4 ps at every
+level and flat. Hold is signed off at SS and FF with 8 ps of uncertainty,
+and FF binds. Release 1.2's hold at FF is listed below (fast-grade estimate
+on release 1.2's layouts).
+
+=========== ========== ============================================== ========
+timing      hold at FF worst end                                      repaired
+                                                                      to
+=========== ========== ============================================== ========
+slice       +6.1 ps    ``u_input.beat_data[223]``                     6 ps
+packer      +6.2 ps    ``u_header.u_scalar.g_slot[0].tag_q``, scan    6 ps
+                       input
+top         +14.2 ps   the packer's ``sg_last`` from                  18 ps
+                       ``seq_sgpr_last``
+flat        +4.8 ps    ``g_slot[0].tag_q`` in the packer's header,    none
+                       from ``seq_sgpr_last``
+=========== ========== ============================================== ========
+
+Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
+which the partitions' margin of 6 ps covers. The top counts its port
+budgets from the mean clock arrival of its own registers and flat timing
+from that of all registers, which the slices' flip-flops set about 9 ps
+earlier at FF and 20 ps at SS (flat_timing_4). The top's margin of 18 ps
+is therefore the partitions' 6 ps, those 9 ps and a step of a delay cell.
+Release 1.2 shows the difference on ``seq_sgpr_last``, +14.2 ps at the top
+(+14.9 ps in sign-off's own run) against +4.8 ps flat.
+
+The top's frozen netlist could take no cell in release 1.2, so the packer
+ECO gave ``sg_last`` its hold inside the packer with one HB1xp67, which
+brought the packer's own hold at FF on that input to 25.1 ps
+(eco_csu_packer_1). From the 1.15 GHz layouts on the top gives
+``seq_sgpr_last`` its hold itself, as it gives ``seq_sgpr_data`` and
+``seq_sgpr_valid``. In release 1.2 ``seq_sgpr_data[0]`` passes one HB1xp67
+and two BUFx2 in the top (31 ps at FF) and reads +45.0 ps, and
+``seq_sgpr_valid`` reads +45.1 ps. The packer then repairs ``sg_last`` only
+to its own 6 ps (it read 10.4 ps in the ECO packer before the delay cell),
+and the top's repair sees the whole need through the packer's FF view. The
+same three cells cost ``seq_sgpr_valid`` nothing that matters in setup,
++81.8 ps at 1.15 GHz into the packer's pin, and the packer's ``sg_*``
+inputs keep +57.2 ps inside.
+
+For hold the outside delay is 0 on every partition port, so each
+partition's own input delay covers the skew between levels up to about
+40 ps, because the fastest launch gives 45 ps at FF and the flip-flops need
+about 5 ps of hold. In the routed slice this makes each input need about
+55 ps of hold at SS, because the port's early launch at the mean arrival
+meets the register's late capture with the 5% derates and no common clock
+path. Hold repair covers it with buffers that are counted in the level's
+cells (2,856 in route_csu_slice_1). Every partition input is also buffered
+at the port before the tree, because sign-off requires a buffer between a
+port and its logic. SLVT cells speed their paths at FF too, so each stage
+repairs hold after its setup repair, on that stage's final mix of
+threshold voltages (13).
 
 12  Scan and test
 =================
@@ -1211,14 +1501,67 @@ synchronizers.
 13  Cell rules
 ==============
 
-SLVT cells may make up at most 25% of the standard cells at every level,
-counted without taps and fill. LVT and RVT are not limited. Synthesis maps
-to LVT only, and SLVT is left to timing repair after placement, where its
-share is counted. Flip-flops and clock-tree buffers are LVT. The clock gates
-are the PDK's RVT integrated clock gate, which the wrapper instantiates as
-ICGx2 and the flow sizes to ICGx4 before the tree, and they stand on rows of
-their own implant. The SRAM flavour of the PDK's cells
-is not used.
+SLVT cells may make up at most 25% of the standard cells at every level and
+in the whole block, counted without taps, fill and decap cells. LVT and RVT
+are not limited, and the SRAM flavour of the PDK's cells is not used.
+Synthesis maps to LVT only. The clock gates are the PDK's RVT integrated
+clock gate, which the wrapper instantiates as ICGx2 and the flow sizes to
+ICGx4 before the tree. Release 1.2 has no SLVT cell. Its mix is listed below
+(SLVT share check on release 1.2's final DEFs).
+
+=============== ========= ========= ====== ======
+level           cells     LVT       RVT    SLVT
+=============== ========= ========= ====== ======
+slice           31,903    31,866    37     0
+packer          41,401    41,362    39     0
+top             32,385    32,370    15     0
+whole block     201,398   201,196   202    0
+=============== ========= ========= ====== ======
+
+The layouts of release 1.3, built at 1.15 GHz, meet setup with LVT alone
+(flow figures after the repair on the routed database: slice +23.1 ps,
+packer +12.5 ps, top +30.5 ps in revision A and +27.5 ps in B at SS), so the
+flow still offers no SLVT cell and the share stays 0%. Should a later layout
+need SLVT, it is offered to setup repair alone, after placement, after the
+clock tree and on global routes, as a swap of an LVT cell on a failing path
+for its SLVT twin. Every SLVT cell of the kit has the size and pins of its
+LVT twin (BUFx4f 0.432 um, SDFHx1 1.35 um), so a swap moves nothing.
+Flip-flops, clock-tree and SRAM clock buffers, hold cells, port buffers and
+the repeaters of 11.4 stay LVT, and the clock gates stay RVT. The repair on
+the routed database swaps none, so that every stage repairs hold after its
+last swap (11.6). The flow would then read the SLVT Liberty and LEF, and the
+GDS merge the kit's SLVT cell layouts.
+
+The share would be held by a cap in the flow: after each repair round the
+flow counts SLVT as the check does, and once 20% of a level's cells are SLVT
+it bars the SLVT cells for the rest of that level's flow, which leaves the
+other 5 points for the round that crossed the cap. ``make check-slvt``
+measures the share on each level's final DEF and on the whole block, each
+partition counted once a copy, and fails above 25%. Its bad input, a netlist
+with three SLVT cells in eight, must fail.
+
+In the kit's cell layouts every LVT cell carries the LVT implant (layer 98)
+and every SLVT cell the SLVT implant (layer 97), each exactly over the
+cell's boundary, and an RVT cell carries no threshold layer. The platform's
+KLayout deck checks one rule on these layers, VT.AUX.2 (LVT, SLVT and SRAMVT
+may not overlap), and sign-off judges it. Legal placement never overlaps two
+cells, so cells of any two types may abut, and an SLVT cell alone in an LVT
+row breaks no rule of the deck. The ASAP7 design rule manual, section 3.7,
+also gives the threshold layers the select layers' minimum widths (108 nm
+across the row, 54 nm along it), which the deck does not check. The
+narrowest SLVT logic cell is 0.162 um wide and the fill list holds no SLVT
+cell, so only a one-site LVT filler (0.054 um) between two SLVT cells could
+draw a narrower shape. Release 1.2 has no run of one type narrower than
+0.108 um between cells of other types (Vt abutment count on release 1.2's
+layouts), and the 1.15 GHz layouts are to be counted the same way.
+
+The RVT clock gates do not stand on rows of their own. No step of the flow
+places them apart, and they stand in ordinary rows beside LVT cells. In
+release 1.2, 36 of the slice's 400 rows hold RVT cells and none holds RVT
+cells alone, and an LVT and an RVT cell abut at 74 places in the slice, 78
+in the packer and 30 in the top (Vt abutment count on release 1.2's
+layouts). Since an RVT cell has no threshold layer, each clock gate is an
+opening in the LVT implant, which the deck and the manual allow.
 
 14  Revision B
 ==============
