@@ -30,3 +30,11 @@ input_ns  = [0.0, 0.522]
 output_ns = [0.0, 0.522]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The locked bench takes its clock period from a plusarg, so the workload
+# runs at this grade's period
+[power]
+workload = "test=workload +period_ns=0.8695"

@@ -26,3 +26,11 @@ vars = { CSU_GRADE = "1.15" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/csu_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The locked bench takes its clock period from a plusarg, so the workload
+# runs at this grade's period
+[power]
+workload = "test=workload +period_ns=0.8695"
