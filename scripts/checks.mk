@@ -48,7 +48,8 @@ checks: check-scan check-xprop check-slvt check-channels flat-timing check-align
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
 check-xprop: check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS))
-check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad check-aligner-error-bad
+check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad check-aligner-error-bad \
+           check-vt-runs-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
