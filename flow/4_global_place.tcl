@@ -130,6 +130,279 @@ if {[info exists strip_ports]} {
 }
 
 # ----------------------------------------------------------------------------
+# Line bus repeaters
+# ----------------------------------------------------------------------------
+# Each line bus net runs from its slice's pin straight north to the height
+# of the packer's pin and then west to it, and a ready return takes the
+# same path the other way. The buffers that the placer put on these nets
+# are taken out, and the planned repeaters stand on the free sites nearest
+# their points on the path, fixed, so that detailed placement legalizes the
+# other cells around them. No later repair may touch them or their nets.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc path_point {start corner end distance} {
+    lassign $start x0 y0
+    lassign $corner x1 y1
+    lassign $end x2 y2
+    set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $first} {
+        set share [expr {$first ? double($distance) / $first : 0.0}]
+        return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set second [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set share  [expr {double($distance - $first) / $second}]
+    return [list [expr {round($x1 + ($x2 - $x1) * $share)}] [expr {round($y1 + ($y2 - $y1) * $share)}]]
+}
+
+# Lower-left corner and orientation of the run of free sites nearest to a
+# cell's wanted corner, searched row by row outwards; the run is then held
+proc free_sites {x y sites} {
+    global row_spans first_row row_height site_width taken
+    set best ""
+    set best_cost 1e18
+    set middle [expr {round(double($y - $first_row) / $row_height)}]
+    for {set step 0} {$step <= 400 && $step * $row_height < $best_cost} {incr step} {
+        foreach index [lsort -unique -integer [list [expr {$middle - $step}] [expr {$middle + $step}]]] {
+            set row_y [expr {$first_row + $index * $row_height}]
+            if {![dict exists $row_spans $row_y]} {
+                continue
+            }
+            set dy [expr {abs($row_y - $y)}]
+            set centre [expr {round(double($x) / $site_width)}]
+            foreach span [dict get $row_spans $row_y] {
+                lassign $span x0 x1 orient
+                for {set offset 0} {$offset < 4000 && $dy + ($offset - 1) * $site_width < $best_cost} {incr offset} {
+                    foreach site [lsort -unique -integer [list [expr {$centre - $offset}] [expr {$centre + $offset}]]] {
+                        if {$site * $site_width < $x0 || ($site + $sites) * $site_width > $x1} {
+                            continue
+                        }
+                        set free 1
+                        for {set held $site} {$held < $site + $sites} {incr held} {
+                            if {[info exists taken($row_y,$held)]} {
+                                set free 0
+                                break
+                            }
+                        }
+                        set cost [expr {$dy + abs($site * $site_width - $x)}]
+                        if {$free && $cost < $best_cost} {
+                            set best [list [expr {$site * $site_width}] $row_y $orient]
+                            set best_cost $cost
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no free sites near ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
+    }
+    lassign $best x y
+    for {set held [expr {$x / $site_width}]} {$held < $x / $site_width + $sites} {incr held} {
+        set taken($y,$held) 1
+    }
+    return $best
+}
+
+# The partition pin at the far end of a line bus net, and the buffers and
+# inverters on the way
+proc line_bus_path {iterm} {
+    set cells {}
+    set nets  {}
+    set from  $iterm
+    while {1} {
+        set net [$from getNet]
+        if {$net eq "NULL"} {
+            flow_fail "line bus pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is open on the way"
+        }
+        set others {}
+        foreach other [$net getITerms] {
+            if {$other ne $from} {
+                lappend others $other
+            }
+        }
+        if {[llength $others] != 1 || [llength [$net getBTerms]]} {
+            flow_fail "line bus net [$net getName] does not join two pins alone"
+        }
+        lappend nets $net
+        set other [lindex $others 0]
+        set inst  [$other getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return [list $other $cells $nets]
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [llength $cells] > 64} {
+            flow_fail "line bus net [$net getName] reaches [$inst getName], which is no buffer"
+        }
+        lappend cells $inst
+        set from [$inst findITerm [expr {[[$other getMTerm] getName] eq "A" ? "Y" : "A"}]]
+    }
+}
+
+if {[info exists line_repeater_cell]} {
+    # Nets into the listed partitions may take a cell of their own
+    if {![info exists line_return_cell]} {
+        set line_return_cell $line_repeater_cell
+    }
+    foreach {kind cell} [list out $line_repeater_cell in $line_return_cell] {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            flow_fail "line repeater cell $cell not found"
+        }
+        set repeater_masters($kind) $master
+    }
+    set pitch      [expr {round($line_repeater_pitch * $dbu)}]
+    set first_step [expr {[info exists line_first_step] ? round($line_first_step * $dbu) : 0}]
+
+    # Rows by height, and the sites that fixed cells hold. Placed cells are
+    # not yet legal and move aside later.
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set site_width [[$row getSite] getWidth]
+        set row_height [[$row getSite] getHeight]
+        if {$x % $site_width} {
+            flow_fail "row [$row getName] starts off the site grid"
+        }
+        dict lappend row_spans $y [list $x [expr {$x + [$row getSiteCount] * $site_width}] [$row getOrient]]
+    }
+    set first_row [tcl::mathfunc::min {*}[dict keys $row_spans]]
+    array set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+                set taken($y,[expr {$x / $site_width}]) 1
+            }
+        }
+    }
+    set report [open $out_dir/logs/4_line_repeaters.rpt w]
+    puts $report [format "%-10s %5s %8s %9s %8s %8s %8s %8s" partition nets removed repeaters \
+        "min um" "max um" "step um" "shift um"]
+    foreach name $line_bus_partitions {
+        set partition [$block findInst $name]
+        if {$partition eq "NULL"} {
+            flow_fail "line bus partition $name not found"
+        }
+        set nets 0
+        set removed 0
+        set added 0
+        set shortest 1e18
+        set longest 0
+        set widest_step 0
+        set widest_shift 0
+        foreach iterm [$partition getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match $line_bus_pins $pin]} {
+                continue
+            }
+            lassign [line_bus_path $iterm] other cells path_nets
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set load   $other
+            } else {
+                set driver $other
+                set load   $iterm
+            }
+            set inverters 0
+            foreach cell $cells {
+                incr inverters [string match INV* [[$cell getMaster] getName]]
+            }
+            if {$inverters % 2} {
+                flow_fail "line bus pin $name/$pin reaches its partner through $inverters inverters"
+            }
+            set net [$driver getNet]
+            foreach cell $cells {
+                odb::dbInst_destroy $cell
+            }
+            foreach path_net $path_nets {
+                if {$path_net ne $net} {
+                    odb::dbNet_destroy $path_net
+                }
+            }
+            if {[$load getNet] ne $net} {
+                $load connect $net
+            }
+            incr removed [llength $cells]
+
+            set start  [pin_centre $driver]
+            set end    [pin_centre $load]
+            set corner [list [lindex [pin_centre $iterm] 0] [lindex [pin_centre $other] 1]]
+            set length [expr {abs([lindex $corner 0] - [lindex $start 0]) + abs([lindex $corner 1] - [lindex $start 1]) +
+                              abs([lindex $end 0] - [lindex $corner 0]) + abs([lindex $end 1] - [lindex $corner 1])}]
+            set shortest [expr {min($shortest, $length)}]
+            set longest  [expr {max($longest, $length)}]
+
+            # The first repeater, where one is set, stands close to the
+            # driving pin; the rest of the path is cut into equal steps
+            set distances {}
+            set from 0
+            if {$first_step > 0 && $length > 2 * $first_step} {
+                lappend distances $first_step
+                set from $first_step
+            }
+            set count [expr {max(0, int(ceil(double($length - $from) / $pitch)) - 1)}]
+            for {set index 1} {$index <= $count} {incr index} {
+                lappend distances [expr {$from + ($length - $from) * $index / ($count + 1)}]
+            }
+            set previous_distance 0
+            foreach distance [concat $distances [list $length]] {
+                set widest_step [expr {max($widest_step, $distance - $previous_distance)}]
+                set previous_distance $distance
+            }
+            set master [expr {[$iterm isOutputSignal] ? $repeater_masters(out) : $repeater_masters(in)}]
+            set width  [$master getWidth]
+            set height [$master getHeight]
+            set sites  [expr {($width + $site_width - 1) / $site_width}]
+
+            set label [string map {u_ ""} $name]_[string map {[ _ ] ""} $pin]
+            set previous $net
+            set kept [list $net]
+            set index 0
+            foreach distance $distances {
+                incr index
+                lassign [path_point $start $corner $end $distance] x y
+                lassign [free_sites [expr {$x - $width / 2}] [expr {$y - $height / 2}] $sites] site_x site_y orient
+                set widest_shift [expr {max($widest_shift, abs($site_x + $width / 2 - $x) + abs($site_y + $height / 2 - $y))}]
+
+                set repeater [odb::dbInst_create $block $master line_repeater_${label}_$index]
+                $repeater setOrient $orient
+                $repeater setLocation $site_x $site_y
+                $repeater setPlacementStatus FIRM
+                set segment [odb::dbNet_create $block line_segment_${label}_$index]
+                [$repeater findITerm A] connect $previous
+                [$repeater findITerm Y] connect $segment
+                lappend kept $repeater $segment
+                set previous $segment
+                incr added
+            }
+            if {[llength $distances]} {
+                $load disconnect
+                $load connect $previous
+            }
+            # Objects marked before they are joined refuse the connection
+            foreach object $kept {
+                $object setDoNotTouch 1
+            }
+            incr nets
+        }
+        if {$nets == 0} {
+            flow_fail "no line bus pins $line_bus_pins on $name"
+        }
+        puts $report [format "%-10s %5d %8d %9d %8.1f %8.1f %8.1f %8.2f" $name $nets $removed $added \
+            [expr {$shortest / double($dbu)}] [expr {$longest / double($dbu)}] \
+            [expr {$widest_step / double($dbu)}] [expr {$widest_shift / double($dbu)}]]
+    }
+    close $report
+    global_connect
+    puts [exec cat $out_dir/logs/4_line_repeaters.rpt]
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_macros

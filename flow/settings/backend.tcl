@@ -134,7 +134,8 @@ set eco_setup_margin  [expr {$::env(LEVEL) eq "csu_top" ? 25 : 0}]
 # round, and with a repeater where the strongest buffer is not enough. The
 # packer mends from 59 ps: at 56 a repeater on a gated branch delayed slice
 # 1's entry registers to 47.6 ps from the port registers' mean, over the
-# 47.2 ps port skew limit (signoff_csu_packer_5).
+# 47.2 ps port skew limit of the 1.06 GHz grade (signoff_csu_packer_5). The
+# 1.15 GHz grade's limit is 43.5 ps.
 set eco_clock_slew    [expr {$::env(LEVEL) eq "csu_packer" ? 59 : 56}]
 set eco_clock_rounds  5
 set eco_clock_repeater BUFx12f_ASAP7_75t_L

@@ -123,6 +123,20 @@ set grid_pin_layer    M9
 # ----------------------------------------------------------------------------
 set place_density     0.55
 
+# Line buses of slices 1 to 3 and their ready returns are repeated by plan.
+# Each net starts with a repeater 9 um from its driving pin, at the top of
+# the spine for a bus, so that a partition's output drives a short net, and
+# goes on in equal steps of at most the pitch. A BUFx6f every 120 um takes
+# about 60 ps per 100 um on M4 and 48 ps on M6 at SS. The ready returns
+# steer the slices' output registers in the cycle in which they arrive, so
+# they take the BUFx12f, which is 10% faster.
+set line_bus_partitions  {u_slice1 u_slice2 u_slice3}
+set line_bus_pins        ln_*
+set line_repeater_cell   BUFx6f_ASAP7_75t_L
+set line_return_cell     BUFx12f_ASAP7_75t_L
+set line_repeater_pitch  120.0
+set line_first_step      9.0
+
 # AXI fields that the interface fixes, the upper bits of awlen, since a
 # burst has at most 16 beats, and the low six bits of awaddr, since bursts
 # start on a line. Those that the packer drives come from its tie cells,
