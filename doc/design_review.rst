@@ -24,7 +24,10 @@ the customer's specification before that floorplan's flow changes, by a
 reader who had no part in the plan. E1 to E10 come from a review of the
 framing change of release 1.2 and its ECO plan, made against the customer's
 specification before the ECO script was written, by a reader who had no part
-in the change.
+in the change. G1 to G7 come from a review of the 1.15 GHz plan (the
+block specification, sections 5, 9, 10, 11 and 13), made against the
+customer's specification before the flow changes, by a reader who had no part
+in the plan.
 
 Severity is high where data are lost or corrupted, the design hangs, or a level
 cannot be built, and medium where a target is missed or a margin is gone. The
@@ -633,6 +636,139 @@ The findings on the framing change of release 1.2 are listed below.
        usual.
      - The three sections are brought up to release 1.2.
      - this table
+
+The findings on the 1.15 GHz plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - medium
+     - At 1.15 GHz the mask-cache read from ``u_sram_low`` to
+       ``g_sched[2]``'s ``group_index[3]`` reads +52.5 ps in flat timing at
+       SS in revision A (+77.1 ps in B), with the macro's access at
+       239.8 ps, its typical 218 ps with the 10% derate. From TT to SS the
+       clock tree to the same macro slows 1.34 times (335.8 to 449.1 ps)
+       and the 13 cells after it 1.43 times (377.9 to 541.7 ps). A macro
+       that slowed 1.34 times would take 292 ps and leave about 0 ps in A,
+       and release 1.2's +40.8 ps would become -11.5 ps. At 1.06 GHz the
+       path keeps 73.9 ps more.
+     - None in sign-off, which has typical views only. Section 11.3 names
+       this path as the one whose margin at 1.15 GHz lies within the error
+       of the typical view. Should a slower macro be known, a register
+       after the macro fits, since the stop-to-read latency of 5 cycles has
+       one to spare against the bound of 6.
+     - flat timing at 1.15 GHz in revisions A and B (route_fast_2); the
+       same layouts timed flat at 1.15 GHz with a late derate of 1.34 times
+       1.10 on both 256x128 macros read -29.9 ps in revision A and +15.0 ps
+       in B, on ``g_sched[1].group_index[2]`` and ``g_sched[2].group_index[1]``
+       (mask-cache derate study, route_fast_2). No register was added, since
+       the kit gives the macro no slow view; the miss is listed in the
+       README
+   * - G2
+     - medium
+     - Section 9 says that every level meets its share of the static drop
+       at both grades and both corners, but its SS columns hold the centre
+       feed only. The stress feed, which make signoff judges against the
+       top grid's 2% share, read 11.23 mV (VSS) on release 1.1's powers.
+       Scaled to SS at 1.15 GHz as section 9 scales the top grid (317.9 mA
+       against 279.7 mA), it reaches 12.76 mV, 2.03% of 0.63 V, above the
+       12.6 mV share. The block's 3% still holds (2.68% with the packer's
+       0.655%), and the metal's higher resistance at 100 C is left out.
+     - None in the grid. Wider packer M6 straps did not route
+       (ir_packer_m6_1), and sign-off and ``make ir-estimate`` judge TT at
+       0.70 V, where the stress feed reads about 1.74% at 1.15 GHz.
+       Section 9 lists the stress feed in its SS columns as the one case
+       over its share.
+     - ``make ir-estimate`` on the 1.15 GHz sign-off powers in both
+       revisions (release_1_3); the stress feed at 0.63 V on SS powers was
+       not run
+   * - G3
+     - low
+     - Section 10 says that the SRAM inputs have several hundred
+       picoseconds of setup slack and that their 50 ps hold is met mainly
+       by clocking the macros 25 ps early. In the 1.15 GHz slice,
+       ``ln_ready`` to the staging SRAM's ``we_in`` is the worst setup path
+       (+21.8 ps at SS in csu_slice_fast) and carries 75.3 ps of hold cells
+       at SS (HB1xp67 and BUFx2), which the macro's hold at FF needs. The
+       packer's four SRAM clocks lead the registers' mean by 7.2 to 42.3 ps
+       at SS, and the one 7.2 ps ahead has the tightest SRAM hold in flat
+       timing at FF (+10.3 ps at ``wd_in[9]``).
+     - None needed at the measured slacks (+62.5 ps flat on slice 3's
+       path). Section 10 names the inputs that ``ln_ready`` steers as the
+       exception and gives the leads as measured.
+     - sign-off of csu_slice_fast (setup at SS), flat timing at 1.15 GHz
+       in revision A
+   * - G4
+     - low
+     - Section 11.2 leaves up to 172.5 ps of wire between two partitions at
+       1.15 GHz, on 30 ps of clock OCV. The repeater plan (11.4) gives
+       slice 3's bus 266 ps on M4 and 218 ps on M6, and on slice 3's
+       ``ln_data[42]`` in the 1.15 GHz top the launch and capture clocks
+       reach 496.4 and 440.7 ps at SS with 85.7 ps in common, about 36 ps
+       of OCV. A slice and a packer that each use their whole 319.5 ps
+       would miss on that bus by 99 ps on M4 and 51 ps on M6, while each
+       passes its own sign-off.
+     - None needed in the layouts. The top's sign-off reads the partitions'
+       views, and flat timing reads slice 3's bus at +87.8 ps (A) and
+       +68.7 ps (B) with 414 ps of wire. Section 11.2 gives the wire share
+       as holding for the buses of slices 0 and 1 only, and the clock OCV
+       as measured.
+     - flat timing at 1.15 GHz in revisions A and B (route_fast_1,
+       route_fast_2: slice 3's bus +164.9 ps with the planned repeaters);
+       csu_top_fast in both revisions
+   * - G5
+     - low
+     - Section 5 says that the 1.15 GHz grade changes only the clock
+       period, the port budgets and the SRAM powers. Sign-off also takes 5%
+       of the period as the port skew limit, 43.5 ps at 869.5 ps against
+       47.2 ps (at most 43.475 ps in csu_slice_fast). The packer of
+       signoff_csu_packer_5 failed it at 47.6 ps, and the flow settings
+       still quote 47.2 ps as the limit. The interface specification,
+       section 2.1, gives ``clk`` as 1.06 GHz only.
+     - Section 5 names the port skew limit of each grade, the settings give
+       43.5 ps, and section 2.1 of the interface specification names both
+       grades. The 1.15 GHz slice reads 7.2 ps and the packer about 11 ps
+       on the flow's extraction.
+     - the clocks item of csu_slice_fast (7.2 ps) and csu_packer_fast
+       (13.6 ps, signoff_csu_packer_fast_1), and of csu_top_fast
+   * - G6
+     - low
+     - Section 13 gives the threshold layers' minimum widths as 108 nm
+       across the row and 54 nm along it, while the ASAP7 design rule
+       manual, section 3.7, gives 108 nm horizontally, along the row, and
+       54 nm vertically. The fill list keeps RVT fillers and decaps for
+       clock gates on rows of their own, which section 13 says do not
+       exist, and fill places them in LVT rows (18 fillers and 30 decaps in
+       the 1.15 GHz slice). A one-site LVT filler (0.054 um) between two
+       RVT cells then draws an LVT shape of half the minimum width, a case
+       that section 13 counts only between SLVT cells.
+     - Section 13 gives the widths by direction. A project check counts
+       every run of one threshold layer along each row of each final layout
+       and fails on one under 0.108 um, LVT between RVT cells included; the
+       fill list is kept, since even without RVT fill two clock gates could
+       stand one site apart.
+     - ``make check-vt-runs`` on the four 1.15 GHz layouts (0 narrow runs),
+       and its bad inputs (``make check-vt-runs-bad``)
+   * - G7
+     - low
+     - Section 13 bars SLVT once 20% of a level's cells are SLVT and leaves
+       5 points for the repair round that crosses, but nothing bounds the
+       swaps of one round. In the 1.15 GHz slice (31,729 counted cells)
+       5 points are 1,586 cells, so a round that starts just under 20%
+       (6,345 cells) and swaps 1,600 ends at 25.04%, which check-slvt finds
+       only on the final DEF.
+     - The flow offers each round SLVT only while the count stays under 25%
+       of the level's cells, and fails at the step where a level passes
+       25%.
+     - check-slvt and its bad input (0% SLVT at every level); no layout of
+       release 1.3 offers SLVT, so the cap is plan text only
 
 2  Open items
 =============

@@ -30,7 +30,7 @@ The clock and reset ports are listed below.
 ============== ===== ====== ===================================================
 port           dir   width  description
 ============== ===== ====== ===================================================
-clk            in    1      core clock, 1.06 GHz
+clk            in    1      core clock, 1.06 or 1.15 GHz
 rst_n          in    1      core reset, active low, asynchronous to ``clk``
 ring_clk       in    1      ring clock, 100 MHz, asynchronous to ``clk``
 ring_rst_n     in    1      ring reset, active low, asynchronous to ``ring_clk``

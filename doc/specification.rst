@@ -410,8 +410,10 @@ The clocks are asynchronous to each other. There are two modes. In ``func``
 ports are driven at 5 ns (200 MHz). Setup uncertainty is 28 ps and hold
 uncertainty 8 ps at both grades. Timing is signed off at SS (0.63 V, 100 C)
 with 5% OCV on cells and nets, and hold also at FF. One layout of each level
-is signed off at both grades, and the 1.15 GHz grade changes only the clock
-period, the port budgets (11) and the SRAM powers (9).
+is signed off at both grades, and the 1.15 GHz grade changes the clock
+period, the port budgets (11) and the SRAM powers (9). Sign-off's limits that
+follow the period change with it: the skew between registers on port paths
+may be 5% of the period, 47.2 ps at 1.06 GHz and 43.5 ps at 1.15 GHz.
 
 6  Resets
 =========
@@ -1093,11 +1095,15 @@ see little skew. A partition's insertion delay changes between the clock-tree
 view and the routed view, so the top is balanced to the routed views.
 
 In every level the SRAM clock pins are taken off the register tree, and each
-is fed through its own buffer from the tree net that reaches it 25 ps before
-the registers' mean arrival at SS. The SRAMs need 50 ps of hold at every
-corner and a flip-flop gives about 45 ps at FF, while their inputs have
-several hundred picoseconds of setup slack. The hold buffers that remain are
-counted in each level's cells. ``ring_clk`` enters on the east edge and serves
+is fed through its own buffer from the tree net that reaches it closest to
+25 ps before the registers' mean arrival at SS. The nets at hand set the
+lead actually reached, which is 7.2 to 42.3 ps in the 1.15 GHz packer. The
+SRAMs need 50 ps of hold at every corner and a flip-flop gives about 45 ps
+at FF, and most SRAM inputs have several hundred picoseconds of setup slack.
+The exception is the slice's staging SRAMs' write enable, which ``ln_ready``
+steers in the cycle it arrives: it is the 1.15 GHz slice's worst setup path
+(+21.8 ps at SS in its sign-off) and carries about 75 ps of hold cells. The
+hold buffers that remain are counted in each level's cells. ``ring_clk`` enters on the east edge and serves
 only the east strip. Clock gates are the PDK's integrated clock gates, enabled
 by ``scan_en`` in shift.
 
@@ -1362,18 +1368,43 @@ slice 3 line bus, 520 bits      BUFx6f   120 um 4     266 / 218 ps 424 ps
 hub and spine above slice 3     BUFx6f   120 um 5     325 / 266 ps 507 ps
 =============================== ======== ====== ===== ============ ==========
 
-The three buses take 4,680 BUFx6f (682 um\ :sup:`2`), against the 6,449
-repeaters (541 um\ :sup:`2`) of release 1.2. Each bus runs on M4 and M6 as
-the packer's pins alternate, and never along M2, since M2's 46 ohm/um would
-undo the plan. The ready returns run on M6. Slice 3's worst bus bit then
-gains its lost wire delay, about +84 ps at 1.15 GHz against +46.1 ps in
-release 1.2, and the ready return of slice 3 about +93 ps against +41.1 ps
-(estimates from the measured paths less the planned delays). The request,
-tag and credit registers of each SIMD stand in a placement region over the
-spine above their slice, so that the hub's pick and the credit each cross
-the die in one registered hop of at most 550 um. The pick then has about
-266 ps of wire after the hub's register and the credit about 266 ps before
-the scheduler's credit count, where release 1.2 has 507 and 453 ps.
+The three buses were planned at 4,680 BUFx6f (682 um\ :sup:`2`), against
+the 6,449 repeaters (541 um\ :sup:`2`) of release 1.2. Each bus was to run
+on M4 and M6 as the packer's pins alternate, and never along M2, since M2's
+46 ohm/um would undo the plan, and the ready returns on M6. The request, tag
+and credit registers of each SIMD were to stand in a placement region over
+the spine above their slice, so that the hub's pick and the credit each
+cross the die in one registered hop of at most 550 um.
+
+Release 1.3 builds the rows of the three buses and the ready returns. After
+global placement the top's flow takes the placer's buffers off each of
+these nets and sets the planned repeaters on the free sites nearest their
+points along the net's path (north from the slice's pin, then west to the
+packer's), fixed and closed to every later repair with their nets: 4,142
+BUFx6f and 9 BUFx12f (606 um\ :sup:`2`), each within 1.72 um of its point.
+The measured delays, from the sending partition's output buffer to the
+first cell inside the receiver, are listed below (flat timing of revision A
+at 1.15 GHz, SS, route_fast_2).
+
+=================== ============= ============== ============== ===============
+nets                repeaters     mean / worst   release 1.3    worst slack
+                    per net       delay          run 1          at 1.15 GHz
+=================== ============= ============== ============== ===============
+slice 1 line bus    1 to 2        50 / 88 ps     63 / 161 ps    +341.1 ps
+slice 2 line bus    3             129 / 171 ps   220 / 363 ps   +248.6 ps
+slice 3 line bus    4             209 / 271 ps   315 / 421 ps   +164.9 ps
+``sl1_ready``       2             62 ps          63 ps          +275.9 ps
+``sl2_ready``       3             125 ps         182 ps         +205.9 ps
+``sl3_ready``       4             190 ps         217 ps         +100.5 ps
+=================== ============= ============== ============== ===============
+
+The buses still run partly on M2, about 22% of slice 3's wire, and those
+bits are the slow ones. Closing M2 east of the packer to global routing
+lowered that share only to 15% and was not kept; a layer rule for each net
+was not tried. The row of the hub and spine above slice 3 and the placement
+region of the request, tag and credit registers are not built: placement
+repair still buffers those nets, and they meet at both grades (section
+11.5).
 
 The sequencer's nets behind their port buffers cross the packer on M7
 unrepeated, since nothing can stand over the packer. In release 1.2 the
@@ -1548,12 +1579,13 @@ may not overlap), and sign-off judges it. Legal placement never overlaps two
 cells, so cells of any two types may abut, and an SLVT cell alone in an LVT
 row breaks no rule of the deck. The ASAP7 design rule manual, section 3.7,
 also gives the threshold layers the select layers' minimum widths (108 nm
-across the row, 54 nm along it), which the deck does not check. The
-narrowest SLVT logic cell is 0.162 um wide and the fill list holds no SLVT
-cell, so only a one-site LVT filler (0.054 um) between two SLVT cells could
-draw a narrower shape. Release 1.2 has no run of one type narrower than
-0.108 um between cells of other types (Vt abutment count on release 1.2's
-layouts), and the 1.15 GHz layouts are to be counted the same way.
+along the row, 54 nm across it), which the deck does not check. The cells
+are a row high, so only the width along the row can fall short: a one-site
+LVT filler (0.054 um) between two cells of other types, RVT clock gates
+among them, would draw a narrower shape. ``make check-vt-runs`` counts every
+run of one threshold layer along each row of each final layout and fails on
+one under 0.108 um. The four layouts of release 1.3 have none
+(route_fast_2).
 
 The RVT clock gates do not stand on rows of their own. No step of the flow
 places them apart, and they stand in ordinary rows beside LVT cells. In

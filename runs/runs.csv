@@ -85,3 +85,12 @@ signoff_csu_packer_eco_1,csu_packer,signoff,820d898 (clean checkout),39.5,0.0,6.
 signoff_csu_top_eco_1,csu_top,signoff,820d898 (clean checkout),41.3,0.0,14.9,-,0,3632.6,"SIGNOFF PASS, release run (revision A); frozen met; IR 0.42% and 0.97%; 195.8 mW"
 signoff_csu_top_eco_b_1,csu_top,signoff,820d898 (clean checkout),37.7,0.0,17.6,-,0,3574.3,"SIGNOFF PASS, release run (revision B); frozen met; IR 0.49% and 0.97%; 196.0 mW"
 release_1_2,all,signoff,820d898 (clean checkout),-,-,-,-,0,-,"make -k signoff: every level SIGNOFF PASS as a release run; every check passed and every bad input failed; flat timing +40.6 / +4.8 ps; rc=0"
+route_fast_1,csu_slice,9_eco,make synth-csu_slice (abc75e9) at 1.15 GHz,23.1,0.0,6.6,none,not checked,-,first 1.15 GHz layout; hold at FF; LVT only
+route_fast_1,csu_packer,9_eco,make synth-csu_packer (abc75e9) at 1.15 GHz,12.5,0.0,9.9,none,not checked,-,first 1.15 GHz layout; clock slew 57.0 ps
+route_fast_1,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,30.5,0.0,18.2,none,not checked,-,revision A; pins from release 1.2's table after the first pass moved 1068
+route_fast_1,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,27.5,0.0,18.3,none,not checked,-,revision B; pins from release 1.2's table
+route_fast_2,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,24.7,0.0,18.0,none,not checked,-,planned line-bus repeaters; slice 3 bus 209 ps mean
+route_fast_2,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,36.4,0.0,18.4,none,not checked,-,planned line-bus repeaters; revision B
+signoff_csu_slice_fast_1,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,-,6059.1,"SIGNOFF FAIL: power and ir, the workload ran at 943.4 ps"
+signoff_csu_slice_fast_2,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.15 GHz (--record); IR 0.44%; 29.26 mW"
+signoff_csu_packer_fast_1,csu_packer,signoff,route_fast_1,11.1,0.0,9.3,-,0,7534.0,"SIGNOFF PASS at 1.15 GHz (--record); faults 4/4; IR 0.64%; 67.38 mW"

@@ -31,6 +31,22 @@ csu_packer-eco,setup_slack_ns,0.039496
 csu_packer-eco,synth_cells,29303
 csu_packer-eco,timed_endpoints,56040
 csu_packer-eco,wire_length_um,503377
+csu_packer_fast,bench_cycles,4718
+csu_packer_fast,bench_line_rate_pct,97
+csu_packer_fast,bench_one_simd_line_rate_pct,50
+csu_packer_fast,bench_stop_to_read_cycles,5
+csu_packer_fast,cell_area_um2,7534.04
+csu_packer_fast,core_area_um2,18881.1
+csu_packer_fast,die_area_um2,19194.3
+csu_packer_fast,excepted_endpoints,0
+csu_packer_fast,exceptions,4
+csu_packer_fast,hold_slack_ns,0.009283
+csu_packer_fast,period_ns,0.8695
+csu_packer_fast,power_mw,67.3805
+csu_packer_fast,setup_slack_ns,0.011109
+csu_packer_fast,synth_cells,29108
+csu_packer_fast,timed_endpoints,56040
+csu_packer_fast,wire_length_um,495213
 csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
@@ -47,6 +63,22 @@ csu_slice,setup_slack_ns,0.040122
 csu_slice,synth_cells,25291
 csu_slice,timed_endpoints,46010
 csu_slice,wire_length_um,340688
+csu_slice_fast,bench_cycles,4718
+csu_slice_fast,bench_line_rate_pct,97
+csu_slice_fast,bench_one_simd_line_rate_pct,50
+csu_slice_fast,bench_stop_to_read_cycles,5
+csu_slice_fast,cell_area_um2,6059.14
+csu_slice_fast,core_area_um2,13320.3
+csu_slice_fast,die_area_um2,13571.3
+csu_slice_fast,excepted_endpoints,0
+csu_slice_fast,exceptions,4
+csu_slice_fast,hold_slack_ns,0.009707
+csu_slice_fast,period_ns,0.8695
+csu_slice_fast,power_mw,29.2635
+csu_slice_fast,setup_slack_ns,0.02176
+csu_slice_fast,synth_cells,25153
+csu_slice_fast,timed_endpoints,46010
+csu_slice_fast,wire_length_um,336760
 csu_top-A,bench_cycles,4718
 csu_top-A,bench_line_rate_pct,97
 csu_top-A,bench_one_simd_line_rate_pct,50

@@ -2,9 +2,13 @@
 # csu_packer_fast.toml: packer partition sign-off at 1.15 GHz
 # ============================================================================
 
-include = ["signoff/csu_packer_fast.limits.toml", "signoff/csu_packer.common.toml"]
+include = ["signoff/csu_packer_fast.limits.toml", "signoff/csu_packer.common.toml", "signoff/csu.power_$power.toml"]
 design  = "designs/csu_packer.json"
 name    = "csu_packer_fast"
+
+# Power and drop are judged at TT, or at SS with -D power=ss
+[vars]
+power = "tt"
 
 # ----------------------------------------------------------------------------
 # Views

@@ -2,9 +2,13 @@
 # csu_slice_fast.toml: slice partition sign-off at 1.15 GHz
 # ============================================================================
 
-include = ["signoff/csu_slice_fast.limits.toml", "signoff/csu_slice.common.toml"]
+include = ["signoff/csu_slice_fast.limits.toml", "signoff/csu_slice.common.toml", "signoff/csu.power_$power.toml"]
 design  = "designs/csu_slice.json"
 name    = "csu_slice_fast"
+
+# Power and drop are judged at TT, or at SS with -D power=ss
+[vars]
+power = "tt"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -97,7 +97,7 @@ set pin_layers_ver    {M3 M5}
 # Release 1.2's pins, every edge and both revisions, from the committed
 # table. The rules above made that table, and the floorplan check still
 # reads them.
-set pin_table         pins/csu_top.$::env(REV).tsv
+set pin_table         pins/csu_top.$rev.tsv
 
 # ----------------------------------------------------------------------------
 # Routing and power
