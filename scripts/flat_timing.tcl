@@ -136,6 +136,17 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $name.setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $name.hold_ends.rpt
 check_setup -verbose -unconstrained_endpoints > $name.unconstrained.rpt
+
+# The scalar beats' last flag is held in the top as their data is
+set scalar [open $name.scalar_hold.rpt w]
+foreach ports {seq_sgpr_last seq_sgpr_data* seq_sgpr_valid} {
+    set path [lindex [find_timing_paths -path_delay min -from [get_ports $ports]] 0]
+    if {$path eq ""} {
+        check_fail "no hold path from $ports"
+    }
+    puts $scalar [format "%-16s %8.1f ps  %s" $ports [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+close $scalar
 report_parasitic_annotation > $name.annotation.rpt
 
 set summary [open $name.summary w]
