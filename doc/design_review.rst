@@ -668,7 +668,9 @@ The findings on the 1.15 GHz plan are listed below.
        same layouts timed flat at 1.15 GHz with a late derate of 1.34 times
        1.10 on both 256x128 macros read -29.9 ps in revision A and +15.0 ps
        in B, on ``g_sched[1].group_index[2]`` and ``g_sched[2].group_index[1]``
-       (mask-cache derate study, route_fast_2). No register was added, since
+       (mask-cache derate study, route_fast_2), and -17.9 ps in A and
+       +17.8 ps in B on the final layouts (route_fast_3), where the path
+       keeps +63.6 ps at the normal derate. No register was added, since
        the kit gives the macro no slow view; the miss is listed in the
        README
    * - G2

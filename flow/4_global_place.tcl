@@ -256,7 +256,13 @@ if {[info exists line_repeater_cell]} {
     set first_step [expr {[info exists line_first_step] ? round($line_first_step * $dbu) : 0}]
 
     # Rows by height, and the sites that fixed cells hold. Placed cells are
-    # not yet legal and move aside later.
+    # not yet legal and move aside later. The rails within the inset of the
+    # spine's M3 straps from its edges are fed only from afar, and a row of
+    # repeaters on one read 41 mV of drop on VSS (signoff_csu_top_fast_1),
+    # so no repeater stands in a row that touches them.
+    set spine_bottom [expr {round(($slice_y + $slice_height) * $dbu)}]
+    set spine_top    [expr {round($packer_y * $dbu)}]
+    set inset        [expr {round($spine_m3_inset * $dbu)}]
     set row_spans [dict create]
     foreach row [$block getRows] {
         lassign [$row getOrigin] x y
@@ -264,6 +270,16 @@ if {[info exists line_repeater_cell]} {
         set row_height [[$row getSite] getHeight]
         if {$x % $site_width} {
             flow_fail "row [$row getName] starts off the site grid"
+        }
+        set unfed 0
+        foreach rail [list $y [expr {$y + $row_height}]] {
+            if {($rail >= $spine_bottom && $rail < $spine_bottom + $inset) ||
+                ($rail > $spine_top - $inset && $rail <= $spine_top)} {
+                set unfed 1
+            }
+        }
+        if {$unfed} {
+            continue
         }
         dict lappend row_spans $y [list $x [expr {$x + [$row getSiteCount] * $site_width}] [$row getOrient]]
     }

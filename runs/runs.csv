@@ -94,3 +94,7 @@ route_fast_2,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,36.4,0.0,1
 signoff_csu_slice_fast_1,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,-,6059.1,"SIGNOFF FAIL: power and ir, the workload ran at 943.4 ps"
 signoff_csu_slice_fast_2,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.15 GHz (--record); IR 0.44%; 29.26 mW"
 signoff_csu_packer_fast_1,csu_packer,signoff,route_fast_1,11.1,0.0,9.3,-,0,7534.0,"SIGNOFF PASS at 1.15 GHz (--record); faults 4/4; IR 0.64%; 67.38 mW"
+signoff_csu_top_fast_1,csu_top,signoff,route_fast_2,31.0,0.0,15.3,-,0,3680.4,"SIGNOFF FAIL: ir, 5.85% on VSS under the first line-bus repeaters at the spine's edge rail"
+signoff_csu_slice_8,csu_slice,signoff,route_fast_1,51.7,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.06 GHz (--record), the 1.15 GHz slice; IR 0.41%; 27.05 mW"
+route_fast_3,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,32.7,0.0,18.1,none,not checked,-,line-bus repeaters off the spine's edge rows; drop 1.05% by --only power,ir
+route_fast_3,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,26.9,0.0,18.0,none,not checked,-,line-bus repeaters off the spine's edge rows; revision B

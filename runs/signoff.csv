@@ -51,18 +51,18 @@ csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
 csu_slice,bench_stop_to_read_cycles,5
-csu_slice,cell_area_um2,6069.76
+csu_slice,cell_area_um2,6059.14
 csu_slice,core_area_um2,13320.3
 csu_slice,die_area_um2,13571.3
 csu_slice,excepted_endpoints,0
 csu_slice,exceptions,4
-csu_slice,hold_slack_ns,0.006222
+csu_slice,hold_slack_ns,0.009707
 csu_slice,period_ns,0.9434
-csu_slice,power_mw,27.3201
-csu_slice,setup_slack_ns,0.040122
-csu_slice,synth_cells,25291
+csu_slice,power_mw,27.0543
+csu_slice,setup_slack_ns,0.05166
+csu_slice,synth_cells,25153
 csu_slice,timed_endpoints,46010
-csu_slice,wire_length_um,340688
+csu_slice,wire_length_um,336760
 csu_slice_fast,bench_cycles,4718
 csu_slice_fast,bench_line_rate_pct,97
 csu_slice_fast,bench_one_simd_line_rate_pct,50
@@ -147,3 +147,20 @@ csu_top-eco-B,setup_slack_ns,0.037721
 csu_top-eco-B,synth_cells,10545
 csu_top-eco-B,timed_endpoints,23176
 csu_top-eco-B,wire_length_um,696947
+csu_top_fast-A,bench_cycles,4718
+csu_top_fast-A,bench_line_rate_pct,97
+csu_top_fast-A,bench_one_simd_line_rate_pct,50
+csu_top_fast-A,bench_stop_to_read_cycles,5
+csu_top_fast-A,cell_area_um2,3680.44
+csu_top_fast-A,core_area_um2,155209
+csu_top_fast-A,die_area_um2,156346
+csu_top_fast-A,excepted_endpoints,642
+csu_top_fast-A,exceptions,18
+csu_top_fast-A,hold_slack_ns,0.015349
+csu_top_fast-A,max_delays_ns,2
+csu_top_fast-A,period_ns,0.8695
+csu_top_fast-A,power_mw,211.287
+csu_top_fast-A,setup_slack_ns,0.030984
+csu_top_fast-A,synth_cells,10545
+csu_top_fast-A,timed_endpoints,23176
+csu_top_fast-A,wire_length_um,702723
