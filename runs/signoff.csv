@@ -151,16 +151,16 @@ csu_top_fast-A,bench_cycles,4718
 csu_top_fast-A,bench_line_rate_pct,97
 csu_top_fast-A,bench_one_simd_line_rate_pct,50
 csu_top_fast-A,bench_stop_to_read_cycles,5
-csu_top_fast-A,cell_area_um2,3680.44
+csu_top_fast-A,cell_area_um2,3727.62
 csu_top_fast-A,core_area_um2,155209
 csu_top_fast-A,die_area_um2,156346
 csu_top_fast-A,excepted_endpoints,642
 csu_top_fast-A,exceptions,18
-csu_top_fast-A,hold_slack_ns,0.015349
+csu_top_fast-A,hold_slack_ns,0.01733
 csu_top_fast-A,max_delays_ns,2
 csu_top_fast-A,period_ns,0.8695
-csu_top_fast-A,power_mw,211.287
-csu_top_fast-A,setup_slack_ns,0.030984
+csu_top_fast-A,power_mw,211.662
+csu_top_fast-A,setup_slack_ns,0.035954
 csu_top_fast-A,synth_cells,10545
 csu_top_fast-A,timed_endpoints,23176
-csu_top_fast-A,wire_length_um,702723
+csu_top_fast-A,wire_length_um,703652

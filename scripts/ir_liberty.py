@@ -26,9 +26,13 @@ def fail(message):
 def read_report_power(path):
     with open(path) as stream:
         report = json.load(stream)
-    name = report.get("name")
+    # The run's top is the partition's cell; the run's own name may carry
+    # its grade
+    name = report.get("top")
     power = report.get("figures", {}).get("power_mw")
-    if not name or not isinstance(power, (int, float)) or power <= 0:
+    if not name:
+        fail(f"{path} names no top")
+    if not isinstance(power, (int, float)) or power <= 0:
         fail(f"{path} gives no power_mw")
     return name, power * 1e-3
 
