@@ -34,10 +34,9 @@ The verdicts were::
     SIGNOFF PASS csu_top-eco-B: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Each report.json says ``"release": true`` and lists no item as not run. The
-lock item is not applicable in a clone that stands outside the workplace
-which holds the locked copy of the limits; ``signoff lock`` on the working
-tree at the same commit passed (``LOCK PASS``, 0 of 5 locked files missing
-or changed). The runs'
+lock item had no locked copy to compare in the fresh clone, so it was not
+applicable there; ``signoff lock`` passed in the working tree at the same
+commit (``LOCK PASS``, 0 of 5 locked files missing or changed). The runs'
 excerpts are in signoff_csu_slice_7, signoff_csu_packer_eco_1,
 signoff_csu_top_eco_1 and signoff_csu_top_eco_b_1.
 

@@ -99,3 +99,4 @@ signoff_csu_slice_8,csu_slice,signoff,route_fast_1,51.7,0.0,9.7,-,0,6059.1,"SIGN
 route_fast_3,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,32.7,0.0,18.1,none,not checked,-,line-bus repeaters off the spine's edge rows; drop 1.05% by --only power,ir
 route_fast_3,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,26.9,0.0,18.0,none,not checked,-,line-bus repeaters off the spine's edge rows; revision B
 signoff_csu_top_fast_2,csu_top,signoff,route_fast_3,36.0,0.0,17.3,-,0,3727.6,"SIGNOFF PASS at 1.15 GHz (--record), revision A; IR 0.78% and 1.05%; 211.7 mW"
+signoff_csu_top_fast_b_1,csu_top-B,signoff,route_fast_3,30.3,0.0,17.2,-,0,-,"SIGNOFF PASS at 1.15 GHz (--record), revision B; IR 0.71% and 1.05%; 211.3 mW"

@@ -164,3 +164,20 @@ csu_top_fast-A,setup_slack_ns,0.035954
 csu_top_fast-A,synth_cells,10545
 csu_top_fast-A,timed_endpoints,23176
 csu_top_fast-A,wire_length_um,703652
+csu_top_fast-B,bench_cycles,4718
+csu_top_fast-B,bench_line_rate_pct,97
+csu_top_fast-B,bench_one_simd_line_rate_pct,50
+csu_top_fast-B,bench_stop_to_read_cycles,5
+csu_top_fast-B,cell_area_um2,3597.41
+csu_top_fast-B,core_area_um2,142668
+csu_top_fast-B,die_area_um2,143733
+csu_top_fast-B,excepted_endpoints,642
+csu_top_fast-B,exceptions,18
+csu_top_fast-B,hold_slack_ns,0.01715
+csu_top_fast-B,max_delays_ns,2
+csu_top_fast-B,period_ns,0.8695
+csu_top_fast-B,power_mw,211.294
+csu_top_fast-B,setup_slack_ns,0.030271
+csu_top_fast-B,synth_cells,10545
+csu_top_fast-B,timed_endpoints,23176
+csu_top_fast-B,wire_length_um,692836
