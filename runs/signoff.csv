@@ -3,18 +3,18 @@ csu_packer,bench_cycles,4718
 csu_packer,bench_line_rate_pct,97
 csu_packer,bench_one_simd_line_rate_pct,50
 csu_packer,bench_stop_to_read_cycles,5
-csu_packer,cell_area_um2,7442.81
+csu_packer,cell_area_um2,7534.04
 csu_packer,core_area_um2,18881.1
 csu_packer,die_area_um2,19194.3
 csu_packer,excepted_endpoints,0
 csu_packer,exceptions,4
-csu_packer,hold_slack_ns,0.008709
+csu_packer,hold_slack_ns,0.009283
 csu_packer,period_ns,0.9434
-csu_packer,power_mw,62.3117
-csu_packer,setup_slack_ns,0.038766
-csu_packer,synth_cells,29262
-csu_packer,timed_endpoints,56016
-csu_packer,wire_length_um,502660
+csu_packer,power_mw,62.2994
+csu_packer,setup_slack_ns,0.045009
+csu_packer,synth_cells,29108
+csu_packer,timed_endpoints,56040
+csu_packer,wire_length_um,495213
 csu_packer-eco,bench_cycles,4718
 csu_packer-eco,bench_line_rate_pct,97
 csu_packer-eco,bench_one_simd_line_rate_pct,50
