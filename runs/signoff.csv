@@ -83,19 +83,19 @@ csu_top-A,bench_cycles,4718
 csu_top-A,bench_line_rate_pct,97
 csu_top-A,bench_one_simd_line_rate_pct,50
 csu_top-A,bench_stop_to_read_cycles,5
-csu_top-A,cell_area_um2,3632.61
+csu_top-A,cell_area_um2,3727.62
 csu_top-A,core_area_um2,155209
 csu_top-A,die_area_um2,156346
 csu_top-A,excepted_endpoints,642
 csu_top-A,exceptions,18
-csu_top-A,hold_slack_ns,0.01804
+csu_top-A,hold_slack_ns,0.01733
 csu_top-A,max_delays_ns,2
 csu_top-A,period_ns,0.9434
-csu_top-A,power_mw,195.767
-csu_top-A,setup_slack_ns,0.041262
+csu_top-A,power_mw,195.708
+csu_top-A,setup_slack_ns,0.069854
 csu_top-A,synth_cells,10545
-csu_top-A,timed_endpoints,23174
-csu_top-A,wire_length_um,706961
+csu_top-A,timed_endpoints,23176
+csu_top-A,wire_length_um,703652
 csu_top-B,bench_cycles,4718
 csu_top-B,bench_line_rate_pct,97
 csu_top-B,bench_one_simd_line_rate_pct,50

@@ -94,8 +94,9 @@ set max_route_wns      [dict get {csu_slice -20 csu_packer -47 csu_top -30} $::e
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 set droute_end_iter   64
-# The RVT clock gates sit on rows of their own implant, which take the RVT
-# fill cells
+# RVT fill cells serve beside the RVT clock gates too; the threshold-run
+# check holds the implant widths that fill leaves (block specification,
+# section 13)
 set fill_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
