@@ -8,7 +8,8 @@ Project checks on the 1.15 GHz layouts, run 1
 
 The project's own checks ran on the final layouts of route_fast_2 (every
 level, both revisions of the top) with ``CHECK_STAGE=final``, as make
-signoff runs them. Every check passed, and every bad input failed as it
+signoff runs them, and those of the tops ran again on route_fast_3, whose
+figures stand below where they differ. Every check passed, and every bad input failed as it
 must. The figures are listed below.
 
 =========================== ====================================================
@@ -43,11 +44,16 @@ listed below.
 =========== ======= ================ =========== ========
 revision    corner  insertion (ps)   mean (ps)   skew
 =========== ======= ================ =========== ========
-A           SS      458.2 to 492.0   474.6       33.7 ps
-A           FF      268.8 to 299.6   288.7       30.8 ps
-B           SS      455.6 to 500.6   479.5       44.9 ps
-B           FF      273.2 to 303.8   292.5       30.6 ps
+A           SS      453.5 to 497.0   475.8       43.5 ps
+A           FF      276.1 to 302.6   290.7       26.5 ps
+B           SS      473.9 to 521.8   498.6       47.9 ps
+B           FF      285.2 to 317.1   302.1       31.9 ps
 =========== ======= ================ =========== ========
+
+These are route_fast_3's. The skew is the spread of all port registers;
+sign-off's port skew, each register against the mean, read at most 12.8 ps
+at SS against 43.5 ps (signoff_csu_top_fast_b_1). The bad input of the drop
+estimate, the packer's power ten times over, failed as it must.
 
 The first run of the views check failed on two stale files in each
 hand-off folder, ``NAME.func.sdc`` and ``NAME.shift.sdc`` of release 1.2's

@@ -99,9 +99,10 @@ signoff_csu_slice_8,csu_slice,signoff,route_fast_1,51.7,0.0,9.7,-,0,6059.1,"SIGN
 route_fast_3,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,32.7,0.0,18.1,none,not checked,-,line-bus repeaters off the spine's edge rows; drop 1.05% by --only power,ir
 route_fast_3,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,26.9,0.0,18.0,none,not checked,-,line-bus repeaters off the spine's edge rows; revision B
 signoff_csu_top_fast_2,csu_top,signoff,route_fast_3,36.0,0.0,17.3,-,0,3727.6,"SIGNOFF PASS at 1.15 GHz (--record), revision A; IR 0.78% and 1.05%; 211.7 mW"
-signoff_csu_top_fast_b_1,csu_top-B,signoff,route_fast_3,30.3,0.0,17.2,-,0,-,"SIGNOFF PASS at 1.15 GHz (--record), revision B; IR 0.71% and 1.05%; 211.3 mW"
+signoff_csu_top_fast_b_1,csu_top-B,signoff,route_fast_3,30.3,0.0,17.1,-,0,-,"SIGNOFF PASS at 1.15 GHz (--record), revision B; IR 0.71% and 1.05%; 211.3 mW"
 ir_top_grid_2,csu_top,ir-estimate,route_fast_3,-,-,-,-,-,-,"1.15 GHz powers at TT: A 0.88/1.02/1.74%, B 0.79/1.02/1.74% (spread/centre/farthest)"
 power_ss_1,all,power,route_fast_1 and route_fast_3,-,-,-,-,-,-,"SS at 1.15 GHz: slice 27.96 mW 0.54%, packer 62.73 mW 0.64%, top A 209.7 mW 1.29%, top B 209.4 mW 1.29%"
 signoff_csu_packer_7,csu_packer,signoff,route_fast_1,45.0,0.0,9.3,-,0,7534.0,"SIGNOFF PASS at 1.06 GHz (--record), the 1.15 GHz packer; faults 4/4; IR 0.59%; 62.30 mW"
 drc_fast_1,all,drc,route_fast_1 and route_fast_3,-,-,-,-,0,-,"seed 2 draws: slice 36/143, packer 44/220, top A 318/1587, top B 295/1472 windows, 0 violations"
 signoff_csu_top_6,csu_top,signoff,route_fast_3,69.9,0.0,17.3,-,0,3727.6,"SIGNOFF PASS at 1.06 GHz (--record), revision A of the 1.15 GHz layout; IR 0.73% and 0.97%; 195.7 mW"
+signoff_csu_top_b_4,csu_top-B,signoff,route_fast_3,64.2,0.0,17.1,-,0,-,"SIGNOFF PASS at 1.06 GHz (--record), revision B of the 1.15 GHz layout; IR 0.66% and 0.97%; 195.4 mW"

@@ -100,19 +100,19 @@ csu_top-B,bench_cycles,4718
 csu_top-B,bench_line_rate_pct,97
 csu_top-B,bench_one_simd_line_rate_pct,50
 csu_top-B,bench_stop_to_read_cycles,5
-csu_top-B,cell_area_um2,3574.35
+csu_top-B,cell_area_um2,3597.41
 csu_top-B,core_area_um2,142668
 csu_top-B,die_area_um2,143733
 csu_top-B,excepted_endpoints,642
 csu_top-B,exceptions,18
-csu_top-B,hold_slack_ns,0.018608
+csu_top-B,hold_slack_ns,0.01715
 csu_top-B,max_delays_ns,2
 csu_top-B,period_ns,0.9434
-csu_top-B,power_mw,195.991
-csu_top-B,setup_slack_ns,0.037721
+csu_top-B,power_mw,195.366
+csu_top-B,setup_slack_ns,0.064171
 csu_top-B,synth_cells,10545
-csu_top-B,timed_endpoints,23174
-csu_top-B,wire_length_um,696947
+csu_top-B,timed_endpoints,23176
+csu_top-B,wire_length_um,692836
 csu_top-eco-A,bench_cycles,4718
 csu_top-eco-A,bench_line_rate_pct,97
 csu_top-eco-A,bench_one_simd_line_rate_pct,50

@@ -19,7 +19,7 @@ it wrote the level's first rows of runs/signoff.csv, named
 Report excerpts::
 
     setup/func/SS          +30.3 ps, axr_arready to u_hub.u_fill.state[0]/D
-    hold/func/FF           +17.2 ps, seq_sgpr_data[384] to u_packer/sg_data[384]
+    hold/func/FF           +17.1 ps, seq_sgpr_data[384] to u_packer/sg_data[384]
     port_skew/func/SS/clk  12.8 ps (at most 43.5 ps), 0 of 552 port registers over
     power                  211.3 mW on test=workload +period_ns=0.8695, TT
     drop/VDD               0.707% (at most 2), 4.95 mV at a line-bus repeater of slice 1
@@ -28,5 +28,5 @@ Report excerpts::
 
 Against release 1.2's revision B (signoff_csu_top_eco_b_1, 1.06 GHz) setup
 falls from +37.7 to +30.3 ps at the shorter period, hold at FF from +17.6
-to +17.2 ps, and power rises from 196.0 to 211.3 mW. Power and drop at SS
+to +17.1 ps, and power rises from 196.0 to 211.3 mW. Power and drop at SS
 were not part of this run.
