@@ -146,6 +146,36 @@ flat-timing-grades:
 	$(MAKE) CHECK_STAGE=final REV=B FLAT_GRADE=1.15 flat-timing
 	$(MAKE) CHECK_STAGE=final REV=B FLAT_GRADE=1.06 flat-timing
 
+# ----------------------------------------------------------------------------
+# Power and drop at SS, 1.15 GHz grade
+# ----------------------------------------------------------------------------
+# Sign-off judges power and drop at TT. Each level's 1.15 GHz configuration
+# judges them at SS, 0.63 V and 100 C, with -D power=ss, on the layouts of
+# its whole runs, whose partition runs the tops read. The top grid's drop
+# estimate then takes these SS powers at 0.63 V (ir-estimate-ss).
+POWER_SS_RUNS := csu_slice-fast csu_packer-fast csu_top-fast csu_top-fast-B
+
+# Run: make target, configuration, revision, output folder, levels read
+define power_ss_run
+.PHONY: power-ss-$(1)
+power-ss-$(1): | check-disk
+	$$(call signoff_lock,$(5)) \
+	    $$(SIGNOFF) run -j $$(SIGNOFF_CORES) --only power,ir -D power=ss signoff/$(2).toml \
+	    $(if $(filter B,$(3)),-D rev=B) --out build/signoff/$(4).power_ss
+endef
+$(eval $(call power_ss_run,csu_slice-fast,csu_slice_fast,A,csu_slice_fast,$(BUILD)/csu_slice))
+$(eval $(call power_ss_run,csu_packer-fast,csu_packer_fast,A,csu_packer_fast,$(BUILD)/csu_packer))
+$(eval $(call power_ss_run,csu_top-fast,csu_top_fast,A,csu_top_fast,$(BUILD)/csu_top $(PARTITION_DIRS)))
+$(eval $(call power_ss_run,csu_top-fast-B,csu_top_fast,B,csu_top_fast-B,$(BUILD)/csu_top/revB $(PARTITION_DIRS)))
+
+.PHONY: power-ss ir-estimate-ss-B
+power-ss: $(addprefix power-ss-,$(POWER_SS_RUNS))
+	$(MAKE) REV=A ir-estimate-ss
+	$(MAKE) REV=B ir-estimate-ss
+
+ir-estimate-ss-B:
+	$(MAKE) REV=B ir-estimate-ss
+
 .PHONY: check-floorplan-csu_top-B clock-report-B ir-estimate-B
 check-floorplan-csu_top-B:
 	$(MAKE) REV=B check-floorplan-csu_top

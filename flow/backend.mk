@@ -315,6 +315,30 @@ ir-estimate: $(IR_DIR)/10_finish.odb $(IR_DIR)/ir/views/partitions.tsv
 	  grep -h "^ir estimate\|^FLOW" $(IR_DIR)/logs/ir_estimate_$$feed.log; \
 	  test $$status -eq 0 || exit 1; done
 
+# The same estimate at SS, 0.63 V, with the powers of the SS runs of
+# power and drop (make power-ss). The layer resistances stay sign-off's,
+# which are not raised for 100 C.
+IR_SS_DIR     = $(IR_DIR)/ir_ss
+IR_SS_SIGNOFF = $(IR_SIGNOFF).power_ss
+IR_SS_PARTS   = $(HANDOFF_DIR)/csu_slice/csu_slice.SS.lib:$(BUILD)/signoff/csu_slice_fast.power_ss/report.json \
+                $(HANDOFF_DIR)/csu_packer/csu_packer.SS.lib:$(BUILD)/signoff/csu_packer_fast.power_ss/report.json
+
+$(IR_SS_DIR)/views/partitions.tsv: $(IR_SS_SIGNOFF)/power/instances.tsv $(IR_LIMITS) \
+        $(subst :, ,$(IR_SS_PARTS)) scripts/ir_liberty.py
+	$(PYTHON) scripts/ir_liberty.py --instances $< --limits $(IR_LIMITS) \
+	    $(addprefix --partition ,$(IR_SS_PARTS)) --out $(@D)
+
+.PHONY: ir-estimate-ss
+ir-estimate-ss: $(IR_DIR)/10_finish.odb $(IR_SS_DIR)/views/partitions.tsv
+	@mkdir -p $(IR_SS_DIR)/logs
+	for feed in $(IR_FEEDS); do \
+	  OUT=$(abspath $(IR_SS_DIR)) REV=$(REV) THREADS=4 IR_VIEWS=$(abspath $(IR_SS_DIR)/views) IR_FEED=$$feed \
+	  IR_DB=$(abspath $(IR_DIR)/10_finish.odb) IR_VOLTS=0.63 \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(PNR) $(abspath flow/ir_estimate.tcl) \
+	    > $(IR_SS_DIR)/logs/ir_estimate_$$feed.log 2>&1; status=$$?; \
+	  grep -h "^ir estimate\|^FLOW" $(IR_SS_DIR)/logs/ir_estimate_$$feed.log; \
+	  test $$status -eq 0 || exit 1; done
+
 # The packer's power ten times over, fed as sign-off feeds it, must fail
 .PHONY: ir-estimate-bad
 ir-estimate-bad: $(IR_DIR)/10_finish.odb $(IR_DIR)/ir/views/partitions.tsv
