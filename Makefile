@@ -25,6 +25,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 include scripts/pins.mk
 include scripts/vt.mk
+include scripts/tracks.mk
 include scripts/framing.mk
 
 # ----------------------------------------------------------------------------
@@ -92,7 +93,8 @@ SIGNOFF_MIN_FREE_GB ?= 60
 SIGNOFF_RUNS := csu_slice-fast csu_packer-fast csu_top-fast csu_top-fast-B \
                 csu_slice csu_packer csu_top csu_top-B
 SIGNOFF_BAD  := check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad \
-                clock-report-bad ir-estimate-bad check-floorplan-bad check-pins-bad check-framing-bad
+                clock-report-bad ir-estimate-bad check-floorplan-bad check-pins-bad check-framing-bad \
+                check-tracks-bad
 
 .PHONY: signoff check-disk $(addprefix signoff-,$(SIGNOFF_RUNS)) signoff-checks check-channels-B \
         flat-timing-grades
@@ -138,7 +140,7 @@ signoff-checks: | check-disk
 	$(MAKE) -k CHECK_STAGE=final checks flat-timing-grades check-clock-slew check-floorplan-csu_slice \
 	    check-floorplan-csu_packer check-floorplan-csu_top check-floorplan-csu_top-B check-revision \
 	    check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
-	    check-pins check-vt-runs check-framing check-framing-data check-bad $(SIGNOFF_BAD)
+	    check-pins check-vt-runs check-tracks check-framing check-framing-data check-bad $(SIGNOFF_BAD)
 
 # Flat timing across the levels at both grades and in both revisions
 flat-timing-grades:
