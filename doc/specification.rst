@@ -916,8 +916,13 @@ west 92 um, less its straps.
 
 The track budgets, the 70% track factor, the repeater delays of 11.4 and the
 currents of section 9 are estimates. The layout runs named in 8.1 measured
-congestion, timing and drop; the budgets were not read back as track
-counts. Timing through the SRAMs rests on their typical-only views and is
+congestion, timing and drop. The track budgets were read back from the
+routed tops by ``make check-tracks`` (tracks_1): east of the packer the
+fullest cut holds the planned 1,563 nets, and the spine's holds 157 nets on
+M4 and M6 (A), of 243 usable tracks, at x 228.8 um above slice 1 rather
+than at x 104.3 um. Against the tracks that the spine's own supply straps
+leave clear, that is 72.7%, and the port strips carry 35 to 60 nets where
+none were planned. Timing through the SRAMs rests on their typical-only views and is
 an estimate at every level.
 
 8.7  Misses
