@@ -7,6 +7,7 @@ module framing_tb;
   import csu_tb_pkg::*;
 
   localparam real         CLK_PERIOD   = 0.9434;
+  localparam real         RING_PERIOD  = 10.0;
   localparam int          RESET_CYCLES = 64;
   localparam int          MAX_STOPS    = 64;
   localparam int          MAX_BEATS    = 512;
@@ -19,6 +20,8 @@ module framing_tb;
   localparam real         SHIFT_PERIOD = 5.0;
   // A scan load longer than the longest chain (3,291 flip-flops)
   localparam int          SHIFT_CYCLES = 3300;
+  localparam int          RACE_GAP     = 20;
+  localparam int          FIRST_OFFSET = -9;
 
   localparam logic [5:0]  RING_ID      = 6'd19;
   localparam logic [23:0] SAVE_BASE    = 24'h51_23f0;
@@ -239,7 +242,7 @@ module framing_tb;
       if (slow_clocks)
         #(SHIFT_PERIOD / 2);
       else
-        #5.0;
+        #(RING_PERIOD / 2);
       ring_clk = ~ring_clk;
     end
   end
@@ -256,6 +259,9 @@ module framing_tb;
   int     failures = 0;
   longint cycle = 0;
   longint last_progress = 0;
+  logic   clean_flags = 1'b0;
+  string  done_out = "";
+  string  done_ref = "";
 
   longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
 
@@ -295,6 +301,7 @@ module framing_tb;
   int           beat_owner   [MAX_BEATS];
   int           taken_end    [MAX_STOPS];
   int           slot_stop    [64];
+  logic [31:0]  race_line    [MAX_STOPS];
   string        fault_name   [6] = '{"ok", "early", "missing", "late", "fewer", "extra"};
 
   int           part_count;
@@ -322,6 +329,10 @@ module framing_tb;
   function automatic int stop_held(int k);      return (field(k, 15) >> 16) & 1; endfunction
   function automatic int stop_dropped(int k);   return (field(k, 15) >> 17) & 1; endfunction
   function automatic int stop_withdrawn(int k); return (field(k, 15) >> 18) & 1; endfunction
+  function automatic int stop_race(int k);      return (field(k, 15) >> 19) & 1; endfunction
+  function automatic logic [4:0] race_before(int k); return race_line[k][28:24]; endfunction
+  function automatic logic [4:0] race_after(int k);  return race_line[k][20:16]; endfunction
+  function automatic int race_offset(int k);    return int'(signed'(race_line[k][15:0])); endfunction
   function automatic int image_offset(int k);   return int'(expect_entry[k][63:32]); endfunction
   function automatic int image_words(int k);    return int'(expect_entry[k][31:0]); endfunction
   function automatic int image_lines(int k);    return (image_words(k) + 15) / 16; endfunction
@@ -347,6 +358,8 @@ module framing_tb;
   function automatic logic [4:0] part_enable(int part);
     if (test_name == "enable")
       return part == 0 ? ENABLE : ENABLE_ALL;
+    if (test_name == "enable_race")
+      return ENABLE_ALL;
     if (test_name == "enable_open")
       case (part)
         0:       return ENABLE;
@@ -367,21 +380,50 @@ module framing_tb;
     return part_enable(stop_part(k));
   endfunction
 
+  function automatic logic enables(logic [4:0] enable, int simd);
+    return enable[0] && enable[1 + simd];
+  endfunction
+
+  // A file that the run needs must exist, since a missing one would only
+  // leave its array as it was. Arrays start all ones, which no entry is, so
+  // that a short file shows in two-state simulators too.
+  function automatic void require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "framing_tb: cannot read %s", path);
+    $fclose(handle);
+  endfunction
+
   task automatic load_case();
-    string folder;
-    int    slot;
-    int    part;
-    int    marked;
+    string      folder;
+    int         slot;
+    int         part;
+    int         marked;
+    logic [3:0] clean_line [MAX_BEATS];
     folder = {data_folder, "/"};
-    for (int k = 0; k < MAX_STOPS; k++)
+    for (int k = 0; k < MAX_STOPS; k++) begin
       stop_line[k] = '1;
-    for (int b = 0; b < MAX_BEATS; b++)
-      beat_line[b] = '0;
+      race_line[k] = '1;
+    end
+    for (int b = 0; b < MAX_BEATS; b++) begin
+      beat_line[b]  = '0;
+      clean_line[b] = '1;
+    end
+    require_file({folder, "stops.hex"});
     $readmemh({folder, "stops.hex"}, stop_line);
     $readmemh({folder, "beats.hex"}, beat_line);
     $readmemh({folder, "masks.hex"}, mask_line);
     $readmemh({folder, "expect.hex"}, expect_word);
     $readmemh({folder, "expect_index.hex"}, expect_entry);
+    if (clean_flags) begin
+      require_file({folder, "clean.hex"});
+      $readmemh({folder, "clean.hex"}, clean_line);
+    end
+    if (test_name == "enable_race") begin
+      require_file({folder, "race.hex"});
+      $readmemh({folder, "race.hex"}, race_line);
+    end
 
     // Word 0 of a stop is its SIMD, so a stop line is never all ones
     stop_count = 0;
@@ -414,8 +456,15 @@ module framing_tb;
       if (slot_stop[slot] >= 0 && (stop_disabled(slot_stop[slot]) == 0 || stop_disabled(k) != 0))
         $fatal(1, "framing_tb: two stops of SIMD %0d wave %0d", stop_simd(k), stop_wave(k));
       slot_stop[slot] = k;
-      if (stop_disabled(k) != ((stop_enable(k)[0] && stop_enable(k)[1 + stop_simd(k)]) ? 0 : 1))
+      if (stop_race(k) != 0) begin
+        if (test_name != "enable_race" || race_line[k] == '1 || stop_disabled(k) != 0
+            || race_before(k) != (k == 0 ? part_enable(0) : race_after(k - 1))
+            || enables(race_before(k), stop_simd(k)) == enables(race_after(k), stop_simd(k))
+            || race_offset(k) < FIRST_OFFSET)
+          $fatal(1, "framing_tb: stop %0d has no write of ENABLE that turns its SIMD off or on", k);
+      end else if (stop_disabled(k) != (enables(stop_enable(k), stop_simd(k)) ? 0 : 1)) begin
         $fatal(1, "framing_tb: stop %0d disagrees with ENABLE %b", k, stop_enable(k));
+      end
       marked = stop_held(k) + stop_dropped(k) + stop_withdrawn(k);
       if (marked > 1 || (marked == 1 && part == run_parts() - 1)
           || (stop_held(k) != 0 && part_event(part) != SWITCH)
@@ -448,6 +497,16 @@ module framing_tb;
       $fatal(1, "framing_tb: %0d parts in run %s, expected %0d", part_count, test_name, run_parts());
     if (taken_end[stop_count - 1] != beat_count)
       $fatal(1, "framing_tb: %0d beats sent, %0d taken by count", beat_count, taken_end[stop_count - 1]);
+    if (test_name == "enable_race" && stop_race(0) == 0)
+      $fatal(1, "framing_tb: run enable_race with stops that race no write");
+
+    // Flags that agree with every beat's place, for the run with clean flags
+    if (clean_flags) begin
+      if (clean_line[beat_count - 1] == '1 || clean_line[beat_count] != '1)
+        $fatal(1, "framing_tb: %sclean.hex does not hold one flag for each of %0d beats", folder, beat_count);
+      for (int b = 0; b < beat_count; b++)
+        beat_line[b][512] = clean_line[b][0];
+    end
     $display("framing_tb: run %s, %0d stops, %0d scalar beats", test_name, stop_count, beat_count);
   endtask
 
@@ -467,6 +526,14 @@ module framing_tb;
   logic   ack_last   = 1'b0;
   logic   shifting   = 1'b0;
 
+  longint  done_cycle   [MAX_STOPS];
+  longint  ref_cycle    [MAX_STOPS];
+  realtime shown_at     [MAX_STOPS];
+  realtime acked_at     [MAX_STOPS];
+  logic    race_saved   [MAX_STOPS];
+  realtime race_written [MAX_STOPS];
+  realtime race_applied [MAX_STOPS];
+
   function automatic logic [255:0] live_mask(int k);
     return mask_line[stop_index(k)];
   endfunction
@@ -476,6 +543,34 @@ module framing_tb;
       if (live_mask(k)[r])
         return r;
     return 256;
+  endfunction
+
+  // A wave that races a write of ENABLE counts as enabled from its first
+  // register read or line, and as disabled if it is reported done without
+  function automatic logic claim_enabled(int k);
+    if (stop_race(k) != 0) begin
+      race_saved[k] = 1'b1;
+      return 1'b1;
+    end
+    return stop_disabled(k) == 0;
+  endfunction
+
+  function automatic string race_outcome(int k);
+    return race_saved[k] ? "saved" : "not saved";
+  endfunction
+
+  function automatic string race_note(int k);
+    if (stop_race(k) == 0)
+      return "";
+    return {", ", race_outcome(k)};
+  endfunction
+
+  function automatic int wanted_error(int k);
+    if (stop_race(k) != 0)
+      return race_saved[k] ? stop_error(k) : 1;
+    if (clean_flags && stop_disabled(k) == 0)
+      return 0;
+    return stop_error(k);
   endfunction
 
   // ==========================================================================
@@ -508,6 +603,7 @@ module framing_tb;
       next_stop++;
       presented           = k;
       state[k]            = PRESENTED;
+      shown_at[k]         = $realtime;
       seq_stop_valid      = 1'b1;
       seq_stop_simd       = 2'(stop_simd(k));
       seq_stop_wave       = 4'(stop_wave(k));
@@ -528,6 +624,7 @@ module framing_tb;
       end else begin
         k = presented;
         state[k] = ACKED;
+        acked_at[k] = $realtime;
         acks++;
         next_read[k] = 2 * first_live(k, 0);
         open_q[stop_simd(k)].push_back(k);
@@ -655,6 +752,7 @@ module framing_tb;
                      stop_name(k)));
     open_q[s].delete(place);
     state[k] = DONE;
+    done_cycle[k] = cycle;
     dones++;
     if (seq_done_error)
       error_dones++;
@@ -663,11 +761,16 @@ module framing_tb;
     if (beat_head < taken_end[k])
       fail($sformatf("done of SIMD %0d wave %0d before its scalar beats were taken (%s)", s, seq_done_wave,
                      stop_name(k)));
-    if (int'(seq_done_error) != stop_error(k))
-      fail($sformatf("done of SIMD %0d wave %0d with error %0d, expected %0d (%s)", s, seq_done_wave,
-                     seq_done_error, stop_error(k), stop_name(k)));
-    if (stop_disabled(k) == 0)
+    if (int'(seq_done_error) != wanted_error(k))
+      fail($sformatf("done of SIMD %0d wave %0d with error %0d, expected %0d (%s%s)", s, seq_done_wave,
+                     seq_done_error, wanted_error(k), stop_name(k), race_note(k)));
+    if (stop_race(k) != 0 ? race_saved[k] : stop_disabled(k) == 0)
       check_slot(k);
+
+    // Done cycle against the run with clean flags
+    if (done_ref != "" && ref_cycle[k] != cycle)
+      fail($sformatf("done of SIMD %0d wave %0d at cycle %0d, %s with clean flags (%s)", s, seq_done_wave, cycle,
+                     ref_cycle[k] < 0 ? "none" : $sformatf("at cycle %0d", ref_cycle[k]), stop_name(k)));
   endtask
 
   // ==========================================================================
@@ -696,7 +799,7 @@ module framing_tb;
     k     = slot_stop[s * 16 + int'(rf_req_wave[s])];
     index = int'(rf_req_index[s]);
     half  = int'(rf_req_half[s]);
-    if (k < 0 || state[k] != ACKED || stop_disabled(k) != 0) begin
+    if (k < 0 || state[k] != ACKED || !claim_enabled(k)) begin
       fail($sformatf("rf%0d request for wave %0d, which has no enabled wave open", s, rf_req_wave[s]));
       return {16{random_word()}};
     end
@@ -818,7 +921,7 @@ module framing_tb;
       return;
     end
     line = int'((address - slot_base(k)) >> 6);
-    if (stop_disabled(k) != 0) begin
+    if (!claim_enabled(k)) begin
       fail($sformatf("W beat at %010h in the slot of disabled SIMD %0d wave %0d", address, stop_simd(k),
                      stop_wave(k)));
       return;
@@ -1207,6 +1310,98 @@ module framing_tb;
   endtask
 
   // ==========================================================================
+  // Writes of ENABLE against a presented stop
+  // ==========================================================================
+  // The write is driven at the ring_clk edge after the one waited for, and
+  // the stop is presented at the first falling clk edge at least its offset
+  // in cycles after that edge. An acknowledge before that edge must see the
+  // old ENABLE, and one after STATUS has shown cfg_pending 0 the new one.
+  task automatic race_trial(int k);
+    realtime driven;
+    wait (dones == k);
+    repeat (RACE_GAP) @(posedge clk);
+    @(posedge ring_clk);
+    driven = $realtime + RING_PERIOD;
+    race_written[k] = driven;
+    fork
+      begin
+        ring_write(R_ENABLE, {27'h0, race_after(k)});
+        wait_applied();
+        race_applied[k] = $realtime;
+      end
+      begin
+        do
+          @(negedge clk);
+        while ($realtime < driven + (race_offset(k) - 1) * CLK_PERIOD);
+        #(CLK_PERIOD / 4);
+        stop_limit = k + 1;
+      end
+    join
+    wait (state[k] == DONE);
+    judge_race(k);
+  endtask
+
+  function automatic real cycles_from(realtime start, realtime moment);
+    return (moment - start) / CLK_PERIOD;
+  endfunction
+
+  function automatic void judge_race(int k);
+    logic  old_on;
+    logic  new_on;
+    string allowed;
+    old_on  = enables(race_before(k), stop_simd(k));
+    new_on  = enables(race_after(k), stop_simd(k));
+    allowed = "either";
+    if (acked_at[k] < race_written[k]) begin
+      allowed = "old only";
+      if (race_saved[k] != old_on)
+        fail($sformatf("SIMD %0d wave %0d acknowledged before the write of ENABLE %b, but %s (%s)", stop_simd(k),
+                       stop_wave(k), race_after(k), race_outcome(k), stop_name(k)));
+    end
+    if (acked_at[k] > race_applied[k]) begin
+      allowed = "new only";
+      if (race_saved[k] != new_on)
+        fail($sformatf("SIMD %0d wave %0d acknowledged after ENABLE %b was applied, but %s (%s)", stop_simd(k),
+                       stop_wave(k), race_after(k), race_outcome(k), stop_name(k)));
+    end
+    $display("framing_tb: SIMD %0d wave %0d, ENABLE %b to %b at offset %0d: %s; %s, %s ENABLE, %s", stop_simd(k),
+             stop_wave(k), race_before(k), race_after(k), race_offset(k),
+             $sformatf("presented at %0.1f, acknowledged at %0.1f, applied by %0.1f cycles",
+                       cycles_from(race_written[k], shown_at[k]), cycles_from(race_written[k], acked_at[k]),
+                       cycles_from(race_written[k], race_applied[k])),
+             allowed, race_saved[k] == new_on ? "new" : "old", race_outcome(k));
+  endfunction
+
+  // ==========================================================================
+  // Done cycles of the run with clean flags
+  // ==========================================================================
+  task automatic read_done_cycles();
+    logic [35:0] line [MAX_STOPS + 1];
+    for (int k = 0; k <= MAX_STOPS; k++)
+      line[k] = '1;
+    require_file(done_ref);
+    $readmemh(done_ref, line);
+    if (line[stop_count - 1] == '1 || line[stop_count] != '1)
+      $fatal(1, "framing_tb: %s does not hold one done cycle for each of %0d stops", done_ref, stop_count);
+    for (int k = 0; k < stop_count; k++)
+      ref_cycle[k] = line[k] == 36'hffff_ffff ? -1 : longint'(line[k]);
+  endtask
+
+  function automatic void write_done_cycles();
+    int handle;
+    handle = $fopen(done_out, "w");
+    if (handle == 0) begin
+      fail($sformatf("cannot write %s", done_out));
+      return;
+    end
+    $fdisplay(handle, "// done cycles of run %s with %s flags, %0d stops", test_name, clean_flags ? "clean" : "sent",
+              stop_count);
+    for (int k = 0; k < stop_count; k++)
+      $fdisplay(handle, "%08h", done_cycle[k] < 0 ? 32'hffff_ffff : 32'(done_cycle[k]));
+    $fclose(handle);
+  endfunction
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   always @(posedge clk) begin : watchdog
@@ -1230,19 +1425,31 @@ module framing_tb;
     logic [31:0] status;
     int          expected_errors;
     int          status_errors;
+    string       flags;
 
     for (int s = 0; s < 4; s++) begin
       rf_rd_valid[s] = 1'b0;
       rf_rd_data[s]  = '0;
     end
-    for (int k = 0; k < MAX_STOPS; k++)
-      state[k] = WAITING;
+    for (int k = 0; k < MAX_STOPS; k++) begin
+      state[k]      = WAITING;
+      done_cycle[k] = -1;
+      ref_cycle[k]  = -1;
+      race_saved[k] = 1'b0;
+    end
 
     // Run selection
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "framing_tb: no +test= given");
     if (!$value$plusargs("data=%s", data_folder))
       $fatal(1, "framing_tb: no +data= given");
+    if ($value$plusargs("flags=%s", flags)) begin
+      if (flags != "clean")
+        $fatal(1, "framing_tb: +flags=%s, only +flags=clean is known", flags);
+      clean_flags = 1'b1;
+    end
+    void'($value$plusargs("done_out=%s", done_out));
+    void'($value$plusargs("done_ref=%s", done_ref));
     aw_ready_pct = 100;
     w_ready_pct  = 100;
     b_delay_max  = 2;
@@ -1291,9 +1498,18 @@ module framing_tb;
         exokay_pct   = 10;
         random_state = 64'h8f36_d2c4_17ab_5e09;
       end
+      "enable_race": begin
+        aw_ready_pct = 70;
+        w_ready_pct  = 80;
+        b_delay_max  = 8;
+        exokay_pct   = 10;
+        random_state = 64'h6b1e_93d0_c47a_2f58;
+      end
       default: $fatal(1, "framing_tb: unknown run +test=%s", test_name);
     endcase
     load_case();
+    if (done_ref != "")
+      read_done_cycles();
 
     // Resets of both domains
     repeat (6) @(posedge ring_clk);
@@ -1304,17 +1520,22 @@ module framing_tb;
     repeat (4) @(posedge ring_clk);
     configure(part_enable(0));
 
-    // Parts, each ended by its event
+    // Parts, each ended by its event, or one write of ENABLE a stop
     stops_open = 1'b1;
-    for (int part = 0; part < part_count; part++) begin
-      stop_limit = part_end[part];
-      last_progress = cycle;
-      if (part < part_count - 1)
-        case (part_event(part))
-          RESET:       reset_after(part);
-          SHIFT_RESET: shift_after_hang(part);
-          default:     switch_enable(part);
-        endcase
+    if (test_name == "enable_race") begin
+      for (int k = 0; k < stop_count; k++)
+        race_trial(k);
+    end else begin
+      for (int part = 0; part < part_count; part++) begin
+        stop_limit = part_end[part];
+        last_progress = cycle;
+        if (part < part_count - 1)
+          case (part_event(part))
+            RESET:       reset_after(part);
+            SHIFT_RESET: shift_after_hang(part);
+            default:     switch_enable(part);
+          endcase
+      end
     end
     wait (dones == part_dones[part_count - 1]);
     repeat (SETTLE) @(posedge clk);
@@ -1327,9 +1548,12 @@ module framing_tb;
     expected_errors = 0;
     status_errors   = 0;
     for (int k = 0; k < stop_count; k++) begin
-      expected_errors += stop_error(k);
+      expected_errors += wanted_error(k);
       if (k >= error_base)
-        status_errors += stop_error(k);
+        status_errors += wanted_error(k);
+      if (done_cycle[k] < 0 && ref_cycle[k] >= 0)
+        fail($sformatf("no done of SIMD %0d wave %0d, at cycle %0d with clean flags (%s)", stop_simd(k),
+                       stop_wave(k), ref_cycle[k], stop_name(k)));
     end
     if (error_dones != expected_errors)
       fail($sformatf("%0d done reports with an error, expected %0d", error_dones, expected_errors));
@@ -1345,6 +1569,8 @@ module framing_tb;
 
     $display("framing_tb: %0d done reports, %0d with an error, %0d bursts, %0d W beats, %0d cycles", dones,
              error_dones, bursts, w_beats, cycle);
+    if (done_out != "")
+      write_done_cycles();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -25,7 +25,8 @@ MIXED = (25, 25, 25)
 HELD = 1
 DROPPED = 2
 WITHDRAWN = 4
-MARKS = {"held": HELD, "dropped": DROPPED, "withdrawn": WITHDRAWN}
+RACE = 8
+MARKS = {"held": HELD, "dropped": DROPPED, "withdrawn": WITHDRAWN, "race": RACE}
 
 # ----------------------------------------------------------------------------
 # Beats sent by the sequencer
@@ -122,6 +123,20 @@ def frame(stops, faults, cuts=(), marks=None):
         if closed and position != len(segment):
             raise ValueError(f"{len(segment) - position} beats sent that no wave takes")
     return sent, taken, errors
+
+
+def clean_flags(stops, sent, taken):
+    """Flags that agree with each beat's place in the wave that takes it.
+
+    A beat that no wave takes keeps the flag that it was sent with.
+    """
+    flags = [beat["flag"] for beat in sent]
+    number_of = {id(beat): number for number, beat in enumerate(sent)}
+    for stop, own in zip(stops, taken):
+        final = beat_count(stop.sgpr_count) - 1
+        for place, beat in enumerate(own):
+            flags[number_of[id(beat)]] = int(place == final)
+    return flags
 
 
 def deadlock(stops, taken):
@@ -598,6 +613,63 @@ def listed(rng, name, table, resets=()):
 
 
 # ----------------------------------------------------------------------------
+# ENABLE written against a presented stop
+# ----------------------------------------------------------------------------
+# Each offset is the number of clk cycles from the ring_clk edge that drives
+# a write of ENABLE onto the ring to the falling clk edge that presents the
+# stop. The bench can present a stop at most nine cycles before that edge.
+# The first offsets are acknowledged before that edge and the last ones after
+# STATUS has shown the write applied; the offsets between are densest where
+# the RTL applies the write, about 35 cycles after the edge.
+FIRST_OFFSET = -9
+RACE_OFFSETS = [-9, -5, -3, -2, 0, 6, 12, 18, 24, 27, *range(29, 43), 46, 56, 70, 84,
+                92, 96, 104, 112]
+
+
+def enables(enable, simd):
+    return bool(enable & 1 and enable >> (1 + simd) & 1)
+
+
+def race_scenario(rng):
+    """Stops that each meet a write of ENABLE turning their SIMD off or on.
+
+    Each offset is run on one SIMD twice, first turning it off and then on
+    again, through the global bit on four offsets in eight and through the
+    SIMD's own bit on the rest. Every wave has live registers and its own
+    slot, and its flags agree with its beats.
+    """
+    masks = make_masks(rng)
+    waves = [0] * SIMDS
+    stops = []
+    race = []
+    enable = ENABLE_ALL
+    for number, offset in enumerate(RACE_OFFSETS):
+        if offset < FIRST_OFFSET:
+            raise ValueError(f"race offset {offset} is earlier than {FIRST_OFFSET}")
+        simd = number % SIMDS
+        bit = 0 if number // SIMDS % 2 == 0 else 1 + simd
+        for after in (ENABLE_ALL & ~(1 << bit), ENABLE_ALL):
+            if enables(enable, simd) == enables(after, simd):
+                raise ValueError(f"race stop {len(stops)}: ENABLE {enable:05b} to {after:05b} "
+                                 f"leaves SIMD {simd} as it was")
+            sgpr_count = rng.choice([0, rng.randint(1, 16), rng.randint(17, 48),
+                                     rng.randint(49, 128)])
+            stops.append(make_stop(rng, simd, waves[simd], sgpr_count, masks, ENABLE_ALL,
+                                   rng.randrange(1, len(masks))))
+            race.append((enable, after, offset))
+            waves[simd] += 1
+            enable = after
+    if max(waves) > WAVES:
+        raise ValueError(f"race: more than {WAVES} waves on a SIMD")
+
+    faults = ["ok"] * len(stops)
+    _, _, errors = frame(stops, faults)
+    if any(errors):
+        raise ValueError("race: a wave with agreeing flags is expected with an error")
+    return stops, faults, masks, [0] * len(stops), [RACE] * len(stops), (), race
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -611,7 +683,7 @@ def write_file(path, comment, lines):
         handle.write("".join(f"{line}\n" for line in lines))
 
 
-def write_run(folder, stops, faults, masks, parts=None, marks=None, cuts=()):
+def write_run(folder, stops, faults, masks, parts=None, marks=None, cuts=(), race=()):
     parts = parts or [0] * len(stops)
     marks = marks or [0] * len(stops)
     sent, taken, errors = frame(stops, faults, cuts, marks)
@@ -641,9 +713,15 @@ def write_run(folder, stops, faults, masks, parts=None, marks=None, cuts=()):
         stop_lines.append(words_hex(fields))
 
     beat_lines = [f"{beat['flag']:x}" + words_hex(beat["data"]) for beat in sent]
+    clean_lines = [f"{flag:x}" for flag in clean_flags(stops, sent, taken)]
     padded = masks + [0] * (model.REGISTERS - len(masks))
     write_file(os.path.join(folder, "stops.hex"), f"{len(stops)} stops", stop_lines)
     write_file(os.path.join(folder, "beats.hex"), f"{len(sent)} beats", beat_lines)
+    write_file(os.path.join(folder, "clean.hex"), f"{len(sent)} flags by place", clean_lines)
+    if race:
+        write_file(os.path.join(folder, "race.hex"), f"{len(race)} writes of ENABLE",
+                   [f"{before:02x}{after:02x}{offset & 0xffff:04x}"
+                    for before, after, offset in race])
     write_file(os.path.join(folder, "masks.hex"), f"{len(padded)} masks",
                [f"{mask:064x}" for mask in padded])
     write_file(os.path.join(folder, "expect.hex"), f"{len(words)} words",
@@ -667,6 +745,7 @@ def main():
     runs["extra"] = listed(random.Random(7), "extra", [(ENABLE, EXTRA)])
     runs["enable_open"] = listed(random.Random(9), "enable_open", ENABLE_OPEN)
     runs["reset"] = listed(random.Random(11), "reset", RESET, resets=(1, 2))
+    runs["enable_race"] = race_scenario(random.Random(13))
     for name, scenario in runs.items():
         counts = write_run(os.path.join(arguments.folder, name), *scenario)
         print("{:11s} {:3d} stops {:4d} beats {:3d} errors {:6d} words".format(name, *counts))
