@@ -22,6 +22,8 @@ steps=(
   check-bad
   check-framing
   check-framing-bad
+  check-framing-bad-done-cycle
+  check-framing-bad-enable
   check-framing-data
   early-csu_slice
   early-csu_packer
