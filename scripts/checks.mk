@@ -171,9 +171,15 @@ check-slvt-bad:
 # ----------------------------------------------------------------------------
 # Channels and the M7 reservation
 # ----------------------------------------------------------------------------
-# Read from the top's placed DEF of the revision, or from its floorplan
-# before placement
-CHANNEL_DEF ?= $(firstword $(wildcard $(call layout_dir,csu_top)/6_place.def) $(call layout_dir,csu_top)/1_floorplan.def)
+# Read from the top's routed DEF of the revision, so that the block's own
+# M7 wires are judged, else from its placed DEF or its floorplan. With
+# CHECK_STAGE = final the routed DEF alone.
+ifeq ($(CHECK_STAGE),final)
+CHANNEL_DEF ?= $(call layout_dir,csu_top)/10_finish.def
+else
+CHANNEL_DEF ?= $(firstword $(wildcard $(call layout_dir,csu_top)/10_finish.def) \
+                           $(wildcard $(call layout_dir,csu_top)/6_place.def) $(call layout_dir,csu_top)/1_floorplan.def)
+endif
 
 check-channels:
 	$(call require,$(CHANNEL_DEF))
