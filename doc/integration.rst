@@ -79,7 +79,13 @@ top, B 1.15 GHz 29     none   antenna, faults, frozen, rebuilt, record
 top, B 1.06 GHz 29     none   antenna, faults, frozen, rebuilt, record
 ====== ======== ====== ====== ========================================
 
-None of these was a release run (``signoff run --release``).
+These runs were made in the working build with ``--record``. A clean
+checkout of release 1.3 (commit 5104b3c) then ran every one of them again as
+a release run (``signoff run --release``), with the same verdicts and
+figures on byte-identical layouts (release_1_3). In the release runs the
+record item passed at every level, and the lock item was not applicable,
+since the fresh clone holds no locked copy to compare; ``signoff lock``
+passed in the working tree.
 
 The views of each revision are listed below.
 
