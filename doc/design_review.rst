@@ -689,8 +689,10 @@ The findings on the 1.15 GHz plan are listed below.
        Section 9 lists the stress feed in its SS columns as the one case
        over its share.
      - ``make ir-estimate`` on the 1.15 GHz sign-off powers in both
-       revisions (release_1_3); the stress feed at 0.63 V on SS powers was
-       not run
+       revisions (ir_top_grid_2, release_1_3), and ``make power-ss``, whose
+       ``ir-estimate-ss`` runs the stress feed at 0.63 V on the SS powers:
+       1.994% (12.56 mV) in both revisions, met by 0.04 mV without the
+       metal's rise at 100 C (ir_top_grid_3)
    * - G3
      - low
      - Section 10 says that the SRAM inputs have several hundred

@@ -447,7 +447,8 @@ command gives them the verdict PARTIAL. Both items passed in each of them.
 
 The top grid's drop is also estimated by the layout flow alone (make
 ir-estimate and ir-estimate-B) on the final layout of each top, with the
-powers of the 1.15 GHz sign-off runs at TT, the higher grade. Each
+powers of the 1.15 GHz sign-off runs at TT, the higher grade, and at SS
+(make power-ss). Each
 partition's current is fed in one of three ways: spread along its own M6
 straps, at each strap's middle as sign-off feeds it, or in the middle of the
 widest gap between the net's straps on the layer above, which lies under the
@@ -470,6 +471,20 @@ In the stress case the worst points are a tap on the packer at (92.620,
 210.525) on VDD with 11.31 mV and a tap on the packer at (93.236, 210.141)
 on VSS with 12.15 mV, in both revisions. These figures are estimates (block
 specification, section 9).
+
+The same estimate at SS, 0.63 V, takes each level's power from its SS run
+(27.96 mW a slice, 62.73 mW the packer, 25.2 mW and 24.9 mW the top's own
+cells in A and B). Its results are listed below, in % of 0.63 V
+(ir_top_grid_3). The stress case's worst point is the same tap on the
+packer's VSS, with 12.56 mV against the 12.6 mV share.
+
+============================================ ====== ====== ====== ======
+feed of the partitions' current              A, VDD A, VSS B, VDD B, VSS
+============================================ ====== ====== ====== ======
+spread along every M6 strap                  0.908% 0.808% 0.818% 0.722%
+at each strap's middle, as sign-off feeds it 0.908% 1.175% 0.818% 1.175%
+under the worst reservation stripe (stress)  1.858% 1.994% 1.858% 1.994%
+============================================ ====== ====== ====== ======
 
 4.3  Power
 ----------
@@ -939,10 +954,11 @@ The following were not run, or were covered only in part:
 
 - Power and static drop at the slow corner were run at 1.15 GHz only
   (power_ss_1).
-- The drop estimate's stress feed was not run at SS. Scaled from release
-  1.1's powers to SS at 1.15 GHz it would reach about 2.03% of 0.63 V, above
-  the top grid's 2% share, while the block's 3% holds (Emblica-CSU design
-  review, finding G2).
+- The drop estimate's stress feed at SS, 0.63 V, on the SS powers reads
+  1.994% (12.56 mV) of 0.63 V in both revisions, within the top grid's 2%
+  share by 0.04 mV (ir_top_grid_3). It keeps the layer resistances at 25 C;
+  with the metal's rise at 100 C it would miss the share, while the block's
+  3% a rail would hold (Emblica-CSU design review, finding G2).
 - The mask-cache read into the schedulers' group index is the path whose
   margin lies within the error of the SRAMs' typical views. With the late
   derate of both mask-cache macros raised 1.34 times, flat timing of the

@@ -1080,7 +1080,11 @@ signoff_csu_packer_eco_1, signoff_csu_top_eco_1). Every level meets its
 share at both grades and both corners, and the SLVT cap would add at most
 0.03 points. The estimates keep release 1.2's pattern of drop, with every
 current scaled alike, and leave out the metal's higher resistance at 100 C,
-which sign-off does not model either.
+which sign-off does not model either. On the layouts of release 1.3 the
+flow's estimate of the top grid at SS, 0.63 V, on the SS sign-off powers
+(``make power-ss``, ir_top_grid_3) reads 1.18% in the centre feed and
+1.994% (12.56 mV) in the stress feed, in both revisions, against the 2%
+share.
 
 10  Clock distribution
 ======================

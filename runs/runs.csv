@@ -108,3 +108,4 @@ signoff_csu_top_6,csu_top,signoff,route_fast_3,69.9,0.0,17.3,-,0,3727.6,"SIGNOFF
 signoff_csu_top_b_4,csu_top-B,signoff,route_fast_3,64.2,0.0,17.1,-,0,-,"SIGNOFF PASS at 1.06 GHz (--record), revision B of the 1.15 GHz layout; IR 0.66% and 0.97%; 195.4 mW"
 tracks_1,csu_top,check-tracks,route_fast_3,-,-,-,-,-,-,"fullest cuts on M4+M6: spine 157 (A) and 152 (B) nets of 243 usable, 72.7% and 70.4% of tracks clear of straps; east of the packer 1,563 of 2,577 as planned; port strips 55 and 60 nets where none were planned"
 release_1_3,all,signoff,5104b3c (clean checkout),-,-,-,-,0,-,"make -k signoff SIGNOFF_ARGS=--release: every level and both revisions SIGNOFF PASS as release runs at 1.15 and 1.06 GHz (+21.8/+11.1/+36.0/+30.3 and +51.7/+45.0/+69.9/+64.2 ps); every check passed and every bad input failed; layouts byte-identical to the working build; 3 h 25 min; rc=0"
+ir_top_grid_3,csu_top,ir-estimate-ss,route_fast_3 (release 1.3 clean build),-,-,-,-,-,-,"SS, 0.63 V, SS powers: A 0.91/1.18/1.994%, B 0.82/1.18/1.994% (spread/centre/stress), stress 12.56 mV against 12.6 mV"
