@@ -113,8 +113,9 @@ clean build of this clone once make had ended, without a new layout:
 4  Local CI
 ===========
 
-.ci/run on a fresh clone of commit 7487e75, with an empty HOME, ended
-``20 passed, 0 failed`` in 9.5 minutes.
+.ci/run on a fresh clone, with an empty HOME, ended ``20 passed, 0
+failed`` on commit 7487e75 (9.5 minutes) and again on commit 484211f, which
+holds every check and record of section 3 (9.1 minutes).
 
 5  Not run
 ==========
