@@ -30,9 +30,12 @@ module csu_packer_burst (
   output logic [3:0]  axw_awlen
 );
 
-  // The grant stops while more than three bursts wait for their AW, since
-  // the lines already granted can close five more and the queue holds eight
-  localparam logic [3:0] ADDRESS_LIMIT = 4'd3;
+  // The grant stops while more than two bursts wait for their AW. The grant
+  // reads the count of the cycle before through a register, and each of the
+  // six lines granted from five cycles before that count to the stop (a
+  // spilled last line takes the free cycle after its grant) can close a
+  // burst of its own, so the queue of eight never holds more than 2 + 6.
+  localparam logic [3:0] ADDRESS_LIMIT = 4'd2;
 
   // ==========================================================================
   // Previous line, whose burst is decided by the line after it

@@ -45,7 +45,9 @@ module csu_packer_response (
     end
   end
 
-  // Bursts still to close from lines already granted
+  // The grant stops while more than 24 bursts wait for their response. As
+  // for the address queue, the six lines granted before the stop takes
+  // effect can close six more bursts, 30 of the 32 entries.
   localparam logic [5:0] TRACK_LIMIT = 6'd24;
 
   // ==========================================================================
