@@ -684,8 +684,10 @@ reset          minimum length                 effect when asserted alone
 The outputs reach their reset values 4 or 5 ``clk`` cycles after ``rst_n``
 falls, within the 8 cycles that the interface allows. After either reset,
 ``seq_stop_ready`` stays low until a full configuration copy has crossed to
-the ``clk`` side. After ``rst_n`` alone that takes two to three ``ring_clk``
-cycles from the end of the reset. Note that ``ring_rst_n`` returns
+the ``clk`` side. After ``rst_n`` alone, with the ring side out of reset,
+``seq_stop_ready`` returns 35 to 48 ns after ``rst_n`` rises at the pin,
+at both grades, unless a synchronizer resolves late (Emblica-CSU block
+specification, section 6.1). Note that ``ring_rst_n`` returns
 ``ENABLE`` to 0, so every stop after it is reported done with
 ``seq_done_error`` until software writes ``ENABLE`` again.
 
@@ -703,8 +705,11 @@ mode  ``scan_en`` ``test_mode`` clocks                       effect
 func  0           0             ``clk`` at 1.15 or 1.06 GHz, normal operation
                                 ``ring_clk`` at 100 MHz
 shift 1           1             both at 200 MHz,             every clock gate enabled, both reset
-                                asynchronous                 synchronizers bypassed, so the reset
-                                                             ports drive the flip-flops directly
+                                asynchronous                 synchronizers bypassed, so that
+                                                             ``rst_n`` drives the reset retime
+                                                             flip-flops of the hub and of each
+                                                             partition, and ``ring_rst_n`` the
+                                                             ``ring_clk`` flip-flops
 ===== =========== ============= ============================ ====================================
 
 No capture mode is constrained. The ``shift`` mode is the same at both

@@ -149,8 +149,9 @@ record are strobed.
 -------------------
 
 The read port fetches liveness masks. Each fill is one INCR burst of two
-16-byte beats from ``MASK_BASE`` + 32 x index. Beat 0 holds registers 0 to
-127 (register r in bit r) and beat 1 registers 128 to 255.
+16-byte beats from byte address MASK_BASE x 256 + 32 x index, modulo 2^40,
+where index is the stop's mask index. Beat 0 holds registers 0 to 127
+(register r in bit r) and beat 1 registers 128 to 255.
 
 =============== ===== ====== ==================================================
 port            dir   width  description
@@ -204,7 +205,9 @@ ring_out_data       out   32     write data, or the register's value
 ============
 
 The registers are held in the ``ring_clk`` domain and reset by ``ring_rst_n``.
-Addresses not listed read as zero and ignore writes.
+CONTROL, addresses not listed and bits outside the listed fields read as
+zero. Writes to addresses not listed and to bits outside the listed fields
+are ignored.
 
 ==== =========== ====== ============ ==========================================
 addr name        access reset        fields
@@ -232,11 +235,14 @@ A write to SAVE_BASE, MASK_BASE, ENABLE or CONTROL sets ``cfg_pending``.
 ``cfg_pending`` clears once the ``clk`` side has applied every such write
 made before it; software waits for it to read 0 before it requests a
 preemption that must see the new values. ``busy``, the error bits and
-``saved`` follow the ``clk`` side after a crossing delay of a few ``ring_clk``
-cycles. ``busy[s]`` stays set while any wave of SIMD s is between its stop and
-its done report. Waves reported done in the last few ``ring_clk`` cycles
-before ``rst_n`` falls, or while the ring side is in reset, are not counted
-in ``saved``.
+``saved`` show an event of the ``clk`` side within 10 ``ring_clk`` cycles.
+``busy[s]`` stays set while any wave of SIMD s is between its stop and its
+done report. An error event that reaches STATUS in the ``ring_clk`` cycle of
+a write that clears its bit leaves the bit set.
+
+Done reports of about the last 90 ``clk`` cycles before ``rst_n`` takes
+effect, those after it falls included, may be missing from ``saved``. Done
+reports made while the ring side is in reset are not counted.
 
 4  Wave processing
 ==================
@@ -269,9 +275,9 @@ makes every fill in flight stale.
 - An invalidate and a fill of one entry: a fill whose wave was acknowledged
   before the invalidate is applied on the ``clk`` side, whether issued or
   still queued, never sets the valid bit.
-- A fill whose R beats carry an error response saves its wave as if all 256
-  registers were live, sets STATUS ``mask_error`` and reports the wave done
-  with ``seq_done_error`` high.
+- A fill with an error response on either R beat saves its wave as if all
+  256 registers were live, sets STATUS ``mask_error`` and reports the wave
+  done with ``seq_done_error`` high.
 
 4.3  Register reads and slot image
 ----------------------------------
@@ -434,7 +440,14 @@ rst_n         64 clk cycles    clears every ``clk``-side register: waves not
 ring_rst_n    4 ring_clk       clears the ring registers and the ring side of
               cycles           both crossings; saves in progress continue, and
                                ``seq_stop_ready`` is low until a new copy of
-                               the (reset) configuration has arrived
+                               the (reset) configuration has arrived. The mask
+                               cache keeps its entries. An invalidate not yet
+                               applied on the ``clk`` side when ``ring_rst_n``
+                               falls may be lost, so software writes it again.
+                               A flit that arrives before the third
+                               ``ring_clk`` edge after ``ring_rst_n`` rises
+                               (the fourth if the synchronizer resolves late)
+                               is neither executed nor forwarded.
 ============= ================ ================================================
 
 ``rst_n`` is also the AXI interface reset (ARESETn) of both AXI ports, so the
@@ -453,11 +466,12 @@ outputs alike, with the exceptions named here and in 6.2. The slice's
 slice's output and staging in the cycle in which it arrives, because the
 slice's line outputs are themselves registers. Each partition has ``clk``,
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and
-``scan_out[3:0]``. ``rst_n`` is a synchronous reset, already synchronized and
-retimed once in the top, and is used without a further register, so that the
-partitions and the hub leave reset in the same cycle. The shared constants are in
-``csu_pkg``: ``SLICE_CREDITS`` (input slots of a slice, 12) and
-``SLICE_LANES`` (the default of ``csu_slice``'s ``LANES``).
+``scan_out[3:0]``. ``rst_n`` is a synchronous reset, synchronized in the top
+and not registered there. Each partition registers it once at its boundary
+before use, as the top does for the hub, so that the partitions and the hub
+leave reset in the same cycle. The shared constants are in ``csu_pkg``:
+``SLICE_CREDITS`` (input slots of a slice, 12) and ``SLICE_LANES`` (the
+default of ``csu_slice``'s ``LANES``).
 
 6.1  Slice
 ----------
@@ -487,9 +501,11 @@ wave with no live register). The slice matches the *n*-th ``rf_rd_valid``
 beat to the *n*-th read tag. Each read uses one credit; the hub starts with
 ``SLICE_CREDITS`` after reset and never has more reads outstanding than
 credits. A credit returns when the slice has taken the half register out of
-its input slot. End tags use no credit. ``ln_words`` is 16 on every line but
-the last of a wave, whose words from ``ln_words`` upward are undefined and
-must be ignored. ``ln_error`` is 0 on every line but the last.
+its input slot. End tags use no credit, and ``tg_error`` is ignored on read
+tags. At most four end tags wait in the slice for waves whose last line has
+not been taken. ``ln_words`` is 16 on every line but the last of a wave,
+whose words from ``ln_words`` upward are undefined and must be ignored.
+``ln_error`` is 0 on every line but the last.
 
 6.2  Packer
 -----------

@@ -50,8 +50,10 @@ and header path, and the register ring node with its two clock-domain
 crossings.
 
 The sustained output is one 512-bit line per ``clk`` cycle (68 GB/s at
-1.06 GHz, 74 GB/s at 1.15 GHz). The slice is sized by its parameter
-``LANES``, the lanes compacted in one pass (16 planned, 8 to 16 accepted). ``LANES`` was set to 8 after the first
+1.06 GHz, 74 GB/s at 1.15 GHz) with all four SIMDs saving dense registers
+at once and the write port ready in every cycle. The slice is sized by its
+parameter ``LANES``, the lanes compacted in one pass (16 planned, 8 to 16
+accepted). ``LANES`` was set to 8 after the first
 synthesis, because 8 brings the slice nearest 21,000 cells (25,205 cells at 8
 in synth-s8, 27,062 at 16 in synth-s16). At 8 a slice takes a half register
 every two cycles. One SIMD saving dense registers alone therefore reaches
@@ -148,11 +150,13 @@ already low in the cycle in which a stop of that SIMD is acknowledged.
 
 The stop fields are registered in the cycle after ``seq_stop_valid`` is first
 seen, and a stop for a ready SIMD is acknowledged one cycle later, two cycles
-after it was presented. ``seq_stop_ack`` is high for one cycle and at most
-once in three cycles. The registered stop fields are the wave's descriptor.
-``SAVE_BASE`` and the disabled flag are taken from the configuration copy in
-the acknowledge cycle, and ``MASK_BASE`` is taken for the wave's fill address
-in the same cycle.
+after it was presented. If the SIMD's ``seq_stop_ready`` bit falls while
+the stop is presented (after ``ring_rst_n``), the stop is acknowledged in
+the cycle after that bit is high again. ``seq_stop_ack`` is high for one
+cycle and at most once in three cycles. The registered stop fields are the
+wave's descriptor. ``SAVE_BASE`` and the disabled flag are taken from the
+configuration copy in the acknowledge cycle, and ``MASK_BASE`` is taken for
+the wave's fill address in the same cycle.
 
 The header path sends the packer one descriptor (``hd_*``) per acknowledged
 stop, in the cycle after the acknowledge. A wave is disabled when ``ENABLE``
@@ -181,14 +185,16 @@ high-fanout net after the SRAM.
 
 A miss puts its SIMD into the fill queue (4 entries, one per SIMD), which
 issues one fill at a time in miss order. A fill is one two-beat AXI read
-burst from ``MASK_BASE`` + 32 x index, with the address computed from the
+burst from the wave's entry of the mask table (Emblica-CSU interface
+specification, section 2.5), with the address computed from the
 ``MASK_BASE`` of the wave's stop. The fill timing is listed below.
 
 ===================================== ==========================================
 event                                 cycle
 ===================================== ==========================================
-``axr_arvalid`` high                  2 cycles after the miss is queued, when
-                                      no fill is in progress
+``axr_arvalid`` high                  4 cycles after the acknowledge (cycle 4
+                                      in the table of 3.3), when no fill is
+                                      in progress
 scheduler *s* loaded from the beat    the cycle after the last R beat
 registers
 SRAM write and valid bit              the first later cycle with no lookup
@@ -340,11 +346,19 @@ when one of the following holds:
 - The aligner does not emit line L + 1 of context *c* in the next cycle.
 
 Bursts are INCR and written in order on ID 0. The AW queue holds 8 bursts and
-the B tracking 32. The grant stops while more than 3 bursts wait for AW or
-more than 24 for B. The RTL asserts (``closed_line_sent``) that once the
-oldest unsent line has been in staging with its burst closed for 3 cycles,
-``axw_wvalid`` is high in every cycle in which ``axw_wready`` is high. The
-bench run ``+test=workload`` averages 4.4 beats per burst.
+the B tracking 32. The grant stops while more than 2 bursts wait for AW or
+more than 24 for B, and while 120 or more of the 128 staging lines are
+allocated and unread. Each count reaches the grant through a register, so
+the grant in cycle *g* sees the count of cycle *g* - 1, and a line granted
+in cycle *g* enters its closed burst into the queues at *g* + 4. The six
+lines granted from *g* - 5 to *g* can each close a one-line burst that the
+stop has not seen (a spilled last line takes the free cycle after its
+grant), which leaves at most 2 + 6 = 8 bursts in the AW queue of 8 and
+24 + 6 = 30 in the B tracking of 32. The RTL asserts
+(``closed_line_sent``) that once the oldest unsent line has been in staging
+with its burst closed for 3 cycles, ``axw_wvalid`` is high in every cycle
+in which ``axw_wready`` is high. The bench run ``+test=workload`` averages
+4.4 beats per burst.
 
 ``ctx_release`` pulses in the cycle after the aligner emits a wave's end line.
 The done report follows 3 cycles after the B handshake of the wave's last
@@ -428,14 +442,16 @@ the block's reset is synchronous in both directions. Every other flip-flop has
 a synchronous reset, because the PDK's scan flip-flops have no asynchronous
 one. The synchronized reset is a normal timed signal.
 
-The top registers the ``clk`` reset once more for each partition and for its
-own logic, near the loads, so that every region leaves reset in the same
-cycle. The partitions take it as a retimed synchronous reset and do not
-register it again. The ``ring_clk`` reset goes from its synchronizer straight
-to the ring node and the ring side of the crossings.
+The top registers the synchronized ``clk`` reset once for its own logic
+(the hub). The slices and the packer receive it unregistered and register
+it once at their boundary, one register for each unit near its loads, so
+that every region leaves reset in the same cycle. The ``ring_clk`` reset
+goes from its synchronizer straight to the ring node and the ring side of
+the crossings.
 
-In ``test_mode`` both synchronizers are bypassed, so that the reset pins
-control the flip-flops directly during scan. The bypass is built from fixed
+In ``test_mode`` both synchronizers are bypassed. ``rst_n`` then drives the
+reset retime flip-flops (the hub's and each partition's) directly, and
+``ring_rst_n`` the ``ring_clk`` flip-flops. The bypass is built from fixed
 cells (an inverter and an AO22), because synthesis otherwise folded it into a
 gate through which the raw reset stayed live with ``test_mode`` at 0.
 
@@ -445,8 +461,14 @@ specification, section 5. In short, ``rst_n`` alone drops every wave that was
 not reported done and abandons every AXI transaction on both sides, and
 ``ring_rst_n`` alone clears the registers and lets saves in progress finish.
 After either, ``seq_stop_ready`` stays low until a full configuration copy has
-crossed. After ``rst_n`` alone that takes two to three ``ring_clk`` cycles
-from the end of the reset (about 30 to 40 ``clk`` cycles).
+crossed. After ``rst_n`` alone, with the ring side out of reset,
+``seq_stop_ready`` returns 35 to 48 ns after ``rst_n`` rises at the pin,
+at both grades, unless a synchronizer resolves late. The path is up to 4
+``clk`` cycles to ``core_alive`` (synchronizer, retime and register), two
+``ring_clk`` flip-flops, one ``ring_clk`` edge to load the transfer register
+and one more to raise the request, then two ``clk`` flip-flops, the copy
+register and the registered readiness. That is at least 30 ns plus 6
+``clk`` periods and at most 40 ns plus 8 ``clk`` periods.
 
 6.2  Minimum lengths
 --------------------
@@ -534,9 +556,10 @@ side starts a transfer when all of the following hold:
   sets, or the ``clk`` side's copy request.
 
 On that edge it loads the transfer register (``SAVE_BASE``, ``MASK_BASE``,
-``ENABLE`` and a pending invalidate) and raises the request. The transfer
-register is not reset and holds until the next transfer starts, which cannot
-happen before the acknowledge has fallen. The ``clk`` side copies the whole
+``ENABLE`` and a pending invalidate), and it raises the request one
+``ring_clk`` cycle later (7.4). The transfer register is not reset and holds
+until the next transfer starts, which cannot happen before the acknowledge
+has fallen. The ``clk`` side copies the whole
 register in the cycle after it sees the request, pulses the invalidate if the
 copy carries one, and raises the acknowledge. The ring side drops the request
 when it sees the acknowledge, and clears ``cfg_pending`` then unless a write
@@ -1198,8 +1221,8 @@ outputs make up for it (+93.4 ps at 1.15 GHz above).
 Every partition port is registered at the boundary, so a path between levels
 is one flip-flop, a wire and one flip-flop. The exceptions are the slice's
 ``ln_ready`` and the packer's ``axw_awready`` and ``axw_wready``, which steer
-the output registers in the cycle in which they arrive, and ``rst_n``, which
-arrives retimed from the top. The period is shared as follows:
+the output registers in the cycle in which they arrive. The period is
+shared as follows:
 
 ================================== ========== ========== ===========================
 share                              1.06 GHz   1.15 GHz   basis
