@@ -44,12 +44,12 @@ require = @for file in $(1); do test -f $$file || { echo "check: no $$file"; exi
         check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS)) \
         check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad
 
-checks: check-scan check-xprop check-slvt check-channels flat-timing check-aligner-error
+checks: check-scan check-xprop check-slvt check-channels flat-timing check-aligner-error check-aw-queue
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
 check-xprop: check-xprop-rtl $(addprefix check-xprop-,$(CHECK_LEVELS))
 check-bad: check-scan-bad check-xprop-bad check-slvt-bad check-channels-bad check-aligner-error-bad \
-           check-vt-runs-bad
+           check-vt-runs-bad check-aw-queue-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -360,3 +360,42 @@ check-aligner-error-bad: $(CHECK_DIR)/cells/asap7_cells.v
 	@grep -q '^aligner_error_tb: FAIL done of SIMD 0 wave 5 with error 0' $(CHECK_DIR)/aligner_error_bad/sim.log || \
 	 { echo "flush error check: the stuck select was not caught"; exit 1; }
 	@echo "flush error check: stuck select caught"
+
+# ----------------------------------------------------------------------------
+# AW queue of the packer
+# ----------------------------------------------------------------------------
+AW_QUEUE_RUNS := alternate random
+
+.PHONY: check-aw-queue check-aw-queue-bad $(addprefix check-aw-queue-,$(AW_QUEUE_RUNS))
+
+# Queue run: output folder, folder that holds rtl/, run name, and a leading
+# - where a failure is expected
+define aw_queue_run
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(CHECK_DIR)/cells/asap7_cells.v $(addprefix $(2)/,$(call rtl_files,csu_packer)) \
+	    rtl/models/fakeram7_64x256.sv tb/aw_queue_tb.sv > $(1)/sources.f
+	$(4)$(call sim_rtl,aw_queue_tb,$(1)/sources.f) +test=$(3) \
+	    > $(1)/sim.log 2>&1; status=$$?; tail -3 $(1)/sim.log; \
+	    grep -q 'BENCH PASS' $(1)/sim.log && exit $$status; exit 1
+endef
+
+define aw_queue_rules
+check-aw-queue-$(1): $(CHECK_DIR)/cells/asap7_cells.v
+	$$(call aw_queue_run,$(CHECK_DIR)/aw_queue_$(1),.,$(1))
+endef
+$(foreach run,$(AW_QUEUE_RUNS),$(eval $(call aw_queue_rules,$(run))))
+
+check-aw-queue: $(addprefix check-aw-queue-,$(AW_QUEUE_RUNS))
+
+# With the grant's old AW limit of 3 the queue of 8 overflows and an AW is
+# lost, so a descriptor line lands at the address of a record line
+AW_QUEUE_BAD_DIR := $(CHECK_DIR)/aw_queue_bad
+check-aw-queue-bad: $(CHECK_DIR)/cells/asap7_cells.v
+	rm -rf $(AW_QUEUE_BAD_DIR) && mkdir -p $(AW_QUEUE_BAD_DIR)
+	cp -r rtl $(AW_QUEUE_BAD_DIR)/rtl
+	patch -s -d $(AW_QUEUE_BAD_DIR) -p1 < tests/faults/aw_queue_limit.patch
+	$(call aw_queue_run,$(AW_QUEUE_BAD_DIR)/run,$(AW_QUEUE_BAD_DIR),alternate,-)
+	@grep -m1 '^aw_queue_tb: FAIL' $(AW_QUEUE_BAD_DIR)/run/sim.log \
+	    | grep -q '^aw_queue_tb: FAIL line 0x8000700100 of SIMD 3 wave 0 word 0 is 00000001, expected 8000204c (burst 6)$$' || \
+	 { echo "AW queue check: the old limit was not caught"; exit 1; }
+	@echo "AW queue check: the old limit caught"

@@ -25,6 +25,7 @@ steps=(
   check-framing-bad-done-cycle
   check-framing-bad-enable
   check-framing-data
+  check-aw-queue
   early-csu_slice
   early-csu_packer
   early-csu_top

@@ -96,9 +96,33 @@ plusargs = ["+test=directed +data=tb/framing/data/directed",
             "+test=reset +data=tb/framing/data/reset"]
 
 # ----------------------------------------------------------------------------
+# AW queue bench
+# ----------------------------------------------------------------------------
+# Packer bursts while the write slave holds AWREADY for W (Emblica-CSU block
+# specification, section 3.5)
+[[extra_bench]]
+top      = "aw_queue_tb"
+files    = ["rtl/csu_pkg.sv",
+            "rtl/csu_clock_gate.sv",
+            "rtl/csu_sram_64x256.sv",
+            "rtl/csu_packer_aligner.sv",
+            "rtl/csu_packer_burst.sv",
+            "rtl/csu_packer_entry.sv",
+            "rtl/csu_packer_fifo.sv",
+            "rtl/csu_packer_grant.sv",
+            "rtl/csu_packer_header.sv",
+            "rtl/csu_packer_response.sv",
+            "rtl/csu_packer_staging.sv",
+            "rtl/csu_packer.sv",
+            "rtl/models/fakeram7_64x256.sv",
+            "tb/aw_queue_tb.sv"]
+plusargs = ["+test=alternate", "+test=random"]
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# Four faults of the framing check, each caught by the framing bench
+# Faults of the framing check, each caught by the framing bench, and of the
+# AW limit, caught by the AW queue bench
 
 [[fault]]
 patch   = "tests/faults/framing_popped_tag.patch"
@@ -118,4 +142,10 @@ says    = "BENCH FAIL"
 [[fault]]
 patch   = "tests/faults/framing_drop.patch"
 command = "make check-framing-enable"
+says    = "BENCH FAIL"
+
+# The grant's AW limit back at 3, caught by the AW queue bench
+[[fault]]
+patch   = "tests/faults/aw_queue_limit.patch"
+command = "make check-aw-queue-alternate"
 says    = "BENCH FAIL"
