@@ -140,6 +140,7 @@ signoff-checks: | check-disk
 	$(MAKE) -k CHECK_STAGE=final checks flat-timing-grades check-clock-slew check-floorplan-csu_slice \
 	    check-floorplan-csu_packer check-floorplan-csu_top check-floorplan-csu_top-B check-revision \
 	    check-revision-gds check-views clock-report clock-report-B ir-estimate ir-estimate-B check-channels-B \
+	    check-scan-csu_top-B check-xprop-csu_top-B check-clock-slew-csu_top-B \
 	    check-pins check-vt-runs check-tracks check-framing check-framing-data check-bad $(SIGNOFF_BAD)
 
 # Flat timing across the levels at both grades and in both revisions
@@ -190,6 +191,18 @@ ir-estimate-B:
 
 check-channels-B:
 	$(MAKE) REV=B check-channels
+
+# Scan shift, four-state reset and clock tree slew of revision B's top, on
+# its own netlist, chain table and layout
+.PHONY: check-scan-csu_top-B check-xprop-csu_top-B check-clock-slew-csu_top-B
+check-scan-csu_top-B:
+	$(MAKE) REV=B check-scan-csu_top
+
+check-xprop-csu_top-B:
+	$(MAKE) REV=B check-xprop-csu_top
+
+check-clock-slew-csu_top-B:
+	$(MAKE) REV=B check-clock-slew-csu_top
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels

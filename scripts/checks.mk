@@ -77,8 +77,12 @@ $(CHECK_DIR)/cells/asap7_cells.v: $(CELL_MODELS)
 scan_files_csu_top = $(call check_netlist,csu_slice) $(call check_netlist,csu_packer)
 scan_stubs_csu_top = --stub $(scan_files_csu_top)
 
-# Chain table of a level, another with SCAN_CHAINS_LEVEL
-scan_chains = $(or $(SCAN_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
+# Chain table of a level, from its layout folder (the top's revision's),
+# another with SCAN_CHAINS_LEVEL
+scan_chains = $(or $(SCAN_CHAINS_$(1)),$(call layout_dir,$(1))/scan_chains.tsv)
+
+# A run on the top is named after its revision too, as its layout folder is
+check_name = $(1)$(if $(and $(filter csu_top,$(1)),$(filter-out A,$(REV))),_rev$(REV))
 
 # Scan run: name, level, netlist, and a leading - where a failure is expected
 define scan_run
@@ -95,7 +99,7 @@ endef
 define scan_rules
 check-scan-$(1): $(CHECK_DIR)/cells/asap7_cells.v
 	$$(call require,$(call check_netlist,$(1)) $(call scan_chains,$(1)) $(scan_files_$(1)))
-	$$(call scan_run,$(1),$(1),$(call check_netlist,$(1)))
+	$$(call scan_run,$(call check_name,$(1)),$(1),$(call check_netlist,$(1)))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
@@ -139,7 +143,7 @@ check-xprop-rtl: $(CHECK_DIR)/cells/asap7_cells.v
 define xprop_rules
 check-xprop-$(1): $(CHECK_DIR)/cells/asap7_cells.v
 	$$(call require,$(call check_netlist,$(1)) $(xprop_links_$(1)))
-	$$(call xprop_run,$(1),$(1),$(call check_netlist,$(1)),$(call check_netlist,$(1)) $(xprop_links_$(1)),sim_gate)
+	$$(call xprop_run,$(call check_name,$(1)),$(1),$(call check_netlist,$(1)),$(call check_netlist,$(1)) $(xprop_links_$(1)),sim_gate)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call xprop_rules,$(level))))
 
