@@ -598,9 +598,23 @@ module aw_queue_tb;
 
   bit header_waves_sent;
 
-  task automatic run_alternate(int seed);
-    int unsigned state = 32'h1234_5678;
+  // SIMD 2's headers, then SIMD 3's record waves until those are sent
+  task automatic alternate_headers(int unsigned state);
+    for (int number = 0; number < ALTERNATE_WAVES; number++) begin
+      save_wave(2, number, 128, 0, 0, 0, 0, state);
+    end
+    header_waves_sent = 1'b1;
+  endtask
 
+  task automatic alternate_lines();
+    int unsigned lines_state;
+    lines_state = 32'h0bad_cafe;
+    for (int number = 0; !header_waves_sent; number++) begin
+      save_wave(3, number, 0, 96, 0, 0, 0, lines_state);
+    end
+  endtask
+
+  task automatic run_alternate(int seed);
     aw_percent      = 100;
     aw_wait_percent = 100;
     w_percent       = 25;
@@ -612,18 +626,8 @@ module aw_queue_tb;
     aw_wait         = 1'b1;
 
     fork
-      begin
-        for (int number = 0; number < ALTERNATE_WAVES; number++) begin
-          save_wave(2, number, 128, 0, 0, 0, 0, state);
-        end
-        header_waves_sent = 1'b1;
-      end
-      begin
-        int unsigned lines_state = 32'h0bad_cafe;
-        for (int number = 0; !header_waves_sent; number++) begin
-          save_wave(3, number, 0, 96, 0, 0, 0, lines_state);
-        end
-      end
+      alternate_headers(32'h1234_5678);
+      alternate_lines();
     join
   endtask
 
@@ -641,33 +645,56 @@ module aw_queue_tb;
     slave_state     = 32'h7f4a_7c15 ^ 32'(seed);
     aw_wait         = chance(slave_state, aw_wait_percent);
 
-    for (int simd = 0; simd < 4; simd++) begin
-      fork
-        automatic int s = simd;
-        begin
-          int unsigned state = 32'h5bd1_e995 ^ (32'(seed) << 4) ^ 32'(s);
-          for (int number = 0; number < RANDOM_WAVES; number++) begin
-            int sgprs     = 112 + int'(next_random(state) % 17);
-            int registers = 64 + int'(next_random(state) % 49);
-            save_wave(s, number, sgprs, registers, 10, 16, 16, state);
-          end
-        end
-      join_none
+    fork
+      random_waves(0, seed);
+      random_waves(1, seed);
+      random_waves(2, seed);
+      random_waves(3, seed);
+    join
+  endtask
+
+  task automatic random_waves(int simd, int seed);
+    int unsigned state;
+    int          sgprs;
+    int          registers;
+    state = 32'h5bd1_e995 ^ (32'(seed) << 4) ^ 32'(simd);
+    for (int number = 0; number < RANDOM_WAVES; number++) begin
+      sgprs     = 112 + int'(next_random(state) % 17);
+      registers = 64 + int'(next_random(state) % 49);
+      save_wave(simd, number, sgprs, registers, 10, 16, 16, state);
     end
-    wait fork;
   endtask
 
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  initial begin
-    string test;
-    int    seed;
-    int    quiet;
-    int    cycles;
-    int    last_progress;
+  string test = "";
+  bit    reported = 1'b0;
 
-    test = "";
+  task automatic finish_run();
+    if (!reported) begin
+      reported = 1'b1;
+      if (failures == 0) begin
+        if (w_beats.size() != 0 || aw_addr.size() != 0 || paired != aw_count || b_count != paired) begin
+          fail($sformatf("at the end %0d AW, %0d W bursts paired, %0d B, %0d W beats without AW",
+                         aw_count, paired, b_count, w_beats.size()));
+        end
+      end
+      $display("aw_queue_tb: %s: %0d waves, %0d done, %0d bursts (%0d of one beat), %0d W beats, %0d B",
+               test, wave_count, done_count, aw_count, single_beat, w_count, b_count);
+      if (failures != 0) begin
+        $display("aw_queue_tb: %0d failed checks", failures);
+        $error("aw_queue_tb: BENCH FAIL");
+      end else begin
+        $display("aw_queue_tb: BENCH PASS");
+      end
+      $finish;
+    end
+  endtask
+
+  initial begin
+    int seed;
+
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -677,55 +704,41 @@ module aw_queue_tb;
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
 
-    // Run and watchdog
-    fork
-      begin
-        case (test)
-          "alternate": run_alternate(seed);
-          "random":    run_random(seed);
-          default: fail($sformatf("unknown test '%s' (alternate or random)", test));
-        endcase
-        while (done_count < wave_count && failures == 0) begin
-          @(posedge clk);
-        end
-        repeat (50) @(posedge clk);
-      end
-      begin
-        last_progress = 0;
-        quiet         = 0;
-        cycles        = 0;
-        while (quiet < STALL_CYCLES && cycles < MAX_CYCLES && failures == 0) begin
-          @(posedge clk);
-          cycles++;
-          quiet = (progress == last_progress) ? quiet + 1 : 0;
-          last_progress = progress;
-        end
-        if (failures == 0) begin
-          fail($sformatf("watchdog after %0d cycles, %0d idle: %0d of %0d waves done",
-                         cycles, quiet, done_count, wave_count));
-        end
-        repeat (20) @(posedge clk);
-      end
-    join_any
-    disable fork;
+    case (test)
+      "alternate": run_alternate(seed);
+      "random":    run_random(seed);
+      default: fail($sformatf("unknown test '%s' (alternate or random)", test));
+    endcase
+    while (done_count < wave_count && failures == 0) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    finish_run();
+  end
 
-    // Final balance
+  // Watchdog: no progress for STALL_CYCLES, a run over MAX_CYCLES, or a
+  // failure, which ends the run 20 cycles later
+  initial begin
+    int quiet;
+    int cycles;
+    int last_progress;
+
+    last_progress = 0;
+    quiet         = 0;
+    cycles        = 0;
+    @(posedge rst_n);
+    while (quiet < STALL_CYCLES && cycles < MAX_CYCLES && failures == 0) begin
+      @(posedge clk);
+      cycles++;
+      quiet = (progress == last_progress) ? quiet + 1 : 0;
+      last_progress = progress;
+    end
     if (failures == 0) begin
-      if (w_beats.size() != 0 || aw_addr.size() != 0 || paired != aw_count || b_count != paired) begin
-        fail($sformatf("at the end %0d AW, %0d W bursts paired, %0d B, %0d W beats without AW",
-                       aw_count, paired, b_count, w_beats.size()));
-      end
+      fail($sformatf("watchdog after %0d cycles, %0d idle: %0d of %0d waves done",
+                     cycles, quiet, done_count, wave_count));
     end
-
-    $display("aw_queue_tb: %s: %0d waves, %0d done, %0d bursts (%0d of one beat), %0d W beats, %0d B",
-             test, wave_count, done_count, aw_count, single_beat, w_count, b_count);
-    if (failures != 0) begin
-      $display("aw_queue_tb: %0d failed checks", failures);
-      $error("aw_queue_tb: BENCH FAIL");
-    end else begin
-      $display("aw_queue_tb: BENCH PASS");
-    end
-    $finish;
+    repeat (20) @(posedge clk);
+    finish_run();
   end
 
 endmodule
