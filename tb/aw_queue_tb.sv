@@ -684,9 +684,10 @@ module aw_queue_tb;
                test, wave_count, done_count, aw_count, single_beat, w_count, b_count);
       if (failures != 0) begin
         $display("aw_queue_tb: %0d failed checks", failures);
-        $error("aw_queue_tb: BENCH FAIL");
+        $display("BENCH FAIL");
+        $error("aw_queue_tb: failed");
       end else begin
-        $display("aw_queue_tb: BENCH PASS");
+        $display("BENCH PASS");
       end
       $finish;
     end
