@@ -81,7 +81,7 @@ check-framing-bad-done-cycle: $(CHECK_DIR)/cells/asap7_cells.v
 	patch -s -d $(FRAMING_BAD_CYCLE_DIR) -p1 < tests/faults/framing_done_cycle.patch
 	$(call framing_cycles,$(FRAMING_BAD_CYCLE_DIR)/run,$(FRAMING_BAD_CYCLE_DIR)/rtl,stalled,-)
 	@grep -m1 '^framing_tb: FAIL' $(FRAMING_BAD_CYCLE_DIR)/run/sent/sim.log \
-	    | grep -qF 'framing_tb: FAIL done of SIMD 2 wave 0 at cycle 413, at cycle 412 with clean flags (stop 2, early)' || \
+	    | grep -qF 'framing_tb: FAIL done of SIMD 2 wave 2 at cycle 521, at cycle 520 with clean flags (stop 8, late)' || \
 	 { echo "framing check: the late done report was not caught"; exit 1; }
 	@echo "framing check: the late done report caught"
 
