@@ -3,18 +3,18 @@ csu_packer,bench_cycles,4718
 csu_packer,bench_line_rate_pct,97
 csu_packer,bench_one_simd_line_rate_pct,50
 csu_packer,bench_stop_to_read_cycles,5
-csu_packer,cell_area_um2,7534.04
+csu_packer,cell_area_um2,7462.18
 csu_packer,core_area_um2,18881.1
 csu_packer,die_area_um2,19194.3
 csu_packer,excepted_endpoints,0
 csu_packer,exceptions,4
-csu_packer,hold_slack_ns,0.009283
+csu_packer,hold_slack_ns,0.008828
 csu_packer,period_ns,0.9434
-csu_packer,power_mw,62.2994
-csu_packer,setup_slack_ns,0.045009
-csu_packer,synth_cells,29108
+csu_packer,power_mw,62.263
+csu_packer,setup_slack_ns,0.042394
+csu_packer,synth_cells,29092
 csu_packer,timed_endpoints,56040
-csu_packer,wire_length_um,495213
+csu_packer,wire_length_um,492515
 csu_packer-eco,bench_cycles,4718
 csu_packer-eco,bench_line_rate_pct,97
 csu_packer-eco,bench_one_simd_line_rate_pct,50
@@ -35,18 +35,18 @@ csu_packer_fast,bench_cycles,4718
 csu_packer_fast,bench_line_rate_pct,97
 csu_packer_fast,bench_one_simd_line_rate_pct,50
 csu_packer_fast,bench_stop_to_read_cycles,5
-csu_packer_fast,cell_area_um2,7534.04
+csu_packer_fast,cell_area_um2,7462.18
 csu_packer_fast,core_area_um2,18881.1
 csu_packer_fast,die_area_um2,19194.3
 csu_packer_fast,excepted_endpoints,0
 csu_packer_fast,exceptions,4
-csu_packer_fast,hold_slack_ns,0.009283
+csu_packer_fast,hold_slack_ns,0.008828
 csu_packer_fast,period_ns,0.8695
-csu_packer_fast,power_mw,67.3805
-csu_packer_fast,setup_slack_ns,0.011109
-csu_packer_fast,synth_cells,29108
+csu_packer_fast,power_mw,67.3417
+csu_packer_fast,setup_slack_ns,0.008494
+csu_packer_fast,synth_cells,29092
 csu_packer_fast,timed_endpoints,56040
-csu_packer_fast,wire_length_um,495213
+csu_packer_fast,wire_length_um,492515
 csu_slice,bench_cycles,4718
 csu_slice,bench_line_rate_pct,97
 csu_slice,bench_one_simd_line_rate_pct,50
