@@ -54,6 +54,9 @@ check-tracks                spine's fullest cut 155 nets on M4+M6 in A and B,
                             that its straps leave clear; east of the packer
                             1,563 of 2,577; port strips 40 to 60 nets
 clock-report                A and B, SS and FF, 33 rows each
+ir-estimate                 worst rail at TT on the 1.15 GHz powers, spread,
+                            centre and stress feed: A 0.83, 1.02 and 1.73%,
+                            B 0.82, 1.02 and 1.73%, against 2%
 check-aligner-error         BENCH PASS
 check-aw-queue              alternate and random BENCH PASS
 check-framing               eight runs and seven done-cycle pairs BENCH PASS;
