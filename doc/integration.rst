@@ -18,46 +18,53 @@ each level serves both grades. Revision A is the full outline. Revision B is
 texture unit. Both revisions hold the same partitions at the same
 coordinates.
 
-These notes describe release 1.3. Every level was synthesized from rtl/,
-which holds the framing check of the scalar beats (interface specification,
-section 4.5), and laid out at 1.15 GHz on release 1.2's floorplan
-(route_fast_1). The tops were laid out again with planned repeaters on the
-line buses of slices 1 to 3 (route_fast_2). The first sign-off of revision A
-failed on static drop under the first repeater of each bus
-(signoff_csu_top_fast_1, section 4.2), so both tops were built once more
-with no repeater on the rails at the spine's edges (route_fast_3). The final
-layouts are the partitions of route_fast_1 and the tops of route_fast_3, and
-the same layouts were signed off at both grades. Each figure below names the
-run that made it. The sign-off runs at 1.15 GHz are
-signoff_csu_slice_fast_2, signoff_csu_packer_fast_1, signoff_csu_top_fast_2
-(revision A) and signoff_csu_top_fast_b_1 (revision B), and those at 1.06
-GHz are signoff_csu_slice_8, signoff_csu_packer_7, signoff_csu_top_6 and
-signoff_csu_top_b_4. Power and static drop at the slow corner come from
-power_ss_1, and the project's checks of the final layouts from
-checks_fast_1.
+These notes describe release 1.4, which changes the packer alone. Its grant
+stops while more than two bursts wait for AW, so that the AW queue of eight
+cannot overflow under AW back-pressure (block specification, section 3.5).
+The packer was synthesized from rtl/, placed and routed again at 1.15 GHz on
+release 1.2's floorplan, and both tops were built again on the new packer
+(route_fast_4). The slice's inputs are byte-identical to release 1.3's, so
+its layout is still that of route_fast_1. The final layouts are the slice of
+route_fast_1 and the packer and tops of route_fast_4, and the same layouts
+were signed off at both grades. Each figure below names the run that made
+it. The sign-off runs at 1.15 GHz are signoff_csu_slice_fast_3,
+signoff_csu_packer_fast_2, signoff_csu_top_fast_3 (revision A) and
+signoff_csu_top_fast_b_2 (revision B), and those at 1.06 GHz are
+signoff_csu_slice_9, signoff_csu_packer_8, signoff_csu_top_7 and
+signoff_csu_top_b_5. The project's checks of the final layouts come from
+checks_fast_2. Power and static drop at the slow corner (power_ss_1), the top
+grid's drop estimate at SS (ir_top_grid_3), the second DRC draws
+(drc_fast_1) and the mask-cache derate study were not run again, so their
+figures are those of release 1.3's layouts (sections 4 and 9).
+
+The AW queue bench runs the packer alone against a write slave that holds
+AWREADY until a burst's W beats are in. It passed on release 1.4's RTL and
+failed, as it must, with the grant's limit set back to three bursts
+(checks_fast_2).
 
 Release 1.2 (commit 820d898) added the framing check to release 1.1's routed
-packer as an ECO and kept release 1.1's tops. Release 1.3 replaces every
-layout. The check is part of the RTL, the packer's scan chains are balanced
-again, the top gives ``seq_sgpr_last`` its hold as it gives the other
-scalar-beat inputs, with no delay cell of the ECO's kind in the packer, and
-the line buses of slices 1 to 3 carry planned repeaters. The outline, the
-partitions' places, the grid, the M7 reservation and every pin of the top
-are those of release 1.2.
+packer as an ECO and kept release 1.1's tops. Release 1.3 (commit 5104b3c)
+replaced every layout, with the framing check in the RTL, the packer's scan
+chains balanced again, the hold of ``seq_sgpr_last`` given in the top and
+planned repeaters on the line buses of slices 1 to 3. Its partitions came
+from route_fast_1 and its tops from route_fast_3, which keep every repeater
+off the rails at the spine's edges after a first sign-off failed on static
+drop there (section 4.2). The outline, the partitions' places, the grid, the
+M7 reservation and every pin of the top are still those of release 1.2.
 
 The sign-off runs gave the verdicts below.
 
 ====== ======== ============ =========================
 level  grade    verdict      run
 ====== ======== ============ =========================
-slice  1.15 GHz SIGNOFF PASS signoff_csu_slice_fast_2
-slice  1.06 GHz SIGNOFF PASS signoff_csu_slice_8
-packer 1.15 GHz SIGNOFF PASS signoff_csu_packer_fast_1
-packer 1.06 GHz SIGNOFF PASS signoff_csu_packer_7
-top, A 1.15 GHz SIGNOFF PASS signoff_csu_top_fast_2
-top, A 1.06 GHz SIGNOFF PASS signoff_csu_top_6
-top, B 1.15 GHz SIGNOFF PASS signoff_csu_top_fast_b_1
-top, B 1.06 GHz SIGNOFF PASS signoff_csu_top_b_4
+slice  1.15 GHz SIGNOFF PASS signoff_csu_slice_fast_3
+slice  1.06 GHz SIGNOFF PASS signoff_csu_slice_9
+packer 1.15 GHz SIGNOFF PASS signoff_csu_packer_fast_2
+packer 1.06 GHz SIGNOFF PASS signoff_csu_packer_8
+top, A 1.15 GHz SIGNOFF PASS signoff_csu_top_fast_3
+top, A 1.06 GHz SIGNOFF PASS signoff_csu_top_7
+top, B 1.15 GHz SIGNOFF PASS signoff_csu_top_fast_b_2
+top, B 1.06 GHz SIGNOFF PASS signoff_csu_top_b_5
 ====== ======== ============ =========================
 
 The items of each run are counted below. An item that is not applicable
@@ -67,25 +74,23 @@ rules or a hardened block without a netlist.
 ====== ======== ====== ====== ========================================
 level  grade    passed failed not applicable
 ====== ======== ====== ====== ========================================
-slice  1.15 GHz 28     none   antenna, faults, frozen, levels,
-                              rebuilt, record
-slice  1.06 GHz 28     none   antenna, faults, frozen, levels,
-                              rebuilt, record
+slice  1.15 GHz 29     none   antenna, faults, frozen, levels, rebuilt
+slice  1.06 GHz 29     none   antenna, faults, frozen, levels, rebuilt
 packer 1.15 GHz 29     none   antenna, frozen, levels, rebuilt, record
 packer 1.06 GHz 29     none   antenna, frozen, levels, rebuilt, record
-top, A 1.15 GHz 29     none   antenna, faults, frozen, rebuilt, record
-top, A 1.06 GHz 29     none   antenna, faults, frozen, rebuilt, record
-top, B 1.15 GHz 29     none   antenna, faults, frozen, rebuilt, record
-top, B 1.06 GHz 29     none   antenna, faults, frozen, rebuilt, record
+top, A 1.15 GHz 30     none   antenna, faults, frozen, rebuilt
+top, A 1.06 GHz 30     none   antenna, faults, frozen, rebuilt
+top, B 1.15 GHz 30     none   antenna, faults, frozen, rebuilt
+top, B 1.06 GHz 30     none   antenna, faults, frozen, rebuilt
 ====== ======== ====== ====== ========================================
 
-These runs were made in the working build with ``--record``. A clean
-checkout of release 1.3 (commit 5104b3c) then ran every one of them again as
-a release run (``signoff run --release``), with the same verdicts and
-figures on byte-identical layouts (release_1_3). In the release runs the
-record item passed at every level, and the lock item was not applicable,
-since the fresh clone holds no locked copy to compare; ``signoff lock``
-passed in the working tree.
+The runs were made in the working build. Those of the slice and the tops
+are release runs (``signoff run --release``), in which the record item
+compared each figure with the recorded one and the lock item passed. Those
+of the packer are whole runs with ``--record``, which write the packer's
+recorded figures, so their record item is not applicable. A clean clone of
+release 1.4 rebuilt every final layout byte-identical to the working build's
+(release_1_4).
 
 The views of each revision are listed below.
 
@@ -102,13 +107,13 @@ SDC     constraints of the ``func`` and ``shift`` modes at each grade,
         ``NAME.shift.1g15.sdc`` and ``NAME.shift.1g06.sdc``
 ======= ==============================================================
 
-Release 1.3's views stand in ``build/handoff``, one folder for each level
+Release 1.4's views stand in ``build/handoff``, one folder for each level
 and for each revision of the top, each with its SHA256SUMS list. The view
 check (make check-views) reads every folder back beside the PDK and holds it
 against its final DEF. Each folder holds 12 files, its LEF pins lie within 0
 nm of the DEF pins, its Liberty views at SS, TT and FF are read, and its
 netlist has one port for each signal pin. The results are listed below
-(checks_fast_1).
+(checks_fast_2).
 
 ============ ====== ==================== =========== ========================
 folder       result die                  signal pins untimed outputs tied off
@@ -121,24 +126,24 @@ csu_top_revB PASS   630.144 x 228.096 um 3,741       55
 
 The check failed, as it must, on three damaged copies of the slice's folder,
 with ``ln_data[0]`` moved by 5 nm, ``tg_valid`` removed and the FF view
-missing (checks_fast_1).
+missing (checks_fast_2).
 
 Every level is built from LVT cells, with the PDK's RVT integrated clock
 gates, and no cell is SLVT. The mix of each final layout is listed below,
-without taps, fill and decap cells (make check-slvt, checks_fast_1).
+without taps, fill and decap cells (make check-slvt, checks_fast_2).
 
 ============== ======= ======= === ====
 level          cells   LVT     RVT SLVT
 ============== ======= ======= === ====
 slice          31,729  31,692  37  0
-packer         42,101  42,062  39  0
-top, A         30,562  30,547  15  0
-whole block, A 199,579 199,377 202 0
+packer         41,125  41,086  39  0
+top, A         30,454  30,439  15  0
+whole block, A 198,495 198,293 202 0
 ============== ======= ======= === ====
 
 No row of the four final layouts holds a run of one threshold implant
 narrower than the 0.108 um minimum width of the design rule manual, section
-3.7 (make check-vt-runs, checks_fast_1). The check counted 437 runs in the
+3.7 (make check-vt-runs, checks_fast_2). The check counted 437 runs in the
 slice, 1,129 in the packer and 3,530 in each top, and it failed, as it must,
 on an LVT filler of one site between two RVT cells and on SLVT fillers at a
 gap and at a row end.
@@ -150,17 +155,17 @@ gap and at a row end.
 ------------------------
 
 Every coordinate is in um, with the origin at the lower-left corner of the
-die. The outlines are listed below (route_fast_3).
+die. The outlines are listed below (route_fast_4).
 
 ======== ================= ========== ======= =====================================
 revision size              area       aspect  area in sign-off
 ======== ================= ========== ======= =====================================
-A        685.440 x 228.096 0.1563 mm2 3.005:1 156,346 um2, signoff_csu_top_fast_2
-B        630.144 x 228.096 0.1437 mm2 2.763:1 143,733 um2, signoff_csu_top_fast_b_1
+A        685.440 x 228.096 0.1563 mm2 3.005:1 156,346 um2, signoff_csu_top_fast_3
+B        630.144 x 228.096 0.1437 mm2 2.763:1 143,733 um2, signoff_csu_top_fast_b_2
 ======== ================= ========== ======= =====================================
 
 The partitions and SRAMs are placed as follows in both revisions
-(route_fast_3), as in release 1.2.
+(route_fast_4), as in release 1.2.
 
 ============== =============== ============== ======
 instance       master          origin (x, y)  orient
@@ -191,7 +196,7 @@ from a committed table of release 1.2's pins, shape for shape, in both
 revisions. The pin check (make check-pins) holds each final DEF against that
 table, which also lists the VDD and VSS pins. It found 3,743 of 3,743 pins
 at their release 1.2 place within 1 nm in revision A and 3,743 of 3,743 in
-revision B, the worst 0 nm off in both, with no extra pin (checks_fast_1).
+revision B, the worst 0 nm off in both, with no extra pin (checks_fast_2).
 It failed, as it must, on a copy of revision A's DEF with ``axr_araddr[0]``
 moved by 2 nm and ``test_mode`` removed, and on a cut, an empty and a
 missing DEF.
@@ -232,8 +237,8 @@ hub without repeaters. ``clk`` is at x 340.764 on M5 and ``rst_n`` at x
 120.348 on M4 and ``ring_rst_n`` at y 120.016 on M6, both at the east edge.
 
 In both revisions each of the 792 timed outputs leaves through a
-BUFx4f_ASAP7_75t_L at its pin, and each of the 55 constant outputs through a
-BUFx2_ASAP7_75t_L from a tie cell (route_fast_3). The constant outputs are
+BUFx4f_ASAP7_75t_L, and each of the 55 constant outputs through a
+BUFx2_ASAP7_75t_L from a tie cell (route_fast_4). The constant outputs are
 ``axw_awid``, ``axw_awsize``, ``axw_awburst``, ``axw_awcache``,
 ``axw_awprot``, ``axw_awlen[7:4]`` and ``axw_awaddr[5:0]``, with
 ``axr_arid``, ``axr_arsize``, ``axr_arburst``, ``axr_arcache``,
@@ -255,7 +260,7 @@ Two checks hold the revisions against each other. The revision check (make
 check-revision) compares the final DEFs, and the GDS revision check (make
 check-revision-gds) compares the final GDS of both tops with the partitions'
 GDS. Both passed every item on the final layouts, as listed below
-(checks_fast_1).
+(checks_fast_2).
 
 =================== ====================================================
 item                result
@@ -269,8 +274,8 @@ partitions          5 in A and in B, same masters and positions
 partition views     8 files read by A and by B, same hashes
 GDS placements      4 slices and 1 packer at the origins of section 2.1
                     in both revisions
-GDS partition cells 109 cells and 484,953 instances in every slice, 111
-                    cells and 598,534 instances in the packer, as in the
+GDS partition cells 109 cells and 484,953 instances in every slice, 108
+                    cells and 589,409 instances in the packer, as in the
                     partitions' GDS
 GDS shapes          the same shapes on every layer of every partition
                     cell in A, in B and in the partitions' GDS
@@ -279,7 +284,7 @@ GDS shapes          the same shapes on every layer of every partition
 Both checks also failed, as they must, on bad inputs. The revision check
 caught ``axr_araddr[0]`` moved by 5 nm in revision B, and the GDS check
 caught a packer shape moved by 1 nm, a missing slice and a cut-off packer
-GDS (checks_fast_1).
+GDS (checks_fast_2).
 
 3  Routing layers
 =================
@@ -289,18 +294,18 @@ GDS (checks_fast_1).
 
 The partitions route on M1 to M6. The top routes signals on M1 to M7 and
 uses M8 and M9 for its power straps alone. The use of each layer over the
-block is listed below (signoff_csu_top_fast_2, signoff_csu_top_fast_b_1).
+block is listed below (signoff_csu_top_fast_3, signoff_csu_top_fast_b_2).
 
 ===== ========== =============================================== ====================
 layer direction  use inside the block                            top wire, A / B
 ===== ========== =============================================== ====================
 M1    vertical   cells                                           0 / 0 um
-M2    horizontal rails, signals                                  114,612 / 114,516 um
-M3    vertical   signals, spine straps                           57,353 / 59,089 um
-M4    horizontal signals, east and west pins, spine straps       202,185 / 195,914 um
-M5    vertical   signals, bus pins, straps                       102,808 / 103,362 um
-M6    horizontal signals, east and west pins, straps             187,423 / 182,588 um
-M7    vertical   top signals and straps between reserved stripes 39,271 / 37,367 um
+M2    horizontal rails, signals                                  118,901 / 117,294 um
+M3    vertical   signals, spine straps                           59,839 / 60,089 um
+M4    horizontal signals, east and west pins, spine straps       200,861 / 194,421 um
+M5    vertical   signals, bus pins, straps                       103,441 / 103,052 um
+M6    horizontal signals, east and west pins, straps             182,611 / 181,690 um
+M7    vertical   top signals and straps between reserved stripes 39,244 / 39,212 um
 M8    horizontal top straps only                                 0 / 0 um
 M9    vertical   top straps, which are the supply pins           0 / 0 um
 ===== ========== =============================================== ====================
@@ -314,7 +319,7 @@ may route only in the reserved M7 stripes of section 3.2.
 A third of the M7 tracks is reserved for the shader core, in vertical
 stripes that the block leaves free. The stripes are routing blockages of the
 block's layout, which the top's signals and straps avoid. Their geometry is
-given below (route_fast_3, unchanged from release 1.2).
+given below (route_fast_4, unchanged from release 1.2).
 
 ============== ==================== ====================
 figure         revision A           revision B
@@ -340,13 +345,13 @@ The hand-off LEF of both revisions obstructs M1 to M6, M8 and M9 over the
 whole outline. On M7 it obstructs only the spans between the reserved
 stripes, so a chip router that reads the LEF alone sees the 52 reserved
 stripes of revision A (48 of B), the clipped one included, free at the
-coordinates of the table above (release 1.3's hand-off LEF).
+coordinates of the table above (release 1.4's hand-off LEF).
 
 The channel check (make check-channels and check-channels-B) reads the
-placed top of each revision, measures the channels between the partitions,
+routed top of each revision, measures the channels between the partitions,
 counts the free M7 tracks and searches the stripes for the block's wires. It
 passed all 15 items in revision A and 15 in revision B, with the figures
-listed below (checks_fast_1).
+listed below (checks_fast_2).
 
 ============================== ======================= =======================
 item                           revision A              revision B
@@ -371,7 +376,7 @@ channel limit                  15.0 um                 10.0 um
 
 The block has one supply net of each kind, VDD and VSS. Its supply pins are
 its M9 straps, and the chip grid must land on them. They are listed below
-(route_fast_3). The grid is release 1.2's.
+(route_fast_4). The grid is release 1.2's.
 
 === ===== ====== ====== ======= ============ ============ ================
 net layer width  pitch  first x last x, A    last x, B    y
@@ -407,20 +412,24 @@ level  share   TT, 1.06 GHz TT, 1.15 GHz SS, 1.15 GHz
 ====== ======= ============ ============ ============
 slice  6.3 mV  2.84 mV VDD  3.08 mV VDD  3.42 mV VDD
                0.41%        0.44%        0.54%
-packer 6.3 mV  4.13 mV VDD  4.48 mV VDD  4.04 mV VDD
-               0.59%        0.64%        0.64%
-top, A 12.6 mV 6.77 mV VSS  7.32 mV VSS  8.13 mV VSS
-               0.97%        1.05%        1.29%
-top, B 12.6 mV 6.77 mV VSS  7.32 mV VSS  8.13 mV VSS
-               0.97%        1.05%        1.29%
+packer 6.3 mV  4.82 mV VDD  5.20 mV VDD  4.04 mV VDD
+               0.69%        0.74%        0.64%
+top, A 12.6 mV 6.76 mV VSS  7.31 mV VSS  8.13 mV VSS
+               0.97%        1.04%        1.29%
+top, B 12.6 mV 6.76 mV VSS  7.31 mV VSS  8.13 mV VSS
+               0.97%        1.04%        1.29%
 ====== ======= ============ ============ ============
 
 The TT columns come from the sign-off runs of each grade
-(signoff_csu_slice_8, signoff_csu_packer_7, signoff_csu_top_6 and
-signoff_csu_top_b_4 at 1.06 GHz, signoff_csu_slice_fast_2,
-signoff_csu_packer_fast_1, signoff_csu_top_fast_2 and
-signoff_csu_top_fast_b_1 at 1.15 GHz), and the SS column from power_ss_1.
-The drop at SS was not measured at 1.06 GHz, whose current is lower.
+(signoff_csu_slice_9, signoff_csu_packer_8, signoff_csu_top_7 and
+signoff_csu_top_b_5 at 1.06 GHz, signoff_csu_slice_fast_3,
+signoff_csu_packer_fast_2, signoff_csu_top_fast_3 and
+signoff_csu_top_fast_b_2 at 1.15 GHz). The SS column comes from power_ss_1,
+which was run on release 1.3's layouts, the partitions of route_fast_1 and
+the tops of route_fast_3. Its slice figure holds for release 1.4, whose
+slice is unchanged, but the packer and both tops have been built again since
+and were not measured at SS. The drop at SS was not measured at 1.06 GHz,
+whose current is lower.
 
 The first sign-off of revision A at 1.15 GHz (signoff_csu_top_fast_1) failed
 on the drop of VSS, with 41.0 mV (5.85% against at most 2%) at
@@ -428,13 +437,14 @@ on the drop of VSS, with 41.0 mV (5.85% against at most 2%) at
 of a bit of slice 1's line bus. Every cell pin over the limit stood on the
 VSS rail at y 122.58 um above slices 1 to 3, in the top row of the spine
 under the packer. The spine's M3 straps end inside its edges, so that rail
-gets no via in the bus ranges and is fed only from afar. The final tops
-(route_fast_3) keep every planned repeater off the rows that touch such a
-rail, and the table gives their figures.
+gets no via in the bus ranges and is fed only from afar. The tops of
+route_fast_3 and route_fast_4 keep every planned repeater off the rows that
+touch such a rail, and the table gives the figures of route_fast_4.
 
 The drops of the levels add. The sum of the top's worst rail and the
-packer's worst rail is 10.90 mV at TT and 1.06 GHz, 11.80 mV at TT and 1.15
-GHz and 12.17 mV at SS and 1.15 GHz, against the limit of 18.9 mV.
+packer's worst rail is 11.58 mV at TT and 1.06 GHz and 12.51 mV at TT and
+1.15 GHz in both revisions, against the limit of 18.9 mV. On release 1.3's
+layouts it was 12.17 mV at SS and 1.15 GHz (power_ss_1).
 
 Sign-off feeds each partition's whole current at the partition's centre. At
 TT and 1.15 GHz the top's worst point is on VSS at the packer's centre
@@ -447,34 +457,34 @@ command gives them the verdict PARTIAL. Both items passed in each of them.
 
 The top grid's drop is also estimated by the layout flow alone (make
 ir-estimate and ir-estimate-B) on the final layout of each top, with the
-powers of the 1.15 GHz sign-off runs at TT, the higher grade, and at SS
-(make power-ss). Each
+powers of the 1.15 GHz sign-off runs at TT, the higher grade. Each
 partition's current is fed in one of three ways: spread along its own M6
 straps, at each strap's middle as sign-off feeds it, or in the middle of the
 widest gap between the net's straps on the layer above, which lies under the
 worst reservation stripe (the stress case). The limit is 2.0% of 0.70 V on
 each rail.
 
-The estimate drew 211.7 mW in revision A and 211.3 mW in revision B, of
-which the top's cells drew 27.2 mW and 26.9 mW. Its results are listed
-below, in % of 0.70 V (ir_top_grid_2).
+The estimate drew 211.6 mW in revision A and 211.1 mW in revision B, of
+which the top's cells drew 27.2 mW and 26.7 mW. Its results are listed
+below, in % of 0.70 V (checks_fast_2).
 
 ============================================ ====== ====== ====== ======
 feed of the partitions' current              A, VDD A, VSS B, VDD B, VSS
 ============================================ ====== ====== ====== ======
-spread along every M6 strap                  0.882% 0.785% 0.789% 0.696%
-at each strap's middle, as sign-off feeds it 0.882% 1.023% 0.789% 1.023%
-under the worst reservation stripe (stress)  1.616% 1.735% 1.616% 1.735%
+spread along every M6 strap                  0.832% 0.730% 0.819% 0.741%
+at each strap's middle, as sign-off feeds it 0.832% 1.022% 0.819% 1.022%
+under the worst reservation stripe (stress)  1.615% 1.734% 1.615% 1.734%
 ============================================ ====== ====== ====== ======
 
 In the stress case the worst points are a tap on the packer at (92.620,
 210.525) on VDD with 11.31 mV and a tap on the packer at (93.236, 210.141)
-on VSS with 12.15 mV, in both revisions. These figures are estimates (block
+on VSS with 12.14 mV, in both revisions. These figures are estimates (block
 specification, section 9).
 
-The same estimate at SS, 0.63 V, takes each level's power from its SS run
-(27.96 mW a slice, 62.73 mW the packer, 25.2 mW and 24.9 mW the top's own
-cells in A and B). Its results are listed below, in % of 0.63 V
+The same estimate at SS, 0.63 V (make power-ss), was run on release 1.3's
+tops only. It took each level's power from its SS run in power_ss_1 (27.96
+mW a slice, 62.73 mW release 1.3's packer, 25.2 mW and 24.9 mW the top's
+own cells in A and B). Its results are listed below, in % of 0.63 V
 (ir_top_grid_3). The stress case's worst point is the same tap on the
 packer's VSS, with 12.56 mV against the 12.6 mV share.
 
@@ -503,27 +513,28 @@ level    TT, 1.06 GHz TT, 1.15 GHz SS, 1.15 GHz
 ======== ============ ============ ============
 slice    27.05 mW     29.26 mW     27.96 mW
          38.6 mA      41.8 mA      44.4 mA
-packer   62.30 mW     67.38 mW     62.73 mW
-         89.0 mA      96.3 mA      99.6 mA
-block, A 195.71 mW    211.66 mW    209.66 mW
-         279.6 mA     302.4 mA     332.8 mA
-block, B 195.37 mW    211.29 mW    209.36 mW
-         279.1 mA     301.8 mA     332.3 mA
+packer   62.26 mW     67.34 mW     62.73 mW
+         88.9 mA      96.2 mA      99.6 mA
+block, A 195.61 mW    211.56 mW    209.66 mW
+         279.4 mA     302.2 mA     332.8 mA
+block, B 195.22 mW    211.13 mW    209.36 mW
+         278.9 mA     301.6 mA     332.3 mA
 ======== ============ ============ ============
 
 The TT columns come from the sign-off runs of each grade and the SS column
-from power_ss_1, with the runs named in section 4.2. Power at SS was not
-measured at 1.06 GHz.
+from power_ss_1, with the runs named in section 4.2. The SS column belongs
+to release 1.3's layouts, so only its slice figure holds for release 1.4.
+Power at SS was not measured at 1.06 GHz.
 
-The block's SS figures count each slice with 29.26 mW and the packer with
-67.38 mW, their TT figures at 1.15 GHz, and only the top's cells and SRAMs
-at SS (25.24 mW in revision A and 24.94 mW in revision B). With the
-partitions' SS figures of the table the block would draw 199.8 mW in
+The block's SS figures count each slice with 29.26 mW and release 1.3's
+packer with 67.38 mW, their TT figures at 1.15 GHz, and only the top's cells
+and SRAMs at SS (25.24 mW in revision A and 24.94 mW in revision B). With
+the partitions' SS figures of the table the block would draw 199.8 mW in
 revision A and 199.5 mW in revision B at SS. The SS drops of section 4.2 are
 computed from the figures of the table.
 
 Over the workload at 1.15 GHz and TT the energy is 121.6 nJ for the slice,
-279.9 nJ for the packer, 879.2 nJ for the block in revision A and 877.6 nJ
+279.7 nJ for the packer, 878.7 nJ for the block in revision A and 877.0 nJ
 for the block in revision B.
 
 The SRAMs' power is that of their Liberty views and the specification's
@@ -564,79 +575,80 @@ the maximum less the minimum of the group. Clock gates and SRAMs are left
 out.
 
 The figures of revision A are listed below in ps (make clock-report,
-checks_fast_1).
+checks_fast_2).
 
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
 clock    group                 registers SS min SS max SS mean SS skew FF min FF max FF mean FF skew
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
-clk      partition clock ports 5         205.2  247.2  237.9   42.1    127.3  153.8  147.0   26.5
-clk      every port register   4,322     453.5  497.0  475.8   43.5    276.1  302.6  290.7   26.5
-clk      register file 0       527       460.9  476.3  469.7   15.3    278.1  290.1  284.1   12.0
-clk      register file 1       527       458.7  477.9  471.3   19.2    276.9  293.4  287.2   16.5
-clk      register file 2       527       460.3  475.1  468.5   14.8    276.3  290.6  284.5   14.3
-clk      register file 3       527       458.4  477.6  471.0   19.1    276.1  292.3  286.2   16.3
-clk      sequencer             1,145     453.5  488.3  483.7   34.8    276.5  302.6  298.4   26.1
-clk      AXI write             652       478.4  497.0  484.8   18.6    293.9  300.3  297.2   6.4
-clk      AXI read              380       453.6  471.3  468.3   17.7    276.6  288.6  285.9   12.0
-clk      scan chains 0 to 21   44        467.0  487.1  474.9   20.1    281.2  300.3  289.2   19.1
-ring_clk every port register   112       348.7  358.0  356.6   9.4     216.1  221.5  219.7   5.4
-ring_clk register ring         110       348.7  358.0  356.6   9.4     216.1  221.5  219.7   5.4
-ring_clk scan chain 22         2         355.5  356.0  355.7   0.6     217.5  217.9  217.7   0.3
+clk      partition clock ports 5         232.3  298.8  282.6   66.4    141.4  182.9  173.5   41.5
+clk      every port register   4,321     504.1  539.7  517.3   35.7    301.6  322.7  311.4   21.1
+clk      register file 0       527       517.6  531.8  523.0   14.2    309.5  320.1  314.1   10.6
+clk      register file 1       527       510.6  531.5  523.0   20.9    305.5  322.6  316.5   17.1
+clk      register file 2       527       507.3  524.1  515.1   16.7    303.2  321.6  315.4   18.4
+clk      register file 3       527       504.1  533.0  514.3   28.9    301.6  319.7  313.5   18.1
+clk      sequencer             1,145     508.7  539.7  513.1   31.1    302.8  320.1  306.6   17.3
+clk      AXI write             652       504.9  528.0  513.1   23.0    303.9  314.6  308.0   10.6
+clk      AXI read              380       520.9  534.0  528.7   13.1    307.4  320.1  312.3   12.7
+clk      scan chains 0 to 21   44        510.5  539.7  520.8   29.2    305.6  322.7  315.3   17.1
+ring_clk every port register   112       336.4  346.8  344.0   10.4    208.0  219.0  214.6   11.0
+ring_clk register ring         110       336.4  346.8  344.0   10.4    208.0  219.0  214.7   11.0
+ring_clk scan chain 22         2         344.1  344.1  344.1   0.0     210.5  210.5  210.5   0.0
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
 
 The figures of revision B are listed below in ps (make clock-report-B,
-checks_fast_1).
+checks_fast_2).
 
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
 clock    group                 registers SS min SS max SS mean SS skew FF min FF max FF mean FF skew
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
-clk      partition clock ports 5         230.0  268.0  257.0   38.0    141.8  160.9  155.9   19.1
-clk      every port register   4,322     473.9  521.8  498.6   47.9    285.2  317.1  302.1   31.9
-clk      register file 0       527       473.9  511.3  479.7   37.4    285.2  309.1  290.1   23.9
-clk      register file 1       527       485.7  505.1  491.2   19.4    288.8  300.3  293.5   11.5
-clk      register file 2       527       487.0  505.2  492.5   18.2    289.8  300.4  294.5   10.6
-clk      register file 3       527       483.4  499.8  488.8   16.5    289.6  300.2  294.3   10.6
-clk      sequencer             1,145     498.0  513.1  509.8   15.1    298.3  317.1  313.2   18.8
-clk      AXI write             652       503.2  521.8  509.6   18.6    308.4  314.8  311.7   6.4
-clk      AXI read              380       498.8  514.6  505.1   15.7    297.9  309.1  302.7   11.2
-clk      scan chains 0 to 21   44        478.3  511.9  495.2   33.6    287.5  314.8  298.8   27.3
-ring_clk every port register   112       282.2  286.4  284.6   4.2     174.5  179.9  177.6   5.5
-ring_clk register ring         110       282.2  286.4  284.6   4.2     174.5  179.9  177.6   5.5
-ring_clk scan chain 22         2         284.2  285.6  284.9   1.5     177.3  178.6  178.0   1.3
+clk      partition clock ports 5         186.5  250.4  234.0   63.9    119.5  155.3  146.4   35.7
+clk      every port register   4,322     456.1  484.0  468.7   27.9    275.0  298.8  286.5   23.9
+clk      register file 0       527       456.1  472.3  461.5   16.2    278.3  288.9  282.9   10.6
+clk      register file 1       527       461.1  476.2  469.6   15.1    275.6  292.7  286.6   17.1
+clk      register file 2       527       464.0  479.8  473.2   15.9    280.0  294.5  288.4   14.5
+clk      register file 3       527       462.0  477.7  471.1   15.6    275.0  293.5  287.4   18.6
+clk      sequencer             1,145     462.9  480.2  466.2   17.4    281.0  293.8  284.2   12.9
+clk      AXI write             652       459.1  482.1  467.3   23.0    282.1  292.7  286.2   10.6
+clk      AXI read              380       467.3  484.0  477.8   16.7    285.8  298.8  294.2   13.0
+clk      scan chains 0 to 21   44        460.5  479.8  471.1   19.3    280.7  294.6  288.1   14.0
+ring_clk every port register   112       318.5  323.2  320.1   4.7     195.9  200.8  198.6   4.9
+ring_clk register ring         110       318.5  321.7  320.0   3.3     195.9  200.3  198.6   4.4
+ring_clk scan chain 22         2         323.0  323.2  323.1   0.2     200.6  200.8  200.7   0.2
 ======== ===================== ========= ====== ====== ======= ======= ====== ====== ======= =======
 
 Register-file groups hold the slice's 513 read-data registers and the 14
 request registers in the spine. A register that belongs to two groups is
-counted once in the first row of each clock. In both revisions 7 scan chain
-ends on ``clk`` are also port registers of another group, so the groups hold
-4,329 registers and the first row 4,322. In each report 34 drivers have no
+counted once in the first row of each clock. Of the scan chain ends on
+``clk``, 8 in revision A and 7 in revision B are also port registers of
+another group, so the groups hold 4,329 registers and the first row 4,321 in
+revision A and 4,322 in revision B. In each report 33 drivers have no
 parasitics, all of them adder outputs (CON, SN), and none is on a clock net.
 
 The partition clock ports are not balanced to each other. In revision A the
-packer's port is reached at 205.2 ps at SS and the slices' at 244.5 to 247.2
-ps, but from its port to its port registers the packer takes 279.9 ps on
-average and a slice 224.2 to 224.3 ps. The packer's port registers are
-therefore clocked 13.6 to 16.5 ps after those of the slices at SS, on
-average, and 11.3 to 14.6 ps after them at FF. In revision B they follow the
-slices' by 17.6 to 30.8 ps at SS and by 18.9 to 23.5 ps at FF. These figures
-are taken from the register lists of the same reports.
+packer's port is reached at 232.3 ps at SS and the slices' at 291.2 to 298.8
+ps, but from its port to its port registers the packer takes 279.7 ps on
+average and a slice 223.2 to 224.3 ps. The packer's port registers are
+therefore clocked 2.4 to 11.1 ps before those of the slices at SS, on
+average, and 7.1 to 10.1 ps before them at FF. In revision B they lie
+between 7.2 ps before and 4.8 ps after the slices' at SS, and between 3.8 ps
+before and 1.8 ps after them at FF. These figures are taken from the
+register lists of the same reports.
 
 The port budgets of section 8.2 count from the mean arrival at the block's
 registers, so the chip's registers at these ports must be clocked at about
-the mean insertion delay of the tables. In revision A this is 476 ps at SS
-and 291 ps at FF on ``clk``, and 357 ps and 220 ps on ``ring_clk``. Revision
-B is later on ``clk``, by 22.8 ps at SS and 11.4 ps at FF, and earlier on
-``ring_clk``, by 72.0 ps at SS and 42.1 ps at FF. The mean arrival at the
+the mean insertion delay of the tables. In revision A this is 517 ps at SS
+and 311 ps at FF on ``clk``, and 344 ps and 215 ps on ``ring_clk``. Revision
+B is earlier on both clocks, by 48.6 ps at SS and 24.9 ps at FF on ``clk``
+and by 23.9 ps and 16.0 ps on ``ring_clk``. The mean arrival at the
 top's registers, which the top's timing takes as its reference, is given in
 section 8.2.
 
-Across the whole block no port register on ``clk`` is clocked more than 22.3
-ps from the mean at SS and 14.6 ps at FF in revision A, and 24.7 ps and 16.9
-ps in revision B. Note that the spread at SS, 43.5 ps in revision A and 47.9
-ps in revision B, is equal to 5% of the 1.15 GHz period in A and wider than
-5% of the period at both grades in B (43.5 ps at 1.15 GHz, 47.2 ps at 1.06
-GHz). The sign-off limit below bounds each register's distance from the mean
-arrival of its level, not the spread.
+Across the whole block no port register on ``clk`` is clocked more than 22.4
+ps from the mean at SS and 11.3 ps at FF in revision A, and 15.3 ps and 12.3
+ps in revision B. The spread at SS, 35.7 ps in revision A and 27.9 ps in
+revision B, is within 5% of the period at both grades (43.5 ps at 1.15 GHz,
+47.2 ps at 1.06 GHz). The sign-off limit below bounds each register's
+distance from the mean arrival of its level, not the spread.
 
 Sign-off holds the clock arrival at every port register of each level within
 5% of the period of the mean arrival, 43.5 ps at 1.15 GHz and 47.2 ps at
@@ -648,9 +660,9 @@ level  port registers port skew, port skew,   clock slew
                       1.15 GHz   1.06 GHz     at TT
 ====== ============== ========== ============ ==========
 slice  1,085          7.2 ps     7.2 ps       27.2 ps
-packer 5,998          13.6 ps    13.6 ps      34.1 ps
-top, A 552            12.4 ps    12.4 ps      23.3 ps
-top, B 552            12.8 ps    12.8 ps      23.9 ps
+packer 5,998          18.4 ps    18.4 ps      33.7 ps
+top, A 552            21.3 ps    21.3 ps      25.9 ps
+top, B 552            11.0 ps    11.0 ps      25.2 ps
 ====== ============== ========== ============ ==========
 
 The runs are those of section 1. Each level reads the same clock slew at
@@ -722,7 +734,7 @@ Every flip-flop is a scan flip-flop, and there are 23 chains. Chain *k* runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the first stage of a
 synchronizer never ends a chain. The chains are listed below with the
 flip-flop counts that the scan check traced in each level's final netlist
-(make check-scan, checks_fast_1).
+(make check-scan, checks_fast_2).
 
 =============== ======= ====== ============ ==========================
 ``scan_in`` bit level   chains clock        flip-flops
@@ -737,7 +749,7 @@ flip-flop counts that the scan check traced in each level's final netlist
 =============== ======= ====== ============ ==========================
 
 Revision B has chains of the same lengths, with other first and last
-flip-flops in the top (route_fast_3). The packer's framing registers are
+flip-flops in the top (route_fast_4). The packer's framing registers are
 stitched with the rest, so its chains are balanced again, against one chain
 six flip-flops longer in release 1.2. The longest chain takes 3,287 shift
 cycles, 16.4 us at 200 MHz. The PDK's scan flip-flop has only an inverted
@@ -746,9 +758,9 @@ netlist.
 
 The scan check shifted a pattern through every chain of each level's final
 netlist in simulation and read it back at the chain's output. The four
-chains of the slice, the four of the packer and the three of the top of
-revision A passed, and the check failed, as it must, on a copy of the
-packer's netlist with chain 1 cut and chain 2 shortened (checks_fast_1).
+chains of the slice, the four of the packer and the three of the top in
+each revision passed, and the check failed, as it must, on a copy of the
+packer's netlist with chain 1 cut and chain 2 shortened (checks_fast_2).
 
 8  Timing models
 ================
@@ -769,8 +781,8 @@ FF     0.77 V 0 C         setup and hold, the hold sign-off
 ====== ====== =========== ==============================================================
 
 Every corner is timed with 5% OCV on cells and nets. One extraction serves
-every corner (wire capacitance of the top 101.2 pF in signoff_csu_top_fast_2
-and 99.5 pF in signoff_csu_top_fast_b_1, at SS, TT and FF alike).
+every corner (wire capacitance of the top 101.0 pF in signoff_csu_top_fast_3
+and 99.8 pF in signoff_csu_top_fast_b_2, at SS, TT and FF alike).
 
 8.2  Port budgets
 -----------------
@@ -804,58 +816,60 @@ The worst setup slack of the paths from or to each group of the top's ports,
 in the top's sign-off timing at SS through the partitions' views, is listed
 below in ps. Each figure is the worst endpoint whose worst path starts at an
 input of the group, or the worst output of the group
-(signoff_csu_top_fast_2, signoff_csu_top_6, signoff_csu_top_fast_b_1 and
-signoff_csu_top_b_4).
+(signoff_csu_top_fast_3, signoff_csu_top_7, signoff_csu_top_fast_b_2 and
+signoff_csu_top_b_5).
 
 ================= =========== =========== =========== ============
 ports             A, 1.15 GHz A, 1.06 GHz B, 1.15 GHz B, 1.06 GHz
 ================= =========== =========== =========== ============
-``rfN_rd_*`` in   +129.5      +173.4      +130.1      +174.0
-``rfN_req_*`` out +151.4      +195.3      +151.8      +195.7
-``seq_*`` in      +42.6       +79.5       +44.4       +81.3
-``seq_*`` out     +172.3      +209.2      +165.7      +202.6
-``axw_*`` in      +38.2       +72.1       +34.3       +68.2
-``axw_*`` out     +112.0      +145.9      +123.0      +156.9
-``axr_*`` in      +36.0       +69.9       +30.3       +64.2
-``axr_*`` out     +222.4      +256.3      +212.8      +246.7
-``ring_*`` in     +1952.7     +1952.7     +1946.2     +1946.2
-``ring_*`` out    +4603.4     +4603.4     +4636.0     +4636.0
+``rfN_rd_*`` in   +107.0      +150.9      +138.2      +182.1
+``rfN_req_*`` out +138.5      +182.4      +155.3      +199.2
+``seq_*`` in      +39.9       +76.8       +64.8       +101.7
+``seq_*`` out     +161.3      +198.2      +140.8      +177.7
+``axw_*`` in      +38.6       +72.5       +54.6       +88.5
+``axw_*`` out     +83.4       +117.3      +88.5       +122.4
+``axr_*`` in      +29.1       +63.0       +30.9       +64.8
+``axr_*`` out     +215.9      +249.8      +204.1      +238.0
+``ring_*`` in     +1955.5     +1955.5     +1953.1     +1953.1
+``ring_*`` out    +4586.6     +4586.6     +4633.6     +4633.6
 ================= =========== =========== =========== ============
 
-At 1.15 GHz in revision A the tightest groups are ``axr_*`` in at +36.0 ps
-(``axr_rresp[1]`` to ``u_hub.u_fill.fill_error``), ``axw_*`` in at +38.2 ps
-(``axw_wready`` to ``u_packer/axw_wready``) and ``seq_*`` in at +42.6 ps
-(``seq_sgpr_data[486]`` to ``u_packer/sg_data[486]``).
+At 1.15 GHz in revision A the tightest groups are ``axr_*`` in at +29.1 ps
+(``axr_rvalid`` to ``u_hub.u_fill.fill_load[0]``), ``axw_*`` in at +38.6 ps
+(``axw_wready`` to ``u_packer/axw_wready``) and ``seq_*`` in at +39.9 ps
+(``seq_stop_valid`` to the enable of the clock gate
+``u_hub.u_stop.u_stop_gate``). The ``ring_*`` inputs include ``ring_rst_n``,
+whose 2.0 ns bound sets their figure.
 
 Hold does not depend on the period. The worst hold slack at FF of each
-group, scan ports included, is listed below in ps (signoff_csu_top_fast_2
-and signoff_csu_top_fast_b_1).
+group, scan ports included, is listed below in ps (signoff_csu_top_fast_3
+and signoff_csu_top_fast_b_2).
 
 ================= ============= =============
 ports             A, hold at FF B, hold at FF
 ================= ============= =============
-``rfN_rd_*`` in   +18.1         +25.9
-``rfN_req_*`` out +74.9         +55.4
-``seq_*`` in      +17.3         +17.1
-``seq_*`` out     +60.5         +48.9
-``axw_*`` in      +23.4         +19.2
-``axw_*`` out     +70.1         +60.9
-``axr_*`` in      +25.7         +22.4
-``axr_*`` out     +53.9         +44.4
-``ring_*`` in     +32.2         +27.4
-``ring_*`` out    +44.8         +45.2
-``scan_in``       +38.1         +42.6
-``scan_out``      +128.6        +97.6
+``rfN_rd_*`` in   +18.8         +22.1
+``rfN_req_*`` out +61.6         +70.6
+``seq_*`` in      +29.5         +24.5
+``seq_*`` out     +62.1         +65.1
+``axw_*`` in      +18.5         +17.1
+``axw_*`` out     +56.7         +60.2
+``axr_*`` in      +30.5         +29.1
+``axr_*`` out     +46.7         +54.0
+``ring_*`` in     +38.0         +29.1
+``ring_*`` out    +49.7         +45.7
+``scan_in``       +39.0         +32.9
+``scan_out``      +126.3        +105.5
 ================= ============= =============
 
 In the top's timing the reference is the register nearest the mean arrival
-at the top's registers. In revision A it is 459.7 ps at SS and 281.6 ps at
-FF on ``clk``, and 358.0 ps and 225.1 ps on ``ring_clk``
-(signoff_csu_top_fast_2). In revision B it is 494.8 ps at SS and 299.7 ps at
-FF on ``clk``, and 286.8 ps and 182.2 ps on ``ring_clk``
-(signoff_csu_top_fast_b_1). The 1.06 GHz run of revision A reads the same
-reference arrivals. Paths between ``clk`` and ``ring_clk`` are bounded at
-2.0 ns without clock latency, and hold is not checked between them.
+at the top's registers. In revision A it is 519.1 ps at SS and 311.1 ps at
+FF on ``clk``, and 347.1 ps and 219.2 ps on ``ring_clk``
+(signoff_csu_top_fast_3). In revision B it is 462.8 ps at SS and 285.3 ps at
+FF on ``clk``, and 322.8 ps and 203.9 ps on ``ring_clk``
+(signoff_csu_top_fast_b_2). The 1.06 GHz runs of both revisions read the
+same reference arrivals. Paths between ``clk`` and ``ring_clk`` are bounded
+at 2.0 ns without clock latency, and hold is not checked between them.
 
 8.3  Setup and hold
 -------------------
@@ -867,24 +881,24 @@ at FF.
 ====== ======== ============ ============ ============ =========================
 level  grade    setup at SS  hold at SS   hold at FF   run
 ====== ======== ============ ============ ============ =========================
-slice  1.15 GHz +21.8 ps     +33.0 ps     +9.7 ps      signoff_csu_slice_fast_2
-slice  1.06 GHz +51.7 ps     +33.0 ps     +9.7 ps      signoff_csu_slice_8
-packer 1.15 GHz +11.1 ps     +23.2 ps     +9.3 ps      signoff_csu_packer_fast_1
-packer 1.06 GHz +45.0 ps     +23.2 ps     +9.3 ps      signoff_csu_packer_7
-top, A 1.15 GHz +36.0 ps     +45.6 ps     +17.3 ps     signoff_csu_top_fast_2
-top, A 1.06 GHz +69.9 ps     +45.6 ps     +17.3 ps     signoff_csu_top_6
-top, B 1.15 GHz +30.3 ps     +45.5 ps     +17.1 ps     signoff_csu_top_fast_b_1
-top, B 1.06 GHz +64.2 ps     +45.5 ps     +17.1 ps     signoff_csu_top_b_4
+slice  1.15 GHz +21.8 ps     +33.0 ps     +9.7 ps      signoff_csu_slice_fast_3
+slice  1.06 GHz +51.7 ps     +33.0 ps     +9.7 ps      signoff_csu_slice_9
+packer 1.15 GHz +8.5 ps      +9.7 ps      +8.8 ps      signoff_csu_packer_fast_2
+packer 1.06 GHz +42.4 ps     +9.7 ps      +8.8 ps      signoff_csu_packer_8
+top, A 1.15 GHz +29.1 ps     +45.0 ps     +17.2 ps     signoff_csu_top_fast_3
+top, A 1.06 GHz +63.0 ps     +45.0 ps     +17.2 ps     signoff_csu_top_7
+top, B 1.15 GHz +30.9 ps     +40.0 ps     +17.1 ps     signoff_csu_top_fast_b_2
+top, B 1.06 GHz +64.8 ps     +40.0 ps     +17.1 ps     signoff_csu_top_b_5
 ====== ======== ============ ============ ============ =========================
 
 At 1.15 GHz the worst setup paths are ``ln_ready`` to
 ``u_staging.u_sram_high.u_macro/we_in`` in the slice (+21.8 ps),
-``axw_wready`` to ``u_staging.out_count[2]`` in the packer (+11.1 ps),
-``axr_rresp[1]`` to ``u_hub.u_fill.fill_error`` in the top of revision A
-(+36.0 ps) and ``axr_arready`` to ``u_hub.u_fill.state[0]`` in the top of
-revision B (+30.3 ps). The slice's path ends at a staging SRAM's write
-enable, which ``ln_ready`` steers in the cycle it arrives, so it is an
-estimate (section 8.4).
+``axw_wready`` to the enable of the clock gate ``u_staging.u_w_gate`` in the
+packer (+8.5 ps), ``axr_rvalid`` to ``u_hub.u_fill.fill_load[0]`` in the
+top of revision A (+29.1 ps) and ``axr_rlast`` to
+``u_hub.u_fill.fill_load_group[14]`` in the top of revision B (+30.9 ps).
+The slice's path ends at a staging SRAM's write enable, which ``ln_ready``
+steers in the cycle it arrives, so it is an estimate (section 8.4).
 
 Each level reads the same hold at both grades, as it must on one layout.
 
@@ -902,53 +916,52 @@ of section 5 do not involve the SRAMs.
 The flat timing reads the final netlists and extracted parasitics of the top
 and of both partitions as one design, with the top's constraints. It met in
 both modes at both corners, at both grades and in both revisions, as listed
-below in ps (make flat-timing-grades, checks_fast_1).
+below in ps (make flat-timing-grades, checks_fast_2).
 
 ======== ======== ======== ======== ======== ======= ======= =================
 revision grade    setup SS setup SS setup FF hold SS hold FF hold FF,
                   func     shift    func                     ``seq_sgpr_last``
 ======== ======== ======== ======== ======== ======= ======= =================
-A        1.15 GHz +19.5    +129.5   +196.6   +24.6   +9.9    +40.3
-A        1.06 GHz +53.4    +129.5   +230.5   +24.6   +9.9    +40.3
-B        1.15 GHz +43.7    +289.9   +190.5   +24.6   +5.4    +23.0
-B        1.06 GHz +77.6    +289.9   +224.4   +24.6   +5.4    +23.0
+A        1.15 GHz +29.1    +107.0   +183.5   +30.3   +10.7   +36.5
+A        1.06 GHz +63.0    +107.0   +217.4   +30.3   +10.7   +36.5
+B        1.15 GHz +26.9    +226.7   +196.5   +30.3   +10.7   +21.1
+B        1.06 GHz +60.8    +226.7   +230.4   +30.3   +10.7   +21.1
 ======== ======== ======== ======== ======== ======= ======= =================
 
 The total negative slack was 0 in every case. At FF the worst hold path runs
-from ``u_packer/u_entry_2.g_slot[1].data_q[188]`` to
-``u_packer/u_entry_2.g_slot[1].data_q[207]`` in revision A (+9.9 ps) and
-from ``seq_sgpr_data[384]`` to
-``u_packer/u_header.u_scalar.g_slot[0].data_q[384]`` in revision B (+5.4
-ps), at both grades. The scalar beats hold in the top. At FF their worst
-hold reads +40.3 ps from ``seq_sgpr_last``, +18.3 ps from ``seq_sgpr_data``
-and +42.9 ps from ``seq_sgpr_valid`` in revision A, and +23.0, +5.4 and
-+25.9 ps in revision B, against +4.8 ps on ``seq_sgpr_last`` in release 1.2.
-At 1.15 GHz the worst setup path runs from ``axr_rresp[1]`` to
-``u_hub.u_fill.fill_error`` in revision A and from ``axr_arready`` to
-``u_hub.u_fill.state[0]`` in revision B.
+from ``u_packer/u_entry_2.g_slot[0].data_q[216]`` to the scan input of
+``u_packer/u_entry_2.g_slot[0].data_q[306]`` in both revisions (+10.7 ps),
+at both grades. The scalar beats hold in the top. At FF their worst hold
+reads +36.5 ps from ``seq_sgpr_last``, +30.3 ps from ``seq_sgpr_data`` and
++39.6 ps from ``seq_sgpr_valid`` in revision A, and +21.1, +18.2 and +21.5
+ps in revision B, against +4.8 ps on ``seq_sgpr_last`` in release 1.2. At
+1.15 GHz the worst setup path runs from
+``u_packer/u_staging.axw_wdata[309]`` to the output ``axw_wdata[309]`` in
+revision A and from ``u_packer/u_staging.axw_wstrb[61]`` to the output
+``axw_wstrb[61]`` in revision B.
 
 9  Open items
 =============
 
-The pending list of sign-off holds no item. Release 1.3 keeps the outline
+The pending list of sign-off holds no item. Release 1.4 keeps the outline
 and floorplan of release 1.2, and the targets are listed below with their
 figures.
 
 ============================ ============================= ===============================
 item                         figure                        run
 ============================ ============================= ===============================
-outline, about 3:1           3.005:1 (B 2.763:1)           route_fast_3
-packer starting utilization, 44.5%, within the floorplan   route_fast_1, make
+outline, about 3:1           3.005:1 (B 2.763:1)           route_fast_4
+packer starting utilization, 44.5%, within the floorplan   route_fast_4, make
 45%                          check's 5% either way         check-floorplan-csu_packer
-packer area goal, 18,150 to  19,194 um2                    signoff_csu_packer_fast_1
+packer area goal, 18,150 to  19,194 um2                    signoff_csu_packer_fast_2
 19,800 um2
-top grid drop, stress case,  1.735% (A), 1.735% (B), worst ir_top_grid_2, make ir-estimate
+top grid drop, stress case,  1.734% (A), 1.734% (B), worst checks_fast_2, make ir-estimate
 at most 2% (estimate)        rail
 ============================ ============================= ===============================
 
 The figure that is reported only, the line rate of one SIMD saving dense
 registers alone, stays at 50% (bench run ``+test=dense_one`` in
-signoff_csu_slice_fast_2), because eight lanes per pass bound it near 53%.
+signoff_csu_slice_fast_3), because eight lanes per pass bound it near 53%.
 
 The framing check has the limits given in the interface specification,
 section 4.5: a wave of one beat that takes another wave's final beat after a
@@ -957,20 +970,24 @@ until the next beat arrives, and a shift lasts until ``rst_n``.
 
 The following were not run, or were covered only in part:
 
-- Power and static drop at the slow corner were run at 1.15 GHz only
-  (power_ss_1).
+- Power and static drop at the slow corner were run at 1.15 GHz only, on
+  release 1.3's layouts, the partitions of route_fast_1 and the tops of
+  route_fast_3 (power_ss_1). They were not run again on release 1.4's
+  packer and tops. The slice's layout is unchanged.
 - The drop estimate's stress feed at SS, 0.63 V, on the SS powers reads
   1.994% (12.56 mV) of 0.63 V in both revisions, within the top grid's 2%
-  share by 0.04 mV (ir_top_grid_3). It keeps the layer resistances at 25 C;
-  with the metal's rise at 100 C it would miss the share, while the block's
-  3% a rail would hold (Emblica-CSU design review, finding G2).
+  share by 0.04 mV (ir_top_grid_3, on release 1.3's tops and SS powers). It
+  keeps the layer resistances at 25 C; with the metal's rise at 100 C it
+  would miss the share, while the block's 3% a rail would hold (Emblica-CSU
+  design review, finding G2). It was not run again on release 1.4's layouts.
 - The mask-cache read into the schedulers' group index is the path whose
   margin lies within the error of the SRAMs' typical views. With the late
-  derate of both mask-cache macros raised 1.34 times, flat timing of the
-  final layouts at 1.15 GHz reads -17.9 ps in revision A and +17.8 ps in
-  revision B (mask-cache derate study, route_fast_3, Emblica-CSU design
-  review, finding G1). The kit gives the macro no slow view, so no register
-  was added.
+  derate of both mask-cache macros raised 1.34 times, flat timing of release
+  1.3's final layouts at 1.15 GHz reads -17.9 ps in revision A and +17.8 ps
+  in revision B (mask-cache derate study, route_fast_3, Emblica-CSU design
+  review, finding G1). The study was not run again on release 1.4's
+  layouts. The kit gives the macro no slow view, so no register was
+  added.
 - Clock latency is measured in ``func`` mode only. The ``shift`` mode uses
   the same trees with every clock gate enabled.
 - Sign-off judged design rules on a sample of the windows in every run, 36
@@ -979,8 +996,9 @@ The following were not run, or were covered only in part:
   revision B. A second draw with another seed passed on 36 more windows of
   the slice, 44 more windows of the packer, 318 more windows of the top of
   revision A and 295 more windows of the top of revision B (drc_fast_1).
-- The scan check traced the top of revision A. Revision B's chains were
-  taken from its scan chain table.
+  That draw was made on release 1.3's layouts. It covers the slice's final
+  layout, which is unchanged, but not release 1.4's packer and tops, which
+  had no second draw.
 - The row of repeaters planned for the hub and spine above slice 3 and the
   placement region of the request, tag and credit registers were not built
   (block specification, section 11.4). Placement repair buffers those nets,
