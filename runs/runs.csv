@@ -96,7 +96,7 @@ signoff_csu_slice_fast_2,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,0,6059.1,
 signoff_csu_packer_fast_1,csu_packer,signoff,route_fast_1,11.1,0.0,9.3,-,0,7534.0,"SIGNOFF PASS at 1.15 GHz (--record); faults 4/4; IR 0.64%; 67.38 mW"
 signoff_csu_top_fast_1,csu_top,signoff,route_fast_2,31.0,0.0,15.3,-,0,3680.4,"SIGNOFF FAIL: ir, 5.85% on VSS under the first line-bus repeaters at the spine's edge rail"
 signoff_csu_slice_8,csu_slice,signoff,route_fast_1,51.7,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.06 GHz (--record), the 1.15 GHz slice; IR 0.41%; 27.05 mW"
-route_fast_3,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,32.7,0.0,18.1,none,not checked,-,line-bus repeaters off the spine's edge rows; drop 1.05% by --only power,ir
+route_fast_3,csu_top,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,32.7,0.0,18.1,none,not checked,-,"line-bus repeaters off the spine's edge rows; drop 1.05% by --only power,ir"
 route_fast_3,csu_top-B,9_eco,make synth-csu_top (abc75e9) at 1.15 GHz,26.9,0.0,18.0,none,not checked,-,line-bus repeaters off the spine's edge rows; revision B
 signoff_csu_top_fast_2,csu_top,signoff,route_fast_3,36.0,0.0,17.3,-,0,3727.6,"SIGNOFF PASS at 1.15 GHz (--record), revision A; IR 0.78% and 1.05%; 211.7 mW"
 signoff_csu_top_fast_b_1,csu_top-B,signoff,route_fast_3,30.3,0.0,17.1,-,0,-,"SIGNOFF PASS at 1.15 GHz (--record), revision B; IR 0.71% and 1.05%; 211.3 mW"
@@ -109,3 +109,17 @@ signoff_csu_top_b_4,csu_top-B,signoff,route_fast_3,64.2,0.0,17.1,-,0,-,"SIGNOFF 
 tracks_1,csu_top,check-tracks,route_fast_3,-,-,-,-,-,-,"fullest cuts on M4+M6: spine 157 (A) and 152 (B) nets of 243 usable, 72.7% and 70.4% of tracks clear of straps; east of the packer 1,563 of 2,577 as planned; port strips 55 and 60 nets where none were planned"
 release_1_3,all,signoff,5104b3c (clean checkout),-,-,-,-,0,-,"make -k signoff SIGNOFF_ARGS=--release: every level and both revisions SIGNOFF PASS as release runs at 1.15 and 1.06 GHz (+21.8/+11.1/+36.0/+30.3 and +51.7/+45.0/+69.9/+64.2 ps); every check passed and every bad input failed; layouts byte-identical to the working build; 3 h 25 min; rc=0"
 ir_top_grid_3,csu_top,ir-estimate-ss,route_fast_3 (release 1.3 clean build),-,-,-,-,-,-,"SS, 0.63 V, SS powers: A 0.91/1.18/1.994%, B 0.82/1.18/1.994% (spread/centre/stress), stress 12.56 mV against 12.6 mV"
+aw_queue_1,csu_packer,bench,fb8489d (RTL),-,-,-,-,-,-,"AW limit 3 to 2: make check-aw-queue passes (alternate 508 bursts, random 1092); the old limit fails alternate 16 of 16 draws and random 15 of 16"
+route_fast_4,csu_packer,9_eco,make synth-csu_packer (fb8489d) at 1.15 GHz,4.2,0.0,7.2,none,0 violations,-,"AW limit of two; 41,125 cells; clock slew 43.3 ps"
+route_fast_4,csu_top,9_eco,make synth-csu_top (fb8489d) at 1.15 GHz,25.5,0.0,18.8,none,0 violations,-,"on route_fast_4's packer; 30,454 cells"
+route_fast_4,csu_top-B,9_eco,make synth-csu_top (fb8489d) at 1.15 GHz,27.5,0.0,19.4,none,0 violations,-,"on route_fast_4's packer; revision B; 28,454 cells"
+signoff_csu_slice_fast_3,csu_slice,signoff,route_fast_1,21.8,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.15 GHz (--release), record 18/18; IR 0.44%; 29.26 mW"
+signoff_csu_slice_9,csu_slice,signoff,route_fast_1,51.7,0.0,9.7,-,0,6059.1,"SIGNOFF PASS at 1.06 GHz (--release), record 18/18; IR 0.41%; 27.05 mW"
+signoff_csu_packer_fast_2,csu_packer,signoff,route_fast_4,8.5,0.0,8.8,-,0,7462.2,"SIGNOFF PASS at 1.15 GHz (--record); faults 5/5; IR 0.74%; 67.34 mW"
+signoff_csu_packer_8,csu_packer,signoff,route_fast_4,42.4,0.0,8.8,-,0,7462.2,"SIGNOFF PASS at 1.06 GHz (--record); faults 5/5; IR 0.69%; 62.26 mW"
+signoff_csu_top_fast_3,csu_top,signoff,route_fast_4,29.1,0.0,17.2,-,0,3708.8,"SIGNOFF PASS at 1.15 GHz (--release), revision A, record 19/19; IR 0.74% and 1.04%; 211.6 mW"
+signoff_csu_top_fast_b_2,csu_top-B,signoff,route_fast_4,30.9,0.0,17.1,-,0,3584.8,"SIGNOFF PASS at 1.15 GHz (--release), revision B, record 19/19; IR 0.73% and 1.04%; 211.1 mW"
+signoff_csu_top_7,csu_top,signoff,route_fast_4,63.0,0.0,17.2,-,0,3708.8,"SIGNOFF PASS at 1.06 GHz (--release), revision A, record 19/19; IR 0.69% and 0.97%; 195.6 mW"
+signoff_csu_top_b_5,csu_top-B,signoff,route_fast_4,64.8,0.0,17.1,-,0,3584.8,"SIGNOFF PASS at 1.06 GHz (--release), revision B, record 19/19; IR 0.68% and 0.97%; 195.2 mW"
+checks_fast_2,all,checks,route_fast_1 and route_fast_4,-,-,-,-,-,-,"every project check and bad input passed; flat A +29.1/+63.0 ps, B +26.9/+60.8 ps setup, hold +10.7 ps; clock slew at SS 58.0/57.5/57.3/57.5 ps; drop estimate A 0.83/1.02/1.73%, B 0.82/1.02/1.73%; rev B scan, reset and slew"
+release_1_4,all,signoff,ece2120,-,-,-,-,0,-,"working build: slice and tops SIGNOFF PASS as release runs, packer as whole runs, at 1.15 and 1.06 GHz; layouts byte-identical to a clean clone's build; every check passed"
