@@ -395,7 +395,9 @@ span to its east 0.1 um from its edges, with the other net's strap 0.2 um
 further out. The M7 straps are 0.544 um wide, except the first VDD strap of
 each span, which is 0.288 um. They meet the partitions' M6 supply pins and
 the top's M6 straps. West of the packer the grid also holds one VSS strap of
-0.032 um on M7, at x 3.088 from y 125.109 to 225.888.
+0.032 um on M7, at x 3.088 from y 125.109 to 225.888, and revision B one
+VSS strap of 0.288 um on M7 at its east end, at x 627.984 from y 0.909 to
+114.597.
 
 4.2  Static drop
 ----------------
