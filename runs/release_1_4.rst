@@ -98,7 +98,8 @@ in top A and from +30.3 to +30.9 ps in top B; flat hold at FF rose from
 ``21 passed, 0 failed`` (about 14 minutes, beside a sign-off run). Its
 earlier run on commit 304ecd9 failed one step, check-framing-bad-done-cycle,
 whose expected first line had moved with the AW limit; ece2120 mends it.
-Later commits change records and documents only.
+Later commits change records and documents only, and .ci/run passed 21 of
+21 again on commit 4a04eae, which holds this record (about 11 minutes).
 
 5  Not run
 ==========
