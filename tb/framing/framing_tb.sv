@@ -1419,6 +1419,25 @@ module framing_tb;
   end
 
   // ==========================================================================
+  // Scan outputs
+  // ==========================================================================
+  // Checked only under +rtl_scan_out, since a netlist with stitched chains
+  // drives scan_out from its flip-flops. One mismatch is reported.
+  logic   scan_check  = 1'b0;
+  logic   scan_failed = 1'b0;
+  longint scan_edges  = 0;
+
+  always @(posedge clk) begin : scan_outputs
+    if (scan_check) begin
+      scan_edges++;
+      if (scan_out !== '0 && !scan_failed) begin
+        scan_failed = 1'b1;
+        fail($sformatf("scan_out is %b at %0.3f ns, the RTL drives every bit low", scan_out, $realtime));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -1450,6 +1469,7 @@ module framing_tb;
     end
     void'($value$plusargs("done_out=%s", done_out));
     void'($value$plusargs("done_ref=%s", done_ref));
+    scan_check = $test$plusargs("rtl_scan_out");
     aw_ready_pct = 100;
     w_ready_pct  = 100;
     b_delay_max  = 2;
@@ -1571,6 +1591,8 @@ module framing_tb;
              error_dones, bursts, w_beats, cycle);
     if (done_out != "")
       write_done_cycles();
+    if (scan_check && !scan_failed)
+      $display("framing_tb: scan_out low in every clk cycle, %0d edges", scan_edges);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
