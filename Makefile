@@ -94,7 +94,8 @@ SIGNOFF_RUNS := csu_slice-fast csu_packer-fast csu_top-fast csu_top-fast-B \
                 csu_slice csu_packer csu_top csu_top-B
 SIGNOFF_BAD  := check-clock-slew-bad check-revision-bad check-revision-gds-bad check-views-bad \
                 clock-report-bad ir-estimate-bad check-floorplan-bad check-pins-bad check-framing-bad \
-                check-tracks-bad check-framing-bad-done-cycle check-framing-bad-enable
+                check-tracks-bad check-framing-bad-done-cycle check-framing-bad-enable \
+                check-framing-bad-scan-out
 
 .PHONY: signoff check-disk $(addprefix signoff-,$(SIGNOFF_RUNS)) signoff-checks check-channels-B \
         flat-timing-grades

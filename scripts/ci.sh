@@ -24,6 +24,7 @@ steps=(
   check-framing-bad
   check-framing-bad-done-cycle
   check-framing-bad-enable
+  check-framing-bad-scan-out
   check-framing-data
   check-aw-queue
   early-csu_slice

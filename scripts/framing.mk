@@ -10,7 +10,7 @@ FRAMING_DATA        := tb/framing/data
 FRAMING_BENCH       := tb/csu_tb_pkg.sv tb/framing/framing_tb.sv
 
 .PHONY: check-framing check-framing-bad check-framing-data check-framing-bad-done-cycle \
-        check-framing-bad-enable $(addprefix check-framing-,$(FRAMING_RUNS)) \
+        check-framing-bad-enable check-framing-bad-scan-out $(addprefix check-framing-,$(FRAMING_RUNS)) \
         $(addprefix check-framing-cycles-,$(FRAMING_CYCLE_RUNS))
 
 # The case files are committed, so that the sign-off command's runs of the
@@ -26,12 +26,16 @@ framing_sources = $(CHECK_DIR)/cells/asap7_cells.v \
                   $(patsubst rtl/%,$(1)/%,$(call rtl_files,csu_top) $(SRAM_MODELS)) $(FRAMING_BENCH)
 
 # Framing run: output folder, RTL folder, run name, a leading - where a
-# failure is expected, and further plusargs
+# failure is expected, and further plusargs. A failed run prints its first
+# failed check and its last lines. These runs are on RTL alone, so each
+# also holds scan_out low in every cycle (+rtl_scan_out), as the RTL drives
+# it before the chains are stitched; the sign-off command's runs of the
+# bench, which may take a stitched netlist, leave that check out.
 define framing_run
 	rm -rf $(1) && mkdir -p $(1)
 	printf '%s\n' $(call framing_sources,$(2)) > $(1)/sources.f
-	$(4)$(call sim_rtl,framing_tb,$(1)/sources.f) +test=$(3) +data=$(FRAMING_DATA)/$(3) $(5) \
-	    > $(1)/sim.log 2>&1; status=$$?; tail -3 $(1)/sim.log; \
+	$(4)$(call sim_rtl,framing_tb,$(1)/sources.f) +test=$(3) +data=$(FRAMING_DATA)/$(3) +rtl_scan_out $(5) \
+	    > $(1)/sim.log 2>&1; status=$$?; grep -m1 '^framing_tb: FAIL' $(1)/sim.log; tail -3 $(1)/sim.log; \
 	    grep -q 'BENCH PASS' $(1)/sim.log && exit $$status; exit 1
 endef
 
@@ -100,3 +104,16 @@ check-framing-bad-enable: $(CHECK_DIR)/cells/asap7_cells.v
 	 grep -qF 'framing_tb: SIMD 0 waits for the done of wave 6 (stop 24, ok)' $(FRAMING_BAD_ENABLE_DIR)/run/sim.log || \
 	 { echo "framing check: the ENABLE copy read a cycle late was not caught"; exit 1; }
 	@echo "framing check: the ENABLE copy read a cycle late caught"
+
+# Bit 0 of the packer's scan_out driven high in the RTL shows at the top's
+# scan_out[16] from the first cycle, before any other check can fail
+FRAMING_BAD_SCAN_DIR := $(CHECK_DIR)/framing_bad_scan_out
+check-framing-bad-scan-out: $(CHECK_DIR)/cells/asap7_cells.v
+	rm -rf $(FRAMING_BAD_SCAN_DIR) && mkdir -p $(FRAMING_BAD_SCAN_DIR)
+	cp -r rtl $(FRAMING_BAD_SCAN_DIR)/rtl
+	patch -s -d $(FRAMING_BAD_SCAN_DIR) -p1 < tests/faults/packer_scan_out.patch
+	$(call framing_run,$(FRAMING_BAD_SCAN_DIR)/run,$(FRAMING_BAD_SCAN_DIR)/rtl,directed,-)
+	@grep -m1 '^framing_tb: FAIL' $(FRAMING_BAD_SCAN_DIR)/run/sim.log \
+	    | grep -q '^framing_tb: FAIL scan_out is 00000010000000000000000 at ' || \
+	 { echo "framing check: the packer's scan_out bit driven high was not caught"; exit 1; }
+	@echo "framing check: the packer's scan_out bit driven high caught"

@@ -171,3 +171,11 @@ plusargs = ["+test=directed +data=tb/framing/data/directed",
             "+test=extra +data=tb/framing/data/extra",
             "+test=enable_open +data=tb/framing/data/enable_open",
             "+test=reset +data=tb/framing/data/reset"]
+
+# Bit 0 of the packer's scan_out driven high in the RTL, caught at the top's
+# scan_out[16] by the framing bench's RTL runs (Emblica-CSU interface
+# specification, section 2.1)
+[[fault]]
+patch   = "tests/faults/packer_scan_out.patch"
+command = "make check-framing-directed"
+says    = "FAIL scan_out is 00000010000000000000000"
