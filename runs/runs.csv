@@ -123,3 +123,4 @@ signoff_csu_top_7,csu_top,signoff,route_fast_4,63.0,0.0,17.2,-,0,3708.8,"SIGNOFF
 signoff_csu_top_b_5,csu_top-B,signoff,route_fast_4,64.8,0.0,17.1,-,0,3584.8,"SIGNOFF PASS at 1.06 GHz (--release), revision B, record 19/19; IR 0.68% and 0.97%; 195.2 mW"
 checks_fast_2,all,checks,route_fast_1 and route_fast_4,-,-,-,-,-,-,"every project check and bad input passed; flat A +29.1/+63.0 ps, B +26.9/+60.8 ps setup, hold +10.7 ps; clock slew at SS 58.0/57.5/57.3/57.5 ps; drop estimate A 0.83/1.02/1.73%, B 0.82/1.02/1.73%; rev B scan, reset and slew"
 release_1_4,all,signoff,ece2120,-,-,-,-,0,-,"working build: slice and tops SIGNOFF PASS as release runs, packer as whole runs, at 1.15 and 1.06 GHz; layouts byte-identical to a clean clone's build; every check passed"
+scan_out_1,csu_top,bench,c394684 (RTL),-,-,-,-,-,-,"framing runs hold scan_out low under +rtl_scan_out: 22 of 22 pass; the packer's scan_out bit 0 high fails at 0.472 ns (scan_out[16]); fault item 1/1 on both tops at both grades"
